@@ -1,0 +1,593 @@
+IPP specification
+=================
+
+The IPP block is one pixel correction and residual-prediction pipe of a
+flat-panel X-ray detector processor. It takes 1536 columns of a 3072 x 3072
+panel as a stream of 16-bit raw pixels at one pixel per clock, corrects
+offset, gain and defects, updates a per-pixel lag state, runs a small INT8
+network over a 3x3 neighbourhood and the lag state, and subtracts the two
+predicted residuals from the corrected pixel. The processor carries two of
+these blocks, each with its own memory controller streams.
+
+The block is implemented on sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros at 80 MHz and signed off at the
+long-life grade. It is one flat level, ``ipp``. Ports and registers are
+given in :doc:`interface`. Integration duties are in :doc:`integration`.
+
+Parameters and constants
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``C1``
+     - 4 (accepted 3 to 5)
+     - layer-1 channels, a parameter of ``ipp``
+   * - line length
+     - 1536 pixels
+     - fixed; every line of a frame has exactly this length
+   * - ``FRAME_LINES``
+     - register, reset value 3072, legal 2 to 4095
+     - lines per frame
+   * - ``D``
+     - 18 cycles
+     - fixed pipeline depth
+   * - pixel latency
+     - ``P + 2 + D`` = ``P + 20`` cycles
+     - ``P`` is the line period (1536 plus the line gap)
+
+Frame and line rules
+--------------------
+
+A frame is ``FRAME_LINES`` lines of 1536 pixels. Within a line
+``pix_in_valid`` is high on every cycle from the pixel marked ``sol`` to the
+pixel marked ``eol``. The first pixel of a frame carries ``sof`` and
+``sol``, the last carries ``eof`` and ``eol``. Blanking (valid low) may
+follow any line and any frame. Flags are read only on cycles with valid
+high.
+
+The line gap ``G`` is the number of cycles with valid low between the
+``eol`` of line 0 and the ``sol`` of line 1. A later line gap that differs
+from ``G`` sets ``STATUS.LINE_GAP_CHANGED`` and the frame goes on, but the
+latency of the pixels around that gap moves with it (see `Latency`_).
+
+After the last line the block inserts a flush of the last row: 1536
+virtual beats at one per cycle, starting ``G`` cycles after the cycle that
+carried ``eof``, so that the flush starts where line ``FRAME_LINES`` would
+have started. The next frame's ``sof`` must arrive at least ``G + 1540``
+cycles after the ``eof`` cycle. The flush then ends at least 3 cycles
+before it.
+
+At 15 frames/s a frame period is 5,333,333 cycles. A frame of 3072 lines
+with line gap ``G`` and the minimum frame gap takes
+``3072 * (1536 + G) + G + 1540`` cycles, so ``G`` may be up to 199 cycles
+(5,333,185 cycles).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ipp_frame``
+     - west input register, line and frame tracking, column and row position,
+       flush beats, protocol checks, frame state and abort
+   * - ``ipp_cal_fifo``
+     - calibration FIFO in ``u_cal0`` and ``u_cal1`` with a prefetch head
+   * - ``ipp_correct``
+     - offset subtract, gain multiply, round and clip, defect replacement
+   * - ``ipp_lag``
+     - lag ring in ``u_lag0`` and ``u_lag1``: fill, update, network read,
+       drain
+   * - ``ipp_window``
+     - INT8 normalization, two-row line buffer in ``u_act0`` and ``u_act1``,
+       3x3 window with border replication
+   * - ``ipp_row_delay``
+     - one-row delay of the corrected pixel in ``u_dly0`` and ``u_dly1``
+   * - ``ipp_layer1``
+     - ``C1`` channels of 3x3 plus 1x1 lag convolution, ReLU, requantize
+   * - ``ipp_layer2``
+     - 1x1 convolution into the line noise and lag residuals
+   * - ``ipp_output``
+     - rescale, subtraction from the delayed pixel, clip, east register
+   * - ``ipp_regs``
+     - AXI4-Lite slave and register file on ``aclk``
+
+Wrappers: ``ipp_sram`` (one macro), ``ipp_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4``), ``ipp_reset_sync`` (reset synchronizer,
+asynchronous assert, two-flop release), ``ipp_sync2`` (two-flop level
+synchronizer). Multipliers are ``ipp_mul16``, a two-stage 17 x 17 signed
+multiplier, and the 8 x 8 products inside the layers.
+
+Arithmetic
+----------
+
+All shifts of signed values are arithmetic (floor). ``sat_s8``, ``sat_s16``
+and ``clip_u16`` limit a value to [-128, 127], [-32768, 32767] and
+[0, 65535].
+
+Correction
+~~~~~~~~~~
+
+A calibration word holds the gain ``g`` in bits 15:0 (unsigned, 0x4000 is
+1.0), the offset ``o`` in bits 30:16 (unsigned) and the defect flag in bit
+31. For a raw pixel ``p``::
+
+   d = max(p - o, 0)
+   c = min((d * g + 8192) >> 14, 65535)
+
+The corrected pixel ``cf`` is ``c`` unless the defect flag is set. A
+defective pixel at column ``x`` takes ``(c[x-1] + c[x+1] + 1) >> 1`` from
+its row neighbours' values before replacement, ``c[1]`` at column 0 and
+``c[1534]`` at column 1535.
+
+Lag update
+~~~~~~~~~~
+
+A lag word holds the state of two pixels: column ``2k`` in bits 15:0 and
+column ``2k+1`` in bits 31:16. With ``a = LAG_ALPHA`` (unsigned 16 bits)::
+
+   e  = cf - s                      (signed 17 bits)
+   s' = clip_u16(s + ((e * a) >> 16))
+
+The updated word ``{s'[2k+1], s'[2k]}`` is written back to the ring, read
+one row later by the network, and drained to ``lag_out``.
+
+Normalization and window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   pn = sat_s8((cf >> NORM.PIX) - 128)
+   ln = sat_s8((s' >> NORM.LAG) - 128)
+
+The window for the pixel at ``(x, y)`` holds ``pn`` at rows ``y-1 .. y+1``
+and columns ``x-1 .. x+1``. Row -1 is replaced by row 0, row
+``FRAME_LINES`` by row ``FRAME_LINES - 1``, column -1 by column 0 and
+column 1536 by column 1535. Tap ``t = 3 * (i + 1) + (j + 1)`` is row
+``y+i``, column ``x+j``, so tap 4 is the centre.
+
+Network
+~~~~~~~
+
+Weights are signed 8-bit, biases signed 32-bit, and sums wrap at 32 bits.
+For channel ``c`` of layer 1::
+
+   acc[c] = B1[c] + sum over t of W1[c][t] * pn[t] + WL[c] * ln(x, y)
+   h[c]   = min(max(acc[c], 0) >> RQ.SHIFT, 127)
+
+Layer 2 gives the two residuals::
+
+   rn = B2N + sum over c of W2N[c] * h[c]
+   rl = B2L + sum over c of W2L[c] * h[c]
+
+Rescale and output, with ``SN = RESCALE_N`` and ``SL = RESCALE_L``
+(unsigned 16 bits)::
+
+   en  = (sat_s16(rn) * SN) >> 12
+   el  = (sat_s16(rl) * SL) >> 12
+   out = clip_u16(cf(x, y) - en - el)
+
+With ``CTRL.BYPASS`` set, ``out = cf(x, y)``. The lag update, the line
+buffer and the drain run as usual.
+
+Pipeline and latency
+--------------------
+
+Emission order
+~~~~~~~~~~~~~~
+
+The output for ``(x, y)`` needs ``cf(x+1, y+1)``, and that needs the raw
+pixel ``(x+2, y+1)`` for its defect replacement. Row ``y`` is therefore
+emitted while row ``y+1`` arrives, one column per west beat of row ``y+1``
+from its third pixel on, and on two inserted beats in the two cycles after
+its ``eol`` for columns 1534 and 1535. The last row is emitted on the flush
+beats. Row 0 arrives without any emission. Only one emission happens in any
+cycle, because the first two beats of a row never emit.
+
+Stage table
+~~~~~~~~~~~
+
+A pixel presented at ``pix_in`` in cycle ``n`` is presented at ``pix_out``
+in cycle ``n + P + 20``, where ``P`` is the period from the start of its
+line to the start of the next line (the flush counts as a line). The
+figure is one line period plus 2 lookahead beats plus ``D = 18``
+registers on the pixel's path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the pixel at pin
+     - stage
+     - unit
+   * - 1
+     - west input register
+     - ``ipp_frame``
+   * - 2
+     - offset subtract, gain and defect registered
+     - ``ipp_correct``
+   * - 3, 4
+     - gain multiply
+     - ``ipp_correct``
+   * - 5
+     - round and clip
+     - ``ipp_correct``
+   * - 6, 7
+     - neighbour register, defect replacement
+     - ``ipp_correct``
+   * - 8
+     - transport register into the band
+     - ``ipp_correct``
+   * - (one line period and 2 beats)
+     - line buffer, row delay and lag ring
+     - ``ipp_window``, ``ipp_row_delay``, ``ipp_lag``
+   * - 10
+     - normalize, window register
+     - ``ipp_window``
+   * - 11, 12
+     - layer-1 products and sum
+     - ``ipp_layer1``
+   * - 13
+     - ReLU and requantize
+     - ``ipp_layer1``
+   * - 14, 15
+     - layer-2 products and sum
+     - ``ipp_layer2``
+   * - 16
+     - transport register
+     - ``ipp_layer2``
+   * - 17, 18
+     - rescale multiply
+     - ``ipp_output``
+   * - 19
+     - subtract and clip
+     - ``ipp_output``
+   * - 20
+     - east output register
+     - ``ipp_output``
+
+Cycles 10 to 20 count from the cycle in which ``cf(x+1, y+1)`` stands in
+the transport register (cycle 8 of the pixel ``(x+1, y+1)``), so the
+window register for ``(x, y)`` is loaded one line period and one cycle
+after ``cf(x, y)`` stood there, and ``out(x, y)`` leaves ``P + 20`` cycles
+after ``(x, y)`` entered. With a line gap of 0 the latency is 1556
+cycles, within the limit of 1536 + 22.
+
+Latency
+~~~~~~~
+
+Every pixel of a frame has the latency ``P + 20``, where ``P`` is the
+distance from the start of its line to the start of the next line, or to
+the start of the flush for the last line. With a constant line gap the
+latency is the same for every pixel of the frame. A changed line gap moves
+the latency of the row before it.
+
+Memories
+--------
+
+Every macro is ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32
+bits, port 0 read-write, port 1 read-only). Each macro input is driven
+from a register, and each read port is captured by a register at the
+macro's pins with no logic between. Read data appears after the falling
+edge of the cycle in which the macro samples the address.
+
+Bookings
+~~~~~~~~
+
+Every access that a pixel needs at a fixed time is a write (the lag update
+write, the line buffer and row delay writes). Every read is made ahead of
+need into a short prefetch queue of registers in free cycles of its port.
+A port that has a write in a cycle serves no read in that cycle. Reads are
+served in a fixed priority order and never collide, whatever the line and
+frame gaps are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - port 0
+     - port 1
+   * - ``u_cal0``, ``u_cal1``
+     - fill from ``cal_in`` (word ``i`` in ``u_cal[i mod 2]``)
+     - prefetch reads in FIFO order
+   * - ``u_lag0``, ``u_lag1``
+     - update write (fixed), fill from ``lag_in`` in other cycles
+     - network read, then update read, then drain read, by priority
+   * - ``u_act0``
+     - write of the current row (fixed), read of row ``y`` in other cycles
+     - deselected
+   * - ``u_act1``
+     - write of row ``y`` copied from ``u_act0`` (fixed), read of row
+       ``y-1`` in other cycles
+     - deselected
+   * - ``u_dly0``, ``u_dly1``
+     - write (fixed), read one row later in other cycles
+     - deselected
+
+Lag ring
+~~~~~~~~
+
+Lag word ``j`` of a frame stream (counting across frames) lives at ring
+index ``j mod 1024``, in macro ``j mod 2`` at address ``(j mod 1024) >> 1``.
+Each word sees five accesses in this order: fill, update read, update
+write, network read one row later, and drain. A word is filled only after
+the word 1024 places earlier has been drained; it is update-read only after
+its fill has been written; it is network-read only after its update write;
+it is drained only after its network read. Since the network reads trail
+the update writes by one row (768 words), 256 ring words are shared by the
+fill's lead and the drain's backlog. No port writes an address in a cycle
+in which the other port reads it, because each access waits for the
+previous one's completion.
+
+Calibration FIFO
+~~~~~~~~~~~~~~~~
+
+Calibration word ``i`` lives at FIFO index ``i mod 1024``, in macro
+``u_cal[i mod 2]``. One word is consumed per west beat. The FIFO and its
+prefetch queue hold 1024 words at most.
+
+Line buffer and row delay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_act0`` holds the last complete row (four ``pn`` values a word, 384
+words), and ``u_act1`` the row before it. Word ``k`` of ``u_act0`` is read
+before the current row overwrites it, and the value read is written to
+``u_act1`` word ``k`` after ``u_act1`` word ``k`` has been read.
+``u_dly0`` and ``u_dly1`` form a ring of 1024 words of two ``cf`` values,
+interleaved on bit 0 of the word index, written at the transport register
+and read one row later for the output.
+
+North streams
+-------------
+
+Each north stream carries one word per transfer, marked ``sof`` on the
+first word of a frame. A frame uses ``1536 * FRAME_LINES`` calibration
+words and ``768 * FRAME_LINES`` lag words. ``lag_out`` marks the first
+drained word of each frame with ``lag_out_sof``.
+
+Alignment
+~~~~~~~~~
+
+A stream is aligned while its words arrive in frame order. A stream word
+marked ``sof`` at any index but the frame's first, or an unmarked word at
+the first index, sets ``CAL_ALIGN`` or ``LAG_ALIGN`` and aborts (see
+`Errors and aborts`_). After an abort or reset a stream is unaligned: every
+word in the FIFO or ring is dropped, and the block accepts and drops
+arriving words until one marked ``sof``, which it keeps as the first word
+of the next frame. A stream is armed when the next word to be consumed is
+marked ``sof``.
+
+Stall limits
+~~~~~~~~~~~~
+
+The calibration FIFO gains at most one word per cycle and the pipe takes one
+per west beat, so lead lost in a stall is regained only in line and frame
+gaps. Count, from the last cycle in which ``cal_in_ready`` was low, the
+west beats minus the calibration words accepted. No underrun happens while
+this count stays below 1000. A single ``cal_in`` stall of 1100 west beats
+after the FIFO was full underruns.
+
+The lag ring needs one word per two west beats and may fill and drain at one
+word per cycle. From the second row of a frame on, no lag underrun or drain
+overrun happens while ``lag_in`` valid low and ``lag_out`` ready low each
+last at most 400 cycles in any 1600 and do not overlap. A single stall of
+600 cycles on either stream in a row without gaps underruns
+(``LAG_UNDERRUN``) or overruns (``DRAIN_OVERRUN``).
+
+Frame start
+-----------
+
+A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
+``clk``) is set, the core is idle, and both north streams are armed. A
+``sof`` at any other time starts no frame, and the beats up to the next
+``sof`` are dropped. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED`` is set.
+The one exception is a ``sof`` while the previous frame's flush is pending
+or running, which is a frame gap error.
+
+Errors and aborts
+-----------------
+
+Each of these abandons the frame in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - status bit
+   * - valid low between ``sol`` and ``eol``; a line of other than 1536
+       pixels; ``sol`` or ``eol`` misplaced
+     - ``LINE_ERROR``
+   * - ``eof`` on a line other than the last; no ``eof`` on the last pixel
+       of the last line; ``sof`` inside a frame
+     - ``FRAME_ERROR``
+   * - ``sof`` before the end of the previous flush plus 3 cycles
+     - ``GAP_ERROR``
+   * - no calibration word when a pixel needs it
+     - ``CAL_UNDERRUN``
+   * - no lag word when the update needs it, the slot having been drained
+     - ``LAG_UNDERRUN``
+   * - no lag word when the update needs it, the slot not yet drained
+     - ``DRAIN_OVERRUN``
+   * - misplaced ``sof`` mark on ``cal_in`` or ``lag_in``
+     - ``CAL_ALIGN``, ``LAG_ALIGN``
+   * - ``ENABLE`` falls, or ``aresetn`` asserts
+     - none
+   * - ``rst_n`` asserts
+     - all status cleared
+
+An abort takes effect at the next clock edge. ``pix_out_valid`` is low from
+that edge on. The pipeline's valid bits, the calibration FIFO, the lag ring
+and the line buffers are emptied, and both input streams become unaligned.
+``lag_out_valid`` falls at that edge, withdrawing a word that had not been
+taken, and the words of the abandoned frame that were not drained are lost.
+The core is idle again 8 cycles after the abort and accepts the next frame
+when the streams are armed.
+
+Clocks
+------
+
+``clk`` (12.5 ns) clocks the core and every macro. ``aclk`` (25 ns) clocks
+the AXI4-Lite slave and the register file. ``aclk`` is divided by two from
+the source of ``clk`` outside the block, and each rising edge of ``aclk``
+falls on a rising edge of ``clk`` within the offset that the integration
+notes allow (0.25 ns either way at the ports). Paths between the clocks are
+timed as synchronous paths, and that offset is part of both setup and hold
+sign-off.
+
+Configuration is static while a frame runs, because network and correction
+registers take writes only when ``ENABLE`` is clear and the core is idle.
+The core sees ``ENABLE`` through one two-flop synchronizer in ``clk``,
+cleared at once by ``aresetn``. Status bits and the frame counter are kept
+in ``clk`` and read by ``aclk`` directly.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears the core, the FIFO and ring pointers, status and the frame
+       counter; ``cal_in_ready``, ``lag_in_ready``, ``lag_out_valid`` and
+       ``pix_out_valid`` are low from the assertion until at least 2 cycles
+       after release
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - returns the register file to its reset values and holds every AXI
+       ready and valid output low until 2 ``aclk`` cycles after release;
+       the core sees ``ENABLE`` fall at once and abandons any frame in
+       flight
+
+Both resets assert asynchronously and release through their own
+``ipp_reset_sync``. ``rst_n`` alone leaves the register file and AXI
+transfers untouched; reads of status then return the reset values.
+``aresetn`` alone leaves status and the frame counter as they were. The
+lengths cover the two synchronizer stages and one handshake cycle, in the
+slower clock of the domain.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``clk`` 12.5 ns, ``aclk`` 25 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``aclk`` both 50 ns, in phase
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Every flip-flop is a scan flip-flop on one of eight chains, which do not mix
+clocks. ``test_mode`` makes every clock gate transparent and holds the
+synchronized resets inactive.
+
+Unit interfaces
+---------------
+
+Cycle numbers follow the stage table: cycle ``k`` holds a value in a
+register loaded at the end of cycle ``k - 1``. Signals named ``*_valid``
+are high for exactly one cycle per item. ``abort`` is a one-cycle pulse
+from ``ipp_frame`` that every unit takes as a synchronous clear of its
+valid bits, queues and pointers as the abort rules say.
+
+.. list-table:: Beat streams
+   :header-rows: 1
+
+   * - stream
+     - cycle
+     - from, to
+     - signals
+   * - west beat
+     - 1
+     - ``ipp_frame`` to ``ipp_correct``
+     - ``w_valid`` (pixel of an accepted frame), ``w_flush`` (virtual beat
+       of the flush row), ``w_data[15:0]``, ``w_col[10:0]``,
+       ``w_row_first``, ``w_row_last``
+   * - calibration head
+     - 1
+     - ``ipp_cal_fifo`` to ``ipp_correct``
+     - ``cal_head[31:0]``, ``cal_head_valid``; popped by ``w_valid``
+   * - transport
+     - 8
+     - ``ipp_correct`` to ``ipp_lag``, ``ipp_window``, ``ipp_row_delay``
+     - ``t_valid``, ``t_flush``, ``t_cf[15:0]``, ``t_col[10:0]``,
+       ``t_row_first``, ``t_row_last``
+   * - window
+     - 10
+     - ``ipp_window`` to ``ipp_layer1``
+     - ``win_valid``, ``win_pix[71:0]`` (tap ``t`` in bits
+       ``8t+7:8t``, signed), ``win_lag[7:0]`` (``ln``, signed)
+   * - hidden
+     - 13
+     - ``ipp_layer1`` to ``ipp_layer2``
+     - ``h_valid``, ``h[8*C1-1:0]`` (channel ``c`` in bits ``8c+7:8c``,
+       0 to 127)
+   * - residual
+     - 16
+     - ``ipp_layer2`` to ``ipp_output``
+     - ``r_valid``, ``rn[31:0]``, ``rl[31:0]``
+   * - delayed pixel
+     - 18
+     - ``ipp_row_delay`` to ``ipp_output``
+     - ``d_valid``, ``d_cf[15:0]``, ``d_sof``, ``d_eof``, ``d_sol``,
+       ``d_eol``
+   * - east
+     - 20
+     - ``ipp_output`` to the ports
+     - ``pix_out_*``
+
+``ipp_window`` makes the emission: a transport beat of row ``r >= 1`` or of
+the flush at column ``x >= 1`` emits column ``x - 1`` of the row above it,
+and the cycle after a transport beat at column 1535 emits column 1535. The
+emission of ``(x, y)`` loads the window register one cycle after
+``cf(x+1, y+1)`` stood in the transport register and gives ``win_valid``
+in cycle 10. ``ipp_row_delay`` follows the same emission and gives the
+delayed pixel and its flags in cycle 18. ``ipp_lag`` gives ``ln`` to the
+window in cycle 10.
+
+.. list-table:: Status and control
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``enable``
+     - ``ipp_sync2`` to ``ipp_frame``, ``ipp_output``
+     - ``CTRL.ENABLE`` in ``clk``, cleared at once by ``aresetn``
+   * - ``cal_armed``, ``lag_armed``
+     - ``ipp_cal_fifo``, ``ipp_lag`` to ``ipp_frame``
+     - the stream's next word is marked ``sof``
+   * - ``cal_underrun``, ``cal_align_err``
+     - ``ipp_cal_fifo`` to ``ipp_frame``
+     - one-cycle events
+   * - ``lag_underrun``, ``drain_overrun``, ``lag_align_err``
+     - ``ipp_lag`` to ``ipp_frame``
+     - one-cycle events
+   * - ``abort``, ``frame_start``
+     - ``ipp_frame`` to all core units
+     - one-cycle pulses
+   * - ``out_eof``
+     - ``ipp_output`` to ``ipp_frame``
+     - the last pixel of a frame left the east port
+   * - ``status[17:0]``, ``frame_count[31:0]``, ``idle``
+     - ``ipp_frame`` to ``ipp_regs``
+     - kept in ``clk``
+   * - ``status_clear[17:0]``
+     - ``ipp_regs`` to ``ipp_frame``
+     - write-1-to-clear bits, a register in ``aclk``
+   * - ``cfg_*``
+     - ``ipp_regs`` to core units
+     - register fields, static while a frame runs
