@@ -31,7 +31,7 @@ Pixel source
 ------------
 
 Each line is 1536 pixels with ``pix_in_valid`` high on every cycle from
-``sol`` to ``eol``. The line gap should be the same within a frame,
+``sol`` to ``eol``. The line gap must be the same within a frame,
 because a changed gap moves the latency of the row before it and sets
 ``LINE_GAP_CHANGED``. The next ``sof`` must come at least ``G + 1540``
 cycles after ``eof``. At 15 frames/s a frame of 3072 lines allows a line
@@ -46,16 +46,23 @@ one lag word per two pixels, and takes the updated lag words back on
 
 - mark the first word of each frame on ``cal_in`` and ``lag_in`` with
   ``sof``, and no other word;
+- deliver each frame's first 1024 calibration words and first 512 lag
+  words before the frame's ``sof`` on ``pix_in``, so that both streams are
+  armed when it arrives;
 - keep each stream ahead of the pixels, within the stall limits of the
   specification (calibration: west beats minus words accepted since the
-  FIFO was last full below 1000; lag: at most 400 cycles of valid low on
-  ``lag_in`` or ready low on ``lag_out`` in any 1600);
+  FIFO was last full below 1000; lag: cycles of valid low on ``lag_in`` and
+  of ready low on ``lag_out`` together at most 400 in any 1600);
+- stream the words of every frame that the pixel source sends, in order.
+  The block drops the words of frames that it drops or abandons, and a
+  frame whose words come late takes the next frame's place, which no
+  status bit shows;
 - write each frame's ``lag_out`` words back in order, starting at the word
   marked ``lag_out_sof``;
 - after an abort, go on streaming. The block drops words up to the next
   word marked ``sof`` and starts the next frame for which both streams are
   armed. A frame whose ``sof`` arrives before the streams are armed is
-  dropped and ``FRAME_DROPPED`` is set.
+  dropped, with its words, and ``FRAME_DROPPED`` is set.
 
 Output formatter
 ----------------

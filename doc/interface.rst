@@ -258,6 +258,8 @@ cycle per request. ``BRESP`` and ``RRESP`` are OKAY (0) or SLVERR (2).
    * - write of a protected register while ``CTRL.ENABLE`` is clear and
        the core is idle
      - OKAY, bytes with ``WSTRB`` set are written
+   * - write of ``FRAME_LINES`` with a value outside 2 to 4095
+     - SLVERR, no change
    * - write of an unmapped address
      - SLVERR, no change
 

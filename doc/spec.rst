@@ -55,16 +55,16 @@ from ``G`` sets ``STATUS.LINE_GAP_CHANGED`` and the frame goes on, but the
 latency of the pixels around that gap moves with it (see `Latency`_).
 
 After the last line the block inserts a flush of the last row: 1536
-virtual beats at one per cycle, starting ``G`` cycles after the cycle that
-carried ``eof``, so that the flush starts where line ``FRAME_LINES`` would
-have started. The next frame's ``sof`` must arrive at least ``G + 1540``
-cycles after the ``eof`` cycle. The flush then ends at least 3 cycles
-before it.
+virtual beats at one per cycle. With ``eof`` in cycle ``e``, flush beat
+``x`` falls in cycle ``e + G + 1 + x``, which is where line
+``FRAME_LINES`` would have started. The next frame's ``sof`` must arrive
+no earlier than cycle ``e + G + 1540``, 3 cycles after the last flush
+beat. A frame may start while the pipeline still emits the last row.
 
 At 15 frames/s a frame period is 5,333,333 cycles. A frame of 3072 lines
 with line gap ``G`` and the minimum frame gap takes
 ``3072 * (1536 + G) + G + 1540`` cycles, so ``G`` may be up to 199 cycles
-(5,333,185 cycles).
+(5,331,659 cycles). ``G`` = 200 would take 5,334,732 cycles.
 
 Data flow
 ---------
@@ -265,7 +265,12 @@ Every pixel of a frame has the latency ``P + 20``, where ``P`` is the
 distance from the start of its line to the start of the next line, or to
 the start of the flush for the last line. With a constant line gap the
 latency is the same for every pixel of the frame. A changed line gap moves
-the latency of the row before it.
+the latency of the row before it, so the pixel source must keep the gap
+constant within a frame.
+
+The limit of one row plus 22 cycles counts one row as one line period
+(1536 pixel times at the panel's pixel rate). ``P + 20`` meets it at every
+line gap, and equals 1556 cycles with no line gap.
 
 Memories
 --------
@@ -357,10 +362,18 @@ A stream is aligned while its words arrive in frame order. A stream word
 marked ``sof`` at any index but the frame's first, or an unmarked word at
 the first index, sets ``CAL_ALIGN`` or ``LAG_ALIGN`` and aborts (see
 `Errors and aborts`_). After an abort or reset a stream is unaligned: every
-word in the FIFO or ring is dropped, and the block accepts and drops
-arriving words until one marked ``sof``, which it keeps as the first word
-of the next frame. A stream is armed when the next word to be consumed is
-marked ``sof``.
+word of the abandoned frame in the FIFO or ring is dropped, up to the
+first word marked ``sof``. Words from that one on are kept. If no such word
+is stored, the block accepts and drops arriving words until one marked
+``sof``, which it keeps as the first word of the next frame. After reset a
+stream holds nothing and waits for a word marked ``sof`` in the same way.
+
+The calibration stream is armed when its next word is marked ``sof`` and
+the FIFO holds 1024 words. The lag stream is armed when its next word is
+marked ``sof`` and 512 words of that frame are in the ring. When a frame is
+dropped (see `Frame start`_), each stream whose next word is marked ``sof``
+drops that frame's words, up to the next word marked ``sof``. A stream whose
+next word is not marked ``sof`` is left as it is.
 
 Stall limits
 ~~~~~~~~~~~~
@@ -373,11 +386,11 @@ this count stays below 1000. A single ``cal_in`` stall of 1100 west beats
 after the FIFO was full underruns.
 
 The lag ring needs one word per two west beats and may fill and drain at one
-word per cycle. From the second row of a frame on, no lag underrun or drain
-overrun happens while ``lag_in`` valid low and ``lag_out`` ready low each
-last at most 400 cycles in any 1600 and do not overlap. A single stall of
-600 cycles on either stream in a row without gaps underruns
-(``LAG_UNDERRUN``) or overruns (``DRAIN_OVERRUN``).
+word per cycle. No lag underrun or drain overrun happens while the cycles
+with ``lag_in`` valid low and the cycles with ``lag_out`` ready low add up
+to at most 400 in any 1600 cycles, counted together. A single stall of 600
+cycles on either stream in a row without gaps, from the second row of a
+frame on, underruns (``LAG_UNDERRUN``) or overruns (``DRAIN_OVERRUN``).
 
 Frame start
 -----------
@@ -386,8 +399,11 @@ A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
 ``clk``) is set, the core is idle, and both north streams are armed. A
 ``sof`` at any other time starts no frame, and the beats up to the next
 ``sof`` are dropped. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED`` is set.
-The one exception is a ``sof`` while the previous frame's flush is pending
-or running, which is a frame gap error.
+The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
+previous frame, which is a frame gap error: the previous frame is abandoned
+and the new one is dropped. A frame may start while the pipeline still
+emits the previous frame's last row, so frames at the minimum gap are all
+taken.
 
 Errors and aborts
 -----------------
@@ -405,7 +421,8 @@ Each of these abandons the frame in flight.
    * - ``eof`` on a line other than the last; no ``eof`` on the last pixel
        of the last line; ``sof`` inside a frame
      - ``FRAME_ERROR``
-   * - ``sof`` before the end of the previous flush plus 3 cycles
+   * - ``sof`` earlier than cycle ``e + G + 1540`` after the previous
+       ``eof``
      - ``GAP_ERROR``
    * - no calibration word when a pixel needs it
      - ``CAL_UNDERRUN``
@@ -421,8 +438,9 @@ Each of these abandons the frame in flight.
      - all status cleared
 
 An abort takes effect at the next clock edge. ``pix_out_valid`` is low from
-that edge on. The pipeline's valid bits, the calibration FIFO, the lag ring
-and the line buffers are emptied, and both input streams become unaligned.
+that edge on. The pipeline's valid bits and the line buffers are emptied,
+and the north streams drop the abandoned frame's words as `Alignment`_
+says.
 ``lag_out_valid`` falls at that edge, withdrawing a word that had not been
 taken, and the words of the abandoned frame that were not drained are lost.
 The core is idle again 8 cycles after the abort and accepts the next frame
@@ -441,9 +459,19 @@ sign-off.
 
 Configuration is static while a frame runs, because network and correction
 registers take writes only when ``ENABLE`` is clear and the core is idle.
-The core sees ``ENABLE`` through one two-flop synchronizer in ``clk``,
-cleared at once by ``aresetn``. Status bits and the frame counter are kept
-in ``clk`` and read by ``aclk`` directly.
+The core sees ``ENABLE`` through one two-flop synchronizer in ``clk``, reset
+by the core reset. ``aresetn`` clears ``ENABLE`` at once in ``aclk``, so the
+core sees it fall within two ``clk`` edges and ``pix_out_valid`` is low from
+the fourth ``clk`` edge after ``aresetn`` asserts. A weight that ``aresetn``
+clears reaches the east register no earlier than that edge, so no east
+pixel carries a reset weight.
+
+Status bits and the frame counter are kept in ``clk`` and read by ``aclk``
+directly. A write of 1 to a status bit clears it in one ``clk`` cycle, the
+first of the ``aclk`` cycle that carries the clear, so an event in the
+second ``clk`` cycle is kept. A read that meets the assertion of ``rst_n``
+may return any mix of old and reset bits of ``STATUS`` and
+``FRAME_COUNT``.
 
 Resets
 ------
