@@ -159,3 +159,100 @@ A second reading of the plan against the requirements gave five cases.
        source latency in setup and hold, and the integration notes make it
        a chip-level requirement.
      - sign-off timing in ``func`` at every corner
+
+Specification review
+--------------------
+
+The specification changes parts of the plan (prefetched reads, a
+programmable frame height, arming of the north streams, ready inputs that
+steer their channel in the same cycle, the ``aclk`` port offset). It was
+reviewed against the requirements and the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - high
+     - Read as 1536 cycles, the latency limit is missed by ``P + 20`` at
+       every line gap of 3 or more (1755 cycles at a gap of 199).
+     - One row is one line period (1536 pixel times at the panel's rate),
+       so the limit is ``P + 22`` and ``P + 20`` meets it. A changed line
+       gap is a duty of the pixel source.
+     - ``gaps`` (latency of every pixel against ``P + 20``)
+   * - DR-18
+     - high
+     - A frame at the minimum gap met a core still emitting the last row,
+       so it was dropped and every second frame was lost.
+     - A frame may start once the flush beats are done. ``IDLE`` for
+       register writes still waits for an empty pipeline.
+     - ``workload``, ``frame_gap``
+   * - DR-19
+     - high
+     - Stalls of 400 cycles on ``lag_out`` and then on ``lag_in``, each
+       within its own limit, underran at cycle 512.
+     - The limit counts the low cycles of both streams together, at most
+       400 in any 1600.
+     - ``stalls``
+   * - DR-20
+     - medium
+     - The calibration stream armed on its first word, so a controller
+       stall right after it underran at once.
+     - The calibration stream arms with a full FIFO and the lag stream
+       with 512 words of the frame.
+     - ``stalls``, ``resets``
+   * - DR-21
+     - medium
+     - A status clear held for two ``clk`` cycles erased an event in the
+       second one.
+     - The clear acts in the first ``clk`` cycle only.
+     - ``events``
+   * - DR-22
+     - medium
+     - ``aresetn`` cleared the ``ENABLE`` synchronizer asynchronously, so
+       ``clk`` logic saw it fall mid-cycle. A read could meet ``rst_n``.
+     - The synchronizer is reset by the core reset only. The outcome of a
+       read that meets ``rst_n`` is stated.
+     - ``weights`` (``aresetn`` in mid-frame), ``resets``
+   * - DR-23
+     - medium
+     - About 720 configuration wires would cross the 150 um south gap.
+     - None needed in the plan: ``ipp_regs`` stands in the band above the
+       gap, and only the AXI port signals pass through it.
+     - global route after placement
+   * - DR-24
+     - low
+     - The flush started one cycle early and the frame gap error did not
+       match the stated minimum.
+     - Flush beat ``x`` in cycle ``e + G + 1 + x``. ``GAP_ERROR`` for a
+       ``sof`` before ``e + G + 1540``.
+     - ``frame_gap``
+   * - DR-25
+     - low
+     - The frame period figure was wrong.
+     - Corrected to 5,331,659 cycles at a gap of 199.
+     - none (arithmetic)
+   * - DR-26
+     - low
+     - ``FRAME_LINES`` of 0 or 1 was accepted.
+     - SLVERR and no change outside 2 to 4095.
+     - ``axi``
+   * - DR-27
+     - low
+     - An abort in the frame gap emptied the next frame's stored words, so
+       that frame was lost too.
+     - An abort keeps stored words from the first one marked ``sof``.
+     - ``aborts``
+   * - DR-28
+     - medium
+     - The SRAM inputs need about 0.7 ns of hold at the fast corner and
+       give address pins a 0.04 ns slew limit that no cell meets. Both
+       figures rest on the typical-only model.
+     - Hold repair at the macro pins. The slew limit is listed as a macro
+       pin limit with its reason, and the figures are marked as estimates.
+     - sign-off timing (hold at ff), ``electrical``
