@@ -1,0 +1,74 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set track_file $platform_dir/make_tracks.tcl
+set rc_file $platform_dir/setRC.tcl
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site_name unithd
+set top_module ipp
+set thread_count 4
+
+# floorplan
+set target_utilization 0.46
+set die_aspect 2.0
+set core_margin 10.0
+
+# macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set north_row {u_cal0 u_cal1 u_lag0 u_lag1}
+set south_row_west {u_act0 u_act1}
+set south_row_east {u_dly0 u_dly1}
+set macro_spacing 60.0
+set south_gap 150.0
+set north_band 40.0
+set south_band 20.0
+set north_port 1
+set south_port 0
+set macro_pitch_y 6.9
+set macro_top_offset 0.8
+set macro_halo 2.0
+
+# pins
+set pin_layer_hor met3
+set pin_layer_ver met2
+set west_pins {pix_in_*}
+set east_pins {pix_out_*}
+set cal_pins {cal_in_*}
+set cal_macros {u_cal0 u_cal1}
+set lag_pins {lag_in_* lag_out_*}
+set lag_macros {u_lag0 u_lag1}
+set south_pins {clk aclk rst_n aresetn test_mode scan_en scan_in* scan_out* s_axi_*}
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set cell_power_pins {VPWR VPB}
+set cell_ground_pins {VGND VNB}
+set macro_power_pin vccd1
+set macro_ground_pin vssd1
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 55.2
+set met4_offset 27.6
+set met5_width 1.6
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_band 40.0
+
+# placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.55
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set tie_padding 1
+set worst_paths 20
