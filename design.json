@@ -1,0 +1,45 @@
+{
+  "top": "ipp",
+  "files": [
+    "rtl/ipp_sync2.sv",
+    "rtl/ipp_reset_sync.sv",
+    "rtl/ipp_clock_gate.sv",
+    "rtl/ipp_sram.sv",
+    "rtl/ipp_mul16.sv",
+    "rtl/ipp_frame.sv",
+    "rtl/ipp_cal_fifo.sv",
+    "rtl/ipp_correct.sv",
+    "rtl/ipp_lag.sv",
+    "rtl/ipp_window.sv",
+    "rtl/ipp_row_delay.sv",
+    "rtl/ipp_layer1.sv",
+    "rtl/ipp_layer2.sv",
+    "rtl/ipp_output.sv",
+    "rtl/ipp_regs.sv",
+    "rtl/ipp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "aclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "aresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ipp_tb",
+    "files": ["tb/ipp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ipp_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ipp.sdc"]},
+  "goal": {"figure": "bench_throughput_mpix_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

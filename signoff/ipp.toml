@@ -1,0 +1,55 @@
+include = "signoff/ipp.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/synth/ipp.v"
+def = "build/place/ipp.def"
+gds = "build/final/ipp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ipp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipp.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM's typical view limits slew on its address and mask pins to 0.04 ns, which no cell of the kit can drive; these pins are held to the SDC's 1.0 ns data limit"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; function holds both test controls low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift test_mode holds every synchronized reset inactive, and the synchronizer flops shift as members of their chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "register file reset pin, released through u_rst_axi in aclk and u_rst_cfg in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_enable*"]
+to = ["u_enable_sync.*"]
+modes = ["func"]
+reason = "CTRL.ENABLE reaches the core only through the two-flop synchronizer u_enable_sync"
