@@ -64,3 +64,4 @@ puts [read $report]
 close $report
 
 save_stage place
+write_verilog $layout_dir/place.v

@@ -54,7 +54,7 @@ proc data_source {net} {
     if {[regexp {__conb_} $master]} {
       return constant
     }
-    if {![regexp {__(buf|clkbuf)_} $master]} {
+    if {![regexp {__(clk)?(buf|inv)_} $master]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -222,3 +222,4 @@ foreach chain $chains {
 }
 
 save_stage scan_stitch
+write_verilog $layout_dir/scan_stitch.v

@@ -29,6 +29,7 @@ set south_port 0
 set macro_pitch_y 6.9
 set macro_top_offset 0.8
 set macro_halo 2.0
+set macro_pin_reach 10.0
 
 # pins
 set pin_layer_hor met3

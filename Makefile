@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NETLIST ?= build/synth/ipp.v
+SDC ?= constraints/ipp.sdc
+LAYOUT_DIR ?= build/layout
+KIT_DIR ?= build/kit
+SRAM_LIB ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+include tools/tools.mk
+
+export NETLIST SDC LAYOUT_DIR SRAM_LIB
+
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB)
+
+.PHONY: all floorplan place ci-place check-floorplan-case clean-layout FORCE
+all: place
+
+# run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# A stage is redone when the content of its inputs changes: its stamp holds their
+# checksums and is rewritten only when they differ.
+define stage
+$(LAYOUT_DIR)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/$(1).tcl $(FLOW_COMMON) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
+	$$(PNR_BATCH) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+	@test -s $$@
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST)))
+$(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb))
+$(eval $(call stage,pdn,$(LAYOUT_DIR)/pins.odb))
+$(eval $(call stage,scan_replace,$(LAYOUT_DIR)/pdn.odb))
+$(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_replace.odb $(SDC)))
+$(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
+$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC)))
+
+floorplan: $(LAYOUT_DIR)/pdn.odb
+
+place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_floorplan.rpt
+
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+	@test -s $@
+
+$(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/$*.def \
+	  --report $(LAYOUT_DIR)/$*_macro_pins.rpt | tee $@.new
+	mv $@.new $@
+
+# CI: through global placement and stitching, checked in both modes
+ci-place: $(LAYOUT_DIR)/scan_stitch_floorplan.rpt check-floorplan-case
+	SIGNOFF_MODE=func $(PNR_BATCH) flow/ci_checks.tcl 2>&1 | tee $(LAYOUT_DIR)/ci_func.log
+	SIGNOFF_MODE=shift $(PNR_BATCH) flow/ci_checks.tcl 2>&1 | tee $(LAYOUT_DIR)/ci_shift.log
+
+# the floorplan check must reject a layout that breaks each of its rules
+check-floorplan-case:
+	@mkdir -p $(LAYOUT_DIR)
+	$(PYTHON) scripts/check_floorplan.py --floorplan tests/cases/floorplan_broken/floorplan.def \
+	  --placed tests/cases/floorplan_broken/placed.def > $(LAYOUT_DIR)/floorplan_broken.log; test $$? -eq 1
+	@for group in utilization outline macros orientation keep-outs pins layers "pin reach" chains; do \
+	  grep -q "^FAIL $$group:" $(LAYOUT_DIR)/floorplan_broken.log || { echo "no $$group failure on the broken case"; exit 1; }; \
+	done
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
