@@ -65,3 +65,6 @@ close $report
 
 save_stage place
 write_verilog $layout_dir/place.v
+
+# trial global route for congestion only; the saved stage has no routes
+global_route -verbose -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt
