@@ -1,0 +1,51 @@
+included_goal := $(.DEFAULT_GOAL)
+
+THREADS ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SDC ?= constraints/ipp.sdc
+LAYOUT_DIR ?= build/layout
+
+KIT_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_KIT_LIB ?= $(KIT_LIB_DIR)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF ?= $(KIT_LIB_DIR)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SC_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# synthesis
+SYNTH_DIR ?= build/synth
+SYNTH = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) \
+	SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth.tcl
+
+$(SYNTH_DIR)/ipp.v: $(RTL_FILES) $(SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $@
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/ipp.v
+
+# place and route
+PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation
+SIM = poppy sim --top ipp_tb
+
+# equivalence
+# scan_out is tied low in the RTL and driven by the chains after layout, so
+# it is left out of both sides, and function holds both test controls low
+EQUIV_DIR ?= build/equiv
+PLACED_NETLIST ?= $(LAYOUT_DIR)/place.v
+EQUIV = python3 tools/equiv.py --lib $(SLOW_LIB) --lib $(SRAM_KIT_LIB) --clock clk --clock aclk \
+	--hold scan_en=0 --hold test_mode=0 --remove scan_out --threads $(THREADS) --budget 5400
+
+.PHONY: equiv equiv-place
+equiv: $(SYNTH_DIR)/ipp.v
+	$(EQUIV) --netlist $< --hints $(SYNTH_DIR)/hints --work $(EQUIV_DIR)/synth $(RTL_FILES)
+
+equiv-place: $(PLACED_NETLIST)
+	$(EQUIV) --netlist $< --hints $(SYNTH_DIR)/hints --work $(EQUIV_DIR)/place $(RTL_FILES)
+
+# the including Makefile keeps its own default goal
+.DEFAULT_GOAL := $(included_goal)
