@@ -122,7 +122,7 @@ foreach line [split [read $file] \n] {
     if {![regexp {^Endpoint (\S+), slack ([-0-9.]+)} $line -> endpoint slack]} continue
     set parts [split $endpoint /]
     set unit [expr {[llength $parts] > 2 ? [lindex $parts 0] : $top}]
-    if {![dict exists $slacks $unit] || $slack < [dict get $slacks $unit]} {
+    if {![dict exists $slacks $unit] || double($slack) < double([dict get $slacks $unit])} {
         dict set slacks $unit $slack
     }
 }
