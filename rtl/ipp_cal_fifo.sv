@@ -19,7 +19,7 @@ module ipp_cal_fifo (
   localparam logic [10:0] LAST_COL = 11'd1535;
   localparam int QUEUE_DEPTH = 4;
 
-  function automatic logic [22:0] next_position(input logic [22:0] position, input logic [11:0] lines);
+  function automatic logic [22:0] next_position(input logic [22:0] position, input logic [11:0] last_row);
     logic [11:0] row;
     logic [10:0] col;
     {row, col} = position;
@@ -27,10 +27,16 @@ module ipp_cal_fifo (
       col = col + 11'd1;
     end else begin
       col = '0;
-      row = (row == lines - 12'd1) ? 12'd0 : row + 12'd1;
+      row = (row == last_row) ? 12'd0 : row + 12'd1;
     end
     return {row, col};
   endfunction
+
+  logic [11:0] last_row;
+
+  always_ff @(posedge clk) begin
+    last_row <= cfg_frame_lines - 12'd1;
+  end
 
   // input capture
   logic [31:0] in_data;
@@ -77,7 +83,7 @@ module ipp_cal_fifo (
       fill_position <= '0;
     end else if (keep) begin
       aligned <= 1'b1;
-      fill_position <= next_position(checked ? fill_position : '0, cfg_frame_lines);
+      fill_position <= next_position(checked ? fill_position : '0, last_row);
     end else if (abort) begin
       aligned <= 1'b0;
       fill_position <= '0;
@@ -92,12 +98,12 @@ module ipp_cal_fifo (
   logic [2:0]  queue_count;
   logic        take;
   logic        issue;
-  logic [3:0]  queue_claim;
+  logic [2:0]  queue_claim;
 
   assign unread = write_index - read_index;
   assign take = pop && cal_head_valid;
-  assign queue_claim = {1'b0, queue_count} + {3'd0, pending[0]} + {3'd0, pending[1]} + {3'd0, pending[2]} - {3'd0, take};
-  assign issue = (unread != 11'd0) && !abort && (queue_claim < 4'(QUEUE_DEPTH));
+  assign queue_claim = queue_count + {2'd0, pending[0]} + {2'd0, pending[1]} + {2'd0, pending[2]};
+  assign issue = (unread != 11'd0) && !abort && ((queue_claim < 3'(QUEUE_DEPTH)) || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +204,7 @@ module ipp_cal_fifo (
     end else if (abort) begin
       pop_position <= '0;
     end else if (take) begin
-      pop_position <= next_position(pop_position, cfg_frame_lines);
+      pop_position <= next_position(pop_position, last_row);
     end
   end
 
@@ -207,19 +213,24 @@ module ipp_cal_fifo (
   // ready
   // Ready for the next cycle leaves room for a word already at the pins in
   // this cycle and one more in the next, because the port's valid may not
-  // steer it.
+  // steer it. Pops are left out of the sum to keep it off the pop path.
   logic [10:0] used;
-  logic [10:0] used_next;
+  logic [10:0] used_kept;
+  logic [11:0] used_bound;
 
-  assign used_next = abort ? {10'd0, keep} : used + {10'd0, keep} - {10'd0, take};
+  assign used_kept = used + {10'd0, keep};
+  assign used_bound = {1'b0, used_kept} + {11'd0, cal_in_ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
       cal_in_ready <= 1'b0;
+    end else if (abort) begin
+      used <= {10'd0, keep};
+      cal_in_ready <= 1'b1;
     end else begin
-      used <= used_next;
-      cal_in_ready <= ({1'b0, used_next} + {11'd0, cal_in_ready}) < 12'd1024;
+      used <= take ? used_kept - 11'd1 : used_kept;
+      cal_in_ready <= (used_bound < 12'd1024);
     end
   end
 

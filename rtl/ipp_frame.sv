@@ -82,7 +82,9 @@ module ipp_frame (
   logic        in_line;
   logic [15:0] gap_count;
   logic [15:0] gap_length;
+  logic [15:0] flush_delay;
   logic [2:0]  wait_count;
+  logic [11:0] last_row;
 
   logic col_last;
   logic row_last;
@@ -92,7 +94,7 @@ module ipp_frame (
   logic in_flight;
 
   assign col_last = (col == LAST_COL);
-  assign row_last = (row == cfg_frame_lines - 12'd1);
+  assign row_last = (row == last_row);
   assign running = (state == RUN);
   assign open = (state == IDLE) || (state == DRAIN);
   assign flush_pending = (state == GAP) || (state == FLUSH) || (state == GUARD);
@@ -142,6 +144,10 @@ module ipp_frame (
 
   assign gap_count_next = (gap_count == 16'hFFFF) ? gap_count : gap_count + 16'd1;
 
+  always_ff @(posedge clk) begin
+    last_row <= cfg_frame_lines - 12'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -150,6 +156,7 @@ module ipp_frame (
       in_line <= 1'b0;
       gap_count <= '0;
       gap_length <= '0;
+      flush_delay <= '0;
       wait_count <= '0;
     end else if (abort_request) begin
       state <= RECOVER;
@@ -179,6 +186,7 @@ module ipp_frame (
               end
               if (in_sol && row == 12'd1) begin
                 gap_length <= gap_count;
+                flush_delay <= gap_count - 16'd1;
               end
             end else if (!in_line) begin
               gap_count <= gap_count_next;
@@ -189,7 +197,7 @@ module ipp_frame (
         end
         GAP: begin
           gap_count <= gap_count_next;
-          if (gap_count_next == gap_length) begin
+          if (gap_count == flush_delay) begin
             state <= FLUSH;
           end
         end
