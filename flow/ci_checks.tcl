@@ -4,7 +4,7 @@ read_stage scan_stitch
 set block [ord::get_db_block]
 set failures {}
 
-# every object that the constraints name must exist; -quiet lookups are probes
+# every object that the constraints name must exist, except in -quiet lookups
 set ::unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command sdc_$command

@@ -66,5 +66,5 @@ close $report
 save_stage place
 write_verilog $layout_dir/place.v
 
-# trial global route for congestion only; the saved stage has no routes
+# trial global route for congestion, after the stage is saved without routes
 global_route -verbose -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt

@@ -39,7 +39,7 @@ proc clock_source {net} {
   }
 }
 
-# the data source of a register, through buffers
+# the data source of a register, through buffers and inverters
 proc data_source {net} {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
@@ -61,7 +61,7 @@ proc data_source {net} {
   }
 }
 
-# scan flops by clock domain; gated clocks count as their master
+# scan flops by clock domain, with gated clocks under their master
 set domain [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
