@@ -30,7 +30,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test controls
 if {$mode eq "shift"} {
-    # shift holds both test controls high: chains shift and gates are open
+    # shift holds scan_en high so that every chain shifts
     set_case_analysis 1 [get_ports scan_en]
     # test_mode opens every clock gate and holds the synchronized resets off
     set_case_analysis 1 [get_ports test_mode]
@@ -46,6 +46,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # derates
+# late cell delays carry 6% for aging on top of the 5% spread
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.11 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -102,6 +103,8 @@ if {$mode eq "shift"} {
     set_input_delay {*}$at_aclk -min 0.0 $axi_in
     set_output_delay {*}$at_aclk -max 12.5 $axi_out
     set_output_delay {*}$at_aclk -min 0.0 $axi_out
+    # the test ports carry no data in function, so a fifth of the period
+    # only keeps them constrained
     set_input_delay {*}$at_clk -max 2.5 $test_in
     set_input_delay {*}$at_clk -min 0.0 $test_in
 }
