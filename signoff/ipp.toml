@@ -21,13 +21,13 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM's typical view limits slew on its address and mask pins to 0.04 ns, which no cell of the kit can drive; these pins are held to the SDC's 1.0 ns data limit"
+reason = "the SRAM's typical view limits slew on its address and mask pins to 0.04 ns, which no cell of the kit can drive, so these pins are held to the SDC's 1.0 ns data limit"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; function holds both test controls low"
+reason = "scan flops and chains are added after synthesis, and function holds both test controls low"
 
 [[crossing]]
 scheme = "other"
@@ -47,9 +47,7 @@ from = ["aresetn"]
 modes = ["func"]
 reason = "register file reset pin, released through u_rst_axi in aclk and u_rst_cfg in clk"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cfg_enable*"]
-to = ["u_enable_sync.*"]
-modes = ["func"]
-reason = "CTRL.ENABLE reaches the core only through the two-flop synchronizer u_enable_sync"
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two byte-offset bits select nothing"
