@@ -61,32 +61,41 @@ module ipp_cal_fifo (
   end
 
   // alignment
+  // The first index of a frame is kept as a flag beside each position to
+  // keep the 23-bit compare off the fill and pop paths.
   // In the abort cycle the captured word is judged as if the stream were
   // already unaligned, so a sof word that meets the abort is kept.
   logic        aligned;
   logic [22:0] fill_position;
+  logic [22:0] fill_next;
+  logic        fill_first;
   logic        taken;
   logic        checked;
   logic        keep;
 
   assign taken = in_valid && in_ready;
   assign checked = aligned && !abort;
-  assign cal_align_err = taken && checked && (in_sof != (fill_position == '0));
+  assign cal_align_err = taken && checked && (in_sof != fill_first);
+  assign fill_next = next_position(checked ? fill_position : '0, last_row);
   assign keep = taken && (checked ? !cal_align_err : in_sof);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
       fill_position <= '0;
+      fill_first <= 1'b1;
     end else if (cal_align_err) begin
       aligned <= 1'b0;
       fill_position <= '0;
+      fill_first <= 1'b1;
     end else if (keep) begin
       aligned <= 1'b1;
-      fill_position <= next_position(checked ? fill_position : '0, last_row);
+      fill_position <= fill_next;
+      fill_first <= (fill_next == '0);
     end else if (abort) begin
       aligned <= 1'b0;
       fill_position <= '0;
+      fill_first <= 1'b1;
     end
   end
 
@@ -193,33 +202,50 @@ module ipp_cal_fifo (
 
   assign cal_head = queue[queue_head];
   assign cal_head_valid = (queue_count != 3'd0);
-  assign cal_underrun = pop && !cal_head_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_underrun <= 1'b0;
+    end else begin
+      cal_underrun <= pop && !cal_head_valid && !abort && !cal_underrun;
+    end
+  end
 
   // frame position of the head
   logic [22:0] pop_position;
+  logic [22:0] pop_next;
+  logic        pop_first;
+
+  assign pop_next = next_position(pop_position, last_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_position <= '0;
+      pop_first <= 1'b1;
     end else if (abort) begin
       pop_position <= '0;
+      pop_first <= 1'b1;
     end else if (take) begin
-      pop_position <= next_position(pop_position, last_row);
+      pop_position <= pop_next;
+      pop_first <= (pop_next == '0);
     end
   end
 
-  assign cal_armed = cal_head_valid && (pop_position == '0);
+  assign cal_armed = cal_head_valid && pop_first;
 
   // ready
   // Ready for the next cycle leaves room for a word already at the pins in
   // this cycle and one more in the next, because the port's valid may not
   // steer it. Pops are left out of the sum to keep it off the pop path.
+  // Sums are formed ahead and picked by keep and take, which come late.
   logic [10:0] used;
-  logic [10:0] used_kept;
-  logic [11:0] used_bound;
+  logic [10:0] used_up;
+  logic [10:0] used_down;
+  logic [1:0]  room;
 
-  assign used_kept = used + {10'd0, keep};
-  assign used_bound = {1'b0, used_kept} + {11'd0, cal_in_ready};
+  assign used_up = used + 11'd1;
+  assign used_down = used - 11'd1;
+  assign room = {1'b0, keep} + {1'b0, cal_in_ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,8 +255,16 @@ module ipp_cal_fifo (
       used <= {10'd0, keep};
       cal_in_ready <= 1'b1;
     end else begin
-      used <= take ? used_kept - 11'd1 : used_kept;
-      cal_in_ready <= (used_bound < 12'd1024);
+      if (keep && !take) begin
+        used <= used_up;
+      end else if (take && !keep) begin
+        used <= used_down;
+      end
+      case (room)
+        2'd0: cal_in_ready <= (used <= 11'd1023);
+        2'd1: cal_in_ready <= (used <= 11'd1022);
+        default: cal_in_ready <= (used <= 11'd1021);
+      endcase
     end
   end
 

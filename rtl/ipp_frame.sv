@@ -76,9 +76,14 @@ module ipp_frame (
   end
 
   // frame position
+  // The last column and row are kept as flags next to their counters to
+  // keep the compares off the west beat path. Row 0 is never the last row,
+  // because FRAME_LINES is at least 2.
   state_t      state;
   logic [10:0] col;
   logic [11:0] row;
+  logic        col_last;
+  logic        row_last;
   logic        in_line;
   logic [15:0] gap_count;
   logic [15:0] gap_length;
@@ -86,15 +91,11 @@ module ipp_frame (
   logic [2:0]  wait_count;
   logic [11:0] last_row;
 
-  logic col_last;
-  logic row_last;
   logic running;
   logic open;
   logic flush_pending;
   logic in_flight;
 
-  assign col_last = (col == LAST_COL);
-  assign row_last = (row == last_row);
   assign running = (state == RUN);
   assign open = (state == IDLE) || (state == DRAIN);
   assign flush_pending = (state == GAP) || (state == FLUSH) || (state == GUARD);
@@ -152,7 +153,9 @@ module ipp_frame (
     if (!rst_n) begin
       state <= IDLE;
       col <= '0;
+      col_last <= 1'b0;
       row <= '0;
+      row_last <= 1'b0;
       in_line <= 1'b0;
       gap_count <= '0;
       gap_length <= '0;
@@ -161,7 +164,9 @@ module ipp_frame (
     end else if (abort_request) begin
       state <= RECOVER;
       col <= '0;
+      col_last <= 1'b0;
       row <= '0;
+      row_last <= 1'b0;
       in_line <= 1'b0;
       wait_count <= '0;
     end else begin
@@ -172,16 +177,20 @@ module ipp_frame (
             if (in_valid) begin
               if (in_eol) begin
                 col <= '0;
+                col_last <= 1'b0;
                 in_line <= 1'b0;
                 gap_count <= '0;
                 if (row_last) begin
                   row <= '0;
+                  row_last <= 1'b0;
                   state <= (gap_length == 16'd0) ? FLUSH : GAP;
                 end else begin
                   row <= row + 12'd1;
+                  row_last <= (row + 12'd1 == last_row);
                 end
               end else begin
                 col <= col + 11'd1;
+                col_last <= (col == LAST_COL - 11'd1);
                 in_line <= 1'b1;
               end
               if (in_sol && row == 12'd1) begin
@@ -204,10 +213,12 @@ module ipp_frame (
         FLUSH: begin
           if (col_last) begin
             col <= '0;
+            col_last <= 1'b0;
             wait_count <= '0;
             state <= GUARD;
           end else begin
             col <= col + 11'd1;
+            col_last <= (col == LAST_COL - 11'd1);
           end
         end
         GUARD: begin
@@ -296,11 +307,25 @@ module ipp_frame (
   assign status = {sticky, 7'd0, idle};
 
   // frame counter
+  // The upper half steps on a registered carry flag, so neither half needs
+  // a 32-bit carry chain in one cycle.
+  logic out_eof_seen;
+  logic low_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_eof_seen <= 1'b0;
+      low_full <= 1'b0;
       frame_count <= '0;
-    end else if (out_eof) begin
-      frame_count <= frame_count + 32'd1;
+    end else begin
+      out_eof_seen <= out_eof;
+      if (out_eof_seen) begin
+        frame_count[15:0] <= frame_count[15:0] + 16'd1;
+        low_full <= (frame_count[15:0] == 16'hFFFE);
+        if (low_full) begin
+          frame_count[31:16] <= frame_count[31:16] + 16'd1;
+        end
+      end
     end
   end
 
