@@ -46,7 +46,7 @@ module ipp_window (
 
   logic above_first;
   logic tail_pending;
-  logic tail_pending_flush;
+  logic tail_flush;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -62,40 +62,9 @@ module ipp_window (
     end
 
   always_ff @(posedge clk)
-    tail_pending_flush <= t_flush;
+    tail_flush <= t_flush;
 
-  // cycle 9 registers
-  logic        load_q;
-  logic        emit_q;
-  logic        tail_q;
-  logic        tail_flush_q;
-  logic        flush_q;
-  logic        top_q;
-  logic [10:0] col_q;
-  logic [7:0]  pixel_q;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      load_q <= 1'b0;
-      emit_q <= 1'b0;
-      tail_q <= 1'b0;
-    end else if (abort) begin
-      load_q <= 1'b0;
-      emit_q <= 1'b0;
-      tail_q <= 1'b0;
-    end else begin
-      load_q <= load;
-      emit_q <= emit_main || tail_pending;
-      tail_q <= tail_pending;
-    end
-
-  always_ff @(posedge clk) begin
-    tail_flush_q <= tail_pending_flush;
-    flush_q      <= t_flush;
-    top_q        <= above_first;
-    col_q        <= t_col;
-    pixel_q      <= pixel;
-  end
+  wire emit = emit_main || tail_pending;
 
   // line buffer writes
   logic        store;
@@ -147,8 +116,8 @@ module ipp_window (
   logic [1:0]  middle_count;
   logic [1:0]  top_count;
 
-  wire middle_pop = load_q && col_q[1:0] == 2'd0;
-  wire top_pop    = middle_pop && !top_q;
+  wire middle_pop = load && t_col[1:0] == 2'd0;
+  wire top_pop    = middle_pop && !above_first;
 
   assign middle_read = !store && middle_available != 9'd0 && middle_reserved < 2'(QUEUE_DEPTH);
   assign top_read    = !copy && top_available != 9'd0 && top_reserved < 2'(QUEUE_DEPTH);
@@ -260,12 +229,12 @@ module ipp_window (
     end
 
   // new column with border rows
-  wire [1:0]  lane          = col_q[1:0];
+  wire [1:0]  lane          = t_col[1:0];
   wire [31:0] middle_source = lane == 2'd0 ? middle_queue[middle_head] : middle_word;
   wire [31:0] top_source    = lane == 2'd0 ? top_queue[top_head] : top_word;
   wire [7:0]  middle_pixel  = middle_source[8 * lane +: 8];
-  wire [7:0]  top_pixel     = top_q ? middle_pixel : top_source[8 * lane +: 8];
-  wire [7:0]  bottom_pixel  = flush_q ? middle_pixel : pixel_q;
+  wire [7:0]  top_pixel     = above_first ? middle_pixel : top_source[8 * lane +: 8];
+  wire [7:0]  bottom_pixel  = t_flush ? middle_pixel : pixel;
   wire [23:0] new_column    = {bottom_pixel, middle_pixel, top_pixel};
 
   // window shift, columns hold {bottom, middle, top}
@@ -273,19 +242,19 @@ module ipp_window (
   logic [23:0] center_column;
 
   always_ff @(posedge clk)
-    if (load_q) begin
+    if (load) begin
       left_column   <= center_column;
       center_column <= new_column;
     end
 
-  wire [23:0] left  = !tail_q && col_q == 11'd1 ? center_column : left_column;
-  wire [23:0] right = tail_q ? center_column : new_column;
+  wire [23:0] left  = !tail_pending && t_col == 11'd1 ? center_column : left_column;
+  wire [23:0] right = tail_pending ? center_column : new_column;
 
-  assign net_pop = emit_q;
-  assign net_col = tail_q ? LAST_COL : col_q - 11'd1;
+  assign net_pop = emit;
+  assign net_col = tail_pending ? LAST_COL : t_col - 11'd1;
 
   always_ff @(posedge clk)
-    if (emit_q) begin
+    if (emit) begin
       win_pix <= {right[23:16], center_column[23:16], left[23:16],
                   right[15:8], center_column[15:8], left[15:8],
                   right[7:0], center_column[7:0], left[7:0]};
@@ -306,11 +275,11 @@ module ipp_window (
       e_sol   <= 1'b0;
       e_eol   <= 1'b0;
     end else begin
-      e_valid <= emit_q;
-      e_sol   <= emit_q && !tail_q && col_q == 11'd1;
-      e_sof   <= emit_q && !tail_q && col_q == 11'd1 && top_q;
-      e_eol   <= tail_q;
-      e_eof   <= tail_q && tail_flush_q;
+      e_valid <= emit;
+      e_sol   <= emit_main && t_col == 11'd1;
+      e_sof   <= emit_main && t_col == 11'd1 && above_first;
+      e_eol   <= tail_pending;
+      e_eof   <= tail_pending && tail_flush;
     end
 
   assign win_valid = e_valid;
