@@ -246,7 +246,10 @@ reviewed against the requirements and the plan in the same way.
      - low
      - An abort in the frame gap emptied the next frame's stored words, so
        that frame was lost too.
-     - An abort keeps stored words from the first one marked ``sof``.
+     - None. Keeping the stored words would let a dropped frame's words
+       pass to the frame after it. An abort costs at most the frame in
+       flight and the next one, and a dropped frame aborts, so the streams
+       realign on the frame after.
      - ``aborts``
    * - DR-28
      - medium

@@ -54,15 +54,15 @@ one lag word per two pixels, and takes the updated lag words back on
   FIFO was last full below 1000; lag: cycles of valid low on ``lag_in`` and
   of ready low on ``lag_out`` together at most 400 in any 1600);
 - stream the words of every frame that the pixel source sends, in order.
-  The block drops the words of frames that it drops or abandons, and a
-  frame whose words come late takes the next frame's place, which no
-  status bit shows;
+  The block drops the words of frames that it drops or abandons. A frame
+  whose first words arrive after its ``sof`` on ``pix_in`` is dropped, but
+  its words are then taken for the next frame, which no status bit shows;
 - write each frame's ``lag_out`` words back in order, starting at the word
   marked ``lag_out_sof``;
 - after an abort, go on streaming. The block drops words up to the next
   word marked ``sof`` and starts the next frame for which both streams are
   armed. A frame whose ``sof`` arrives before the streams are armed is
-  dropped, with its words, and ``FRAME_DROPPED`` is set.
+  dropped with its words, and ``FRAME_DROPPED`` is set.
 
 Output formatter
 ----------------

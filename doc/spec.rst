@@ -362,18 +362,19 @@ A stream is aligned while its words arrive in frame order. A stream word
 marked ``sof`` at any index but the frame's first, or an unmarked word at
 the first index, sets ``CAL_ALIGN`` or ``LAG_ALIGN`` and aborts (see
 `Errors and aborts`_). After an abort or reset a stream is unaligned: every
-word of the abandoned frame in the FIFO or ring is dropped, up to the
-first word marked ``sof``. Words from that one on are kept. If no such word
-is stored, the block accepts and drops arriving words until one marked
-``sof``, which it keeps as the first word of the next frame. After reset a
-stream holds nothing and waits for a word marked ``sof`` in the same way.
+word in the FIFO or ring is dropped, and the block accepts and drops
+arriving words until one marked ``sof``, which it keeps as the first word
+of the next frame. After reset a stream waits for a word marked ``sof`` in
+the same way.
 
 The calibration stream is armed when its next word is marked ``sof`` and
 the FIFO holds 1024 words. The lag stream is armed when its next word is
-marked ``sof`` and 512 words of that frame are in the ring. When a frame is
-dropped (see `Frame start`_), each stream whose next word is marked ``sof``
-drops that frame's words, up to the next word marked ``sof``. A stream whose
-next word is not marked ``sof`` is left as it is.
+marked ``sof`` and 512 words of that frame are in the ring.
+
+Because an abort empties the streams, the words of the next frame that were
+already stored are lost with it, and that frame is dropped as well when its
+``sof`` finds the streams unarmed. An abort therefore costs at most the
+frame in flight and the one after it.
 
 Stall limits
 ~~~~~~~~~~~~
@@ -396,9 +397,12 @@ Frame start
 -----------
 
 A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
-``clk``) is set, the core is idle, and both north streams are armed. A
-``sof`` at any other time starts no frame, and the beats up to the next
-``sof`` are dropped. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED`` is set.
+``clk``) is set, no frame is in flight, the flush of the previous frame is
+done, the core is not recovering from an abort, and both north streams are
+armed. A ``sof`` at any other time starts no frame. The frame is dropped:
+its beats up to the next ``sof`` are ignored and the block aborts as for an
+error, so the north streams drop that frame's words. If ``ENABLE`` was set,
+``STATUS.FRAME_DROPPED`` is set.
 The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
 previous frame, which is a frame gap error: the previous frame is abandoned
 and the new one is dropped. A frame may start while the pipeline still
