@@ -116,7 +116,9 @@ module ipp_regs #(
   logic        writing;
   logic [WORDS-1:0] word_hit;
   logic        protected_hit;
+  logic        value_legal;
   logic        write_allowed;
+  logic [11:0] merged_lines;
 
   assign strobe_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
   assign unlocked = !cfg_enable && idle;
@@ -128,7 +130,11 @@ module ipp_regs #(
   end
 
   assign protected_hit = (word_hit != '0) || (write_word == RQ);
-  assign write_allowed = (write_word == CTRL) || (write_word == STATUS) || (protected_hit && unlocked);
+
+  // FRAME_LINES below 2 is refused like a locked write
+  assign merged_lines = (write_data[11:0] & strobe_mask[11:0]) | (cfg_frame_lines & ~strobe_mask[11:0]);
+  assign value_legal = !word_hit[0] || (merged_lines > 12'd1);
+  assign write_allowed = (write_word == CTRL) || (write_word == STATUS) || (protected_hit && unlocked && value_legal);
 
   // channel handshakes
   typedef enum logic [2:0] {
@@ -213,7 +219,7 @@ module ipp_regs #(
 
     // The gate also opens in reset, so that a simulator that sees no edge
     // on rst_n still clocks the reset value in.
-    assign load = (writing && unlocked && word_hit[slot]) || !rst_n;
+    assign load = (writing && unlocked && value_legal && word_hit[slot]) || !rst_n;
 
     ipp_clock_gate u_gate (
       .clk         (aclk),
