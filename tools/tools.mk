@@ -32,6 +32,10 @@ PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # simulation
 SIM = poppy sim --top ipp_tb
 
+# four-state checks of the RTL, and of netlists on the kit's functional cell models
+RESET_X_SIM = poppy sim --top reset_x_tb --threads $(THREADS)
+SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb --threads $(THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY=
+
 # equivalence
 # scan_out is tied low in the RTL and driven by the chains after layout, so
 # it is left out of both sides, and function holds both test controls low
