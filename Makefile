@@ -77,3 +77,36 @@ check-floorplan-case:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# own checks, beside the sign-off command
+CHECK_DIR ?= build/checks
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift_tb.sv --sim "$(SCAN_SHIFT_SIM)" \
+	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model $(SRAM_MODEL)
+RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
+	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
+
+.PHONY: check-scan check-reset-x check-own-faults
+
+check-scan:
+	@mkdir -p $(CHECK_DIR)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan | tee $(CHECK_DIR)/scan.rpt
+
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)
+	$(RESET_X) --work $(CHECK_DIR)/reset_x | tee $(CHECK_DIR)/reset_x.rpt
+
+# each check must reject its broken case, and for the reason that the case holds
+check-own-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	$(PYTHON) tests/cases/scan_broken/make_case.py $(SCAN_NETLIST) $(CHECK_DIR)/faults/scan_broken.v
+	$(SCAN_SHIFT) --netlist $(CHECK_DIR)/faults/scan_broken.v --work $(CHECK_DIR)/faults/scan \
+	  > $(CHECK_DIR)/faults/scan.rpt; status=$$?; cat $(CHECK_DIR)/faults/scan.rpt; test $$status -eq 1
+	grep -Eq '^ +[0-9]+ +[a-z/,]+ +[0-9]+ +(direct|inverted) .* FAIL$$' $(CHECK_DIR)/faults/scan.rpt
+	$(RESET_X) --replace rtl/ipp_reset_sync.sv=tests/cases/reset_x_broken/ipp_reset_sync.sv --work $(CHECK_DIR)/faults/reset_x \
+	  > $(CHECK_DIR)/faults/reset_x.rpt; status=$$?; cat $(CHECK_DIR)/faults/reset_x.rpt; test $$status -eq 1
+	grep -Eq '^[a-z_]+ +[0-9]+ +[1-9][0-9]* +[0-9.]+ FAIL$$' $(CHECK_DIR)/faults/reset_x.rpt
+	@echo "check-own-faults: every check rejected its broken case"
