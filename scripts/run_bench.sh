@@ -1,0 +1,55 @@
+#!/bin/sh
+# Build the testbench in Verilator and run every run of it from the project root.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 2
+build=build/tb/bench
+jobs=${JOBS:-4}
+
+runs="test=workload
+test=gaps
+test=stalls
+test=protocol
+test=aborts
+test=frame_gap
+test=weights
+test=events
+test=defects
+test=axi
+test=resets"
+
+mkdir -p "$build/logs"
+if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module ipp_tb -Mdir "$build/obj" \
+    -o ipp_tb -Irtl rtl/*.sv tb/models/*.v tb/ipp_tb.sv > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed"
+  exit 2
+fi
+
+passed=0
+failed=0
+total=0
+for run in $runs; do
+  name=$(echo "$run" | tr ' ' ',')
+  args=$(echo "$run" | sed 's/[^ ]*/+&/g')
+  log="$build/logs/$(echo "$name" | tr '=,' '__').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/ipp_tb" $args +period_ns=12.5 > "$log" 2>&1
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  if grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    passed=$((passed + 1))
+    printf '%-16s pass  %6.2f s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    first=$(grep -m1 '^ERROR' "$log" || echo "$last")
+    printf '%-16s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$first"
+  fi
+done
+printf 'runs took %.2f s together\n' "$total"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
