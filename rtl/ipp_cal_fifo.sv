@@ -61,9 +61,9 @@ module ipp_cal_fifo (
   end
 
   // alignment
-  // The first index of a frame is kept as a flag beside each position to
+  // the first index of a frame is kept as a flag beside each position to
   // keep the 23-bit compare off the fill and pop paths.
-  // In the abort cycle the captured word is judged as if the stream were
+  // in the abort cycle the captured word is judged as if the stream were
   // already unaligned, so a sof word that meets the abort is kept.
   logic        aligned;
   logic [22:0] fill_position;
@@ -234,10 +234,10 @@ module ipp_cal_fifo (
   assign cal_armed = cal_head_valid && pop_first;
 
   // ready
-  // Ready for the next cycle leaves room for a word already at the pins in
+  // ready for the next cycle leaves room for a word already at the pins in
   // this cycle and one more in the next, because the port's valid may not
-  // steer it. Pops are left out of the sum to keep it off the pop path.
-  // Sums are formed ahead and picked by keep and take, which come late.
+  // steer it. pops are left out of the sum to keep it off the pop path.
+  // sums are formed ahead and picked by keep and take, which come late.
   logic [10:0] used;
   logic [10:0] used_up;
   logic [10:0] used_down;

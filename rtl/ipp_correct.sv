@@ -84,7 +84,7 @@ module ipp_correct (
   );
 
   // round and clip
-  // Both factors are below 2^16, so the product fits in 32 bits.
+  // both factors are below 2^16, so the product fits in 32 bits.
   logic [18:0] scaled;
   logic [15:0] c5;
 
@@ -104,7 +104,7 @@ module ipp_correct (
   end
 
   // defect replacement
-  // Column 1535 takes its left neighbour twice and ignores whatever beat
+  // column 1535 takes its left neighbour twice and ignores whatever beat
   // stands in stage 5 behind it.
   logic [15:0] left;
   logic [15:0] right;

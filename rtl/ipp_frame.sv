@@ -76,8 +76,8 @@ module ipp_frame (
   end
 
   // frame position
-  // The last column and row are kept as flags next to their counters to
-  // keep the compares off the west beat path. Row 0 is never the last row,
+  // the last column and row are kept as flags next to their counters to
+  // keep the compares off the west beat path. row 0 is never the last row,
   // because FRAME_LINES is at least 2.
   state_t      state;
   logic [10:0] col;
@@ -102,7 +102,7 @@ module ipp_frame (
   assign in_flight = running || flush_pending || (state == DRAIN);
 
   // protocol checks
-  // Outside a running frame the position is held at row 0, column 0, so the
+  // outside a running frame the position is held at row 0, column 0, so the
   // same checks also judge the first beat of a frame.
   logic line_check;
   logic frame_check;
@@ -252,7 +252,7 @@ module ipp_frame (
   end
 
   // bypass per frame
-  // A frame may start while the last pixels of the one before are still in
+  // a frame may start while the last pixels of the one before are still in
   // the pipe, so the new setting waits for that frame's out_eof.
   logic frame_bypass;
 
@@ -307,7 +307,7 @@ module ipp_frame (
   assign status = {sticky, 7'd0, idle};
 
   // frame counter
-  // The upper half steps on a registered carry flag, so neither half needs
+  // the upper half steps on a registered carry flag, so neither half needs
   // a 32-bit carry chain in one cycle.
   logic out_eof_seen;
   logic low_full;

@@ -60,8 +60,8 @@ module ipp_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h49505001;
 
-  // Protected words that are wide enough to be loaded through a clock gate.
-  // Channel c word k sits at byte address 0x100 + 16c + 4k.
+  // protected words that are wide enough to be loaded through a clock gate.
+  // channel c word k sits at byte address 0x100 + 16c + 4k.
   localparam int WORDS = 7 + 4 * C1;
 
   function automatic logic [9:0] word_address(input int slot);
@@ -217,7 +217,7 @@ module ipp_regs #(
     logic        word_clk;
     logic [31:0] value;
 
-    // The gate also opens in reset, so that a simulator that sees no edge
+    // the gate also opens in reset, so that a simulator that sees no edge
     // on rst_n still clocks the reset value in.
     assign load = (writing && unlocked && value_legal && word_hit[slot]) || !rst_n;
 
