@@ -81,15 +81,23 @@ clean-layout:
 # own checks, beside the sign-off command
 CHECK_DIR ?= build/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
+CLOCK_DB ?= $(LAYOUT_DIR)/cts.odb
+GRADE_DEF ?= $(LAYOUT_DIR)/route.def
+SIGNOFF_DIR ?= build/signoff/ipp
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift_tb.sv --sim "$(SCAN_SHIFT_SIM)" \
 	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model $(SRAM_MODEL)
 RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
 	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
+	--corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) \
+	--corner ff_n40C_1v95=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(SRAM_LIB)
+GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config signoff/ipp.toml
 
-.PHONY: check-scan check-reset-x check-own-faults
+.PHONY: check-scan check-reset-x check-clocks check-grade check-own-faults
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
@@ -99,8 +107,17 @@ check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(RESET_X) --work $(CHECK_DIR)/reset_x | tee $(CHECK_DIR)/reset_x.rpt
 
-# each check must reject its broken case, and for the reason that the case holds
-check-own-faults:
+check-clocks: $(SRAM_LIB)
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_REPORT) --db $(CLOCK_DB) --work $(CHECK_DIR)/clocks | tee $(CHECK_DIR)/clocks.rpt
+
+check-grade:
+	@mkdir -p $(CHECK_DIR)
+	$(GRADE_REPORT) --def $(GRADE_DEF) --signoff-dir $(SIGNOFF_DIR) | tee $(CHECK_DIR)/grade.rpt
+
+# each check must reject its broken case, and for the reason that the case holds;
+# the clock case is the placed layout, which has no tree yet
+check-own-faults: $(SRAM_LIB)
 	@mkdir -p $(CHECK_DIR)/faults
 	$(PYTHON) tests/cases/scan_broken/make_case.py $(SCAN_NETLIST) $(CHECK_DIR)/faults/scan_broken.v
 	$(SCAN_SHIFT) --netlist $(CHECK_DIR)/faults/scan_broken.v --work $(CHECK_DIR)/faults/scan \
@@ -109,4 +126,16 @@ check-own-faults:
 	$(RESET_X) --replace rtl/ipp_reset_sync.sv=tests/cases/reset_x_broken/ipp_reset_sync.sv --work $(CHECK_DIR)/faults/reset_x \
 	  > $(CHECK_DIR)/faults/reset_x.rpt; status=$$?; cat $(CHECK_DIR)/faults/reset_x.rpt; test $$status -eq 1
 	grep -Eq '^[a-z_]+ +[0-9]+ +[1-9][0-9]* +[0-9.]+ FAIL$$' $(CHECK_DIR)/faults/reset_x.rpt
+	$(CLOCK_REPORT) --db $(LAYOUT_DIR)/place.odb --work $(CHECK_DIR)/faults/clocks \
+	  > $(CHECK_DIR)/faults/clocks.rpt; status=$$?; cat $(CHECK_DIR)/faults/clocks.rpt; test $$status -eq 1
+	grep -Eq '^ss_100C_1v60 +clk +[0-9]+ .* FAIL$$' $(CHECK_DIR)/faults/clocks.rpt
+	$(GRADE_REPORT) --def tests/cases/grade_broken/route.def --signoff-dir tests/cases/grade_broken/signoff \
+	  > $(CHECK_DIR)/faults/grade.rpt; status=$$?; cat $(CHECK_DIR)/faults/grade.rpt; test $$status -eq 1
+	grep -Eq '^clk +1 .* PASS$$' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^clk_1 .* FAIL met2 ' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^clk_gate .* FAIL no rule' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^aclk .* FAIL met3 width .*met5' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^func +tt_025C_1v80 +1.050 .* FAIL$$' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^func +ff_n40C_1v95 .* 1.100 FAIL$$' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^shift +ff_n40C_1v95 .* FAIL \(no run' $(CHECK_DIR)/faults/grade.rpt
 	@echo "check-own-faults: every check rejected its broken case"

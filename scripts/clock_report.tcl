@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CLOCK_DB)
+read_sdc $::env(SDC)
+source $rc_file
+set_propagated_clock [all_clocks]
+
+# insertion delay counts from the clock port, without the source latency of aclk
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+estimate_parasitics -placement
+
+# macro clock pins that a tree must reach
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^clk[0-9]*$} [[$iterm getMTerm] getName]]} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+
+# late arrivals at every sink, with the constraints' derates
+set reached {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set count 0
+  set macros 0
+  set earliest {}
+  set latest {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set edge [expr {[get_name $pin] eq "CLK_N" ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      puts "clock_report: unclocked $name [get_full_name $pin]"
+      continue
+    }
+    set full_name [get_full_name $pin]
+    if {$full_name in $macro_pins} {
+      incr macros
+      lappend reached $full_name
+    }
+    incr count
+    if {$earliest eq {} || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $full_name]
+    }
+    if {$latest eq {} || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival $full_name]
+    }
+  }
+  if {$count == 0} {
+    puts "clock_report: clock $name sinks 0"
+    continue
+  }
+  puts [format "clock_report: clock %s sinks %d macro_pins %d min %.4f max %.4f first %s last %s" \
+    $name $count $macros [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
+}
+
+foreach pin $macro_pins {
+  if {$pin ni $reached} {
+    puts "clock_report: macro pin off every tree $pin"
+  }
+}
+puts "clock_report: macro pins [llength $macro_pins]"
+puts "clock_report: done"
