@@ -6,7 +6,7 @@ import shlex
 import subprocess
 import sys
 
-SUMMARY = re.compile(r"^clock_report: clock (\S+) sinks (\d+) macro_pins (\d+) min (\S+) max (\S+) first (\S+) last (\S+)$")
+SUMMARY = re.compile(r"^clock_report: clock (\S+) sinks (\d+) macro_pins (\d+) min (\S+) max (\S+) early (\S+) first (\S+) last (\S+)$")
 
 
 def run_corner(args, corner, libraries):
@@ -80,12 +80,12 @@ def main():
                 print(f"FAIL clocks: {corner}: no sinks of {clock}")
                 failed = True
                 continue
-            sinks, macros, earliest, latest, first, last = found[clock]
-            earliest, latest = float(earliest), float(latest)
+            sinks, macros, earliest, latest, early, first, last = found[clock]
+            earliest, latest, early = float(earliest), float(latest), float(early)
             skew = latest - earliest
             passed = skew <= args.skew_limit and latest <= args.insertion_limit
             failed |= not passed
-            rows.append((corner, clock, int(sinks), int(macros), earliest, latest, skew, passed, first, last))
+            rows.append((corner, clock, int(sinks), int(macros), earliest, latest, skew, passed, first, last, early))
 
         # paths between the clocks are timed as synchronous, so both trees are held to one skew
         both = [row for row in rows if row[0] == corner and row[1] in clocks]
@@ -96,16 +96,18 @@ def main():
             passed = skew <= args.skew_limit and latest[5] <= args.insertion_limit
             failed |= not passed
             rows.append((corner, "both", sum(row[2] for row in both), sum(row[3] for row in both),
-                         earliest[4], latest[5], skew, passed, earliest[8], latest[9]))
+                         earliest[4], latest[5], skew, passed, earliest[8], latest[9], min(row[10] for row in both)))
 
-    print(f"{'corner':<14} {'clock':<6} {'sinks':>6} {'macro':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8} result")
-    for corner, clock, sinks, macros, earliest, latest, skew, passed, _, _ in rows:
+    print(f"{'corner':<14} {'clock':<6} {'sinks':>6} {'macro':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8} "
+          f"{'ocv ns':>8} result")
+    for corner, clock, sinks, macros, earliest, latest, skew, passed, _, _, early in rows:
         print(f"{corner:<14} {clock:<6} {sinks:>6} {macros:>6} {earliest:>8.3f} {latest:>8.3f} {skew:>8.3f} "
-              f"{'PASS' if passed else 'FAIL'}")
-    for corner, clock, _, _, earliest, latest, _, _, first, last in rows:
+              f"{latest - early:>8.3f} {'PASS' if passed else 'FAIL'}")
+    for corner, clock, _, _, earliest, latest, _, _, first, last, _ in rows:
         print(f"{corner} {clock}: earliest {first}, latest {last}")
-    print(f"limits: skew {args.skew_limit} ns, insertion delay {args.insertion_limit} ns, "
-          "late arrivals with the constraints' derates, propagated clocks from the port")
+    print(f"limits: skew {args.skew_limit} ns, insertion delay {args.insertion_limit} ns, on late arrivals with the "
+          "constraints' derates and propagated clocks from the port")
+    print("ocv: latest late against earliest early arrival, for information only")
     print(f"clock report: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

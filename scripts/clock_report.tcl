@@ -37,12 +37,17 @@ foreach clock [all_clocks] {
   set macros 0
   set earliest {}
   set latest {}
+  set early {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set edge [expr {[get_name $pin] eq "CLK_N" ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       puts "clock_report: unclocked $name [get_full_name $pin]"
       continue
+    }
+    set early_arrival [get_property $pin arrival_min_$edge]
+    if {$early eq {} || $early_arrival < $early} {
+      set early $early_arrival
     }
     set full_name [get_full_name $pin]
     if {$full_name in $macro_pins} {
@@ -61,8 +66,8 @@ foreach clock [all_clocks] {
     puts "clock_report: clock $name sinks 0"
     continue
   }
-  puts [format "clock_report: clock %s sinks %d macro_pins %d min %.4f max %.4f first %s last %s" \
-    $name $count $macros [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
+  puts [format "clock_report: clock %s sinks %d macro_pins %d min %.4f max %.4f early %.4f first %s last %s" \
+    $name $count $macros [lindex $earliest 0] [lindex $latest 0] $early [lindex $earliest 1] [lindex $latest 1]]
 }
 
 foreach pin $macro_pins {

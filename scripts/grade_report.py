@@ -18,7 +18,6 @@ class ReadError(Exception):
 
 
 def lef_rules(path):
-    """Default width and spacing of each routing layer, and the metal layers of each via, in microns."""
     layers, vias = {}, {}
     with open(path) as handle:
         lines = [line.split("#", 1)[0].strip() for line in handle]
@@ -54,7 +53,6 @@ def lef_rules(path):
 
 
 def def_sections(path):
-    """Statements of the DEF sections that the trunk check reads, as token lists."""
     wanted = {"NONDEFAULTRULES", "VIAS", "COMPONENTS", "PINS", "NETS"}
     sections = {name: [] for name in wanted}
     units = None
@@ -132,7 +130,6 @@ def read_def_vias(statements):
 
 
 def read_net(words, units, via_layers):
-    """Name, pins, rule and wiring (length per layer, vias by name, longest piece per layer) of one net."""
     name = words[1]
     pins = []
     rule = None
@@ -316,7 +313,6 @@ def derate_lines(path):
 
 
 def late_cell_derates(lines):
-    """Global late cell derate and the late cell derates on SRAM objects, from write_sdc lines."""
     global_value, sram_values = None, []
     for words in lines:
         flags = [word for word in words[1:] if word.startswith("-")]

@@ -60,8 +60,6 @@ class Stream:
 
 
 class Netlist:
-    """Flat gate-level netlist: instances with their pin nets, ports and aliases."""
-
     def __init__(self, path, top):
         self.cells = {}
         self.pins = {}
@@ -229,10 +227,7 @@ class Netlist:
         return connections.get("X", connections.get("Y"))
 
     def source(self, net, through_gates=False):
-        """Walk back through buffers and inverters (and clock gates if asked) to a port.
-
-        Returns the port name and the number of inversions, or the instance that stops the walk.
-        """
+        # port and inversions behind a net, or the instance that stops the walk
         inversions = 0
         seen = set()
         while net not in seen:

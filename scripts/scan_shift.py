@@ -13,7 +13,6 @@ MARGIN = 64
 
 
 def trace_chain(netlist, index, scan_outputs):
-    """Follow scan_in[index] through SCD pins to scan_out[index]."""
     members = []
     visited = set()
     start = netlist.net(f"scan_in[{index}]")
@@ -66,7 +65,6 @@ def trace_chain(netlist, index, scan_outputs):
 
 
 def check_members(netlist, members):
-    """Scan enable and clock of every register of a chain, by walking back to the ports."""
     problems = []
     clocks = set()
     for instance, _ in members:
@@ -116,7 +114,6 @@ def run_bench(args, cycles):
 
 
 def measure(applied, sampled, index, cycles):
-    """Shift count and inversion at which scan_out repeats scan_in, if any."""
     bit = CHAINS - 1 - index
     given = [applied[step][bit] for step in range(cycles + 1)]
     seen = [sampled[step][bit] for step in range(1, cycles + 1)]

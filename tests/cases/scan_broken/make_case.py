@@ -2,8 +2,8 @@
 import re
 import sys
 
-# ties the test enable of every clock gate low, as a netlist would be left if
-# the gates were not rewired after synthesis; gated registers then stop shifting
+# the test enable of every clock gate is tied low, as synthesis leaves it
+# before the rewiring, so that gated registers stop shifting
 GATE = re.compile(r"(sky130_fd_sc_hd__sdlclkp_\d+\s+\S+\s*\()(.*?)(\);)", re.DOTALL)
 ENABLE = re.compile(r"\.SCE\((?:[^()]*)\)")
 
