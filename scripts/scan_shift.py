@@ -190,6 +190,11 @@ def main():
     if not chains:
         print("FAIL scan: no chain to simulate")
         return 1
+    os.makedirs(args.work, exist_ok=True)
+    with open(os.path.join(args.work, "chains.txt"), "w") as handle:
+        for index, (members, _, clock) in sorted(chains.items()):
+            for position, (instance, inversion) in enumerate(members):
+                handle.write(f"{index} {position} {clock} {'inverted' if inversion else 'direct'} {instance}\n")
 
     # shift simulation
     longest = max(len(members) for members, _, _ in chains.values())
