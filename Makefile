@@ -8,22 +8,30 @@ LAYOUT_DIR ?= build/layout
 KIT_DIR ?= $(LAYOUT_DIR)/kit
 SRAM_LIB ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 OPENROAD ?= openroad
 PYTHON ?= python3
 
 include tools/tools.mk
 
-export NETLIST SDC LAYOUT_DIR SRAM_LIB
+export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF
 
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
 $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# run-time copy of the SRAM LEF with a gate area on every input, which the kit leaves
+# out, so that antenna repair protects the nets into the macros
+$(SRAM_LAYOUT_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # A stage is redone when the content of its inputs changes: its stamp holds their
 # checksums and is rewritten only when they differ.
@@ -46,10 +54,13 @@ $(eval $(call stage,scan_replace,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_replace.odb $(SDC)))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC)))
+$(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl))
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_floorplan.rpt
+
+cts: $(LAYOUT_DIR)/cts.odb
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_PNG=$@ \

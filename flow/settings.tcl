@@ -4,8 +4,10 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set track_file $platform_dir/make_tracks.tcl
 set rc_file $platform_dir/setRC.tcl
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set sram_lef $::env(SRAM_LAYOUT_LEF)
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set site_name unithd
 set top_module ipp
 set thread_count 4
@@ -73,3 +75,18 @@ set place_density 0.55
 set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set tie_padding 1
 set worst_paths 20
+
+# clock tree
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set clock_ports {clk aclk}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.2
+set clock_sink_slew 0.25
+set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_tolerance 0.1
+set balance_steps 20
+set trunk_rule clock_trunk
+set hold_margin 0.15
+

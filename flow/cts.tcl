@@ -1,0 +1,98 @@
+source [file dirname [info script]]/corners.tcl
+
+read_corner_stage place
+read_flow_sdc
+source $rc_file
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+set block [ord::get_db_block]
+
+# both trees, every SRAM clock pin a sink of clk
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -apply_ndr none
+
+# aclk is divided from the source of clk outside the block, so its tree is
+# lengthened at the root until its registers see the mean latency of clk
+set ::clock_tree_built 1
+estimate_parasitics -placement
+for {set step 0} {$step < $balance_steps} {incr step} {
+  set gap [expr {[mean_clock_arrival clk $slow_corner] - [mean_clock_arrival aclk $slow_corner]}]
+  puts [format "tree: aclk %.3f ns ahead of clk at %s" $gap $slow_corner]
+  if {$gap < $balance_tolerance} {
+    break
+  }
+  insert_buffer -net aclk -buffer_cell $balance_buffer -buffer_name aclk_delay -net_name aclk_delay
+  estimate_parasitics -placement
+}
+
+# port budgets follow the tree from here on
+read_flow_sdc
+estimate_parasitics -placement
+report_clock_tree tree
+report_corners tree
+
+# trunks are the clock nets that reach no register or macro
+proc clock_trunks {} {
+  set trunks {}
+  set queue [lmap port $::clock_ports {[$::block findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [$master getName]]} {
+        set leaf 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# trunk rule on the trunk layers only, so that buffer pins on met1 keep their usual access
+create_ndr -name $trunk_rule -width {met1:met2 *1 met3:met4 *2} -spacing {met1:met2 *1 met3:met4 *2}
+set trunks [clock_trunks]
+foreach net $trunks {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+puts "tree: $trunk_rule on [llength $trunks] trunk nets"
+
+# repair at both corners
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_tree cts
+report_corners cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SRAM clock pins against the registers
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach corner [list $slow_corner $fast_corner] {
+      report_arrival -scene $corner [get_pins [$inst getName]/clk0]
+    }
+  }
+}
+
+save_stage cts
