@@ -15,11 +15,13 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF
+LAYOUT_HOOKS ?= tools/layout.tcl
+
+export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -54,13 +56,16 @@ $(eval $(call stage,scan_replace,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_replace.odb $(SDC)))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC)))
-$(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl))
+$(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_floorplan.rpt
 
 cts: $(LAYOUT_DIR)/cts.odb
+
+route: $(LAYOUT_DIR)/route.odb
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_PNG=$@ \

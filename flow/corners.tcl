@@ -8,6 +8,18 @@ proc read_corner_stage {name} {
   read_liberty -corner $::fast_corner $::fast_lib
   read_liberty -corner $::fast_corner $::env(SRAM_LIB)
   read_db $::layout_dir/$name.odb
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
+}
+
+# options that only the installed router takes, given by the hooks
+set step_options [dict create]
+proc step_options {command} {
+  if {[dict exists $::step_options $command]} {
+    return [dict get $::step_options $command]
+  }
+  return {}
 }
 
 # scan_en is left free in the flow so that the shift paths get hold repair
@@ -53,4 +65,11 @@ proc extract_corners {stage} {
   foreach corner [list $::slow_corner $::fast_corner] {
     read_spef -corner $corner $::layout_dir/${stage}_$corner.spef
   }
+}
+
+proc drc_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
 }

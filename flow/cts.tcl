@@ -9,8 +9,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 set block [ord::get_db_block]
 
 # both trees, every SRAM clock pin a sink of clk
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+  {*}[step_options clock_tree_synthesis]
 
 # aclk is divided from the source of clk outside the block, so its tree is
 # lengthened at the root until its registers see the mean latency of clk
@@ -75,7 +75,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -85,14 +85,5 @@ report_design_area
 report_clock_tree cts
 report_corners cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# SRAM clock pins against the registers
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach corner [list $slow_corner $fast_corner] {
-      report_arrival -scene $corner [get_pins [$inst getName]/clk0]
-    }
-  }
-}
 
 save_stage cts

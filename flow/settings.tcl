@@ -89,4 +89,12 @@ set balance_tolerance 0.1
 set balance_steps 20
 set trunk_rule clock_trunk
 set hold_margin 0.15
+set setup_margin 0.1
+
+# routing
+set layer_adjustments {met1 0.2 met2 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set route_setup_floor -0.6
 
