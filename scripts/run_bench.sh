@@ -1,5 +1,4 @@
 #!/bin/sh
-# Build the testbench in Verilator and run every run of it from the project root.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +11,7 @@ test=gaps
 test=stalls
 test=protocol
 test=aborts
+test=aborts seed=2
 test=frame_gap
 test=weights
 test=events
@@ -30,7 +30,11 @@ fi
 passed=0
 failed=0
 total=0
+old_ifs=$IFS
+IFS='
+'
 for run in $runs; do
+  IFS=$old_ifs
   name=$(echo "$run" | tr ' ' ',')
   args=$(echo "$run" | sed 's/[^ ]*/+&/g')
   log="$build/logs/$(echo "$name" | tr '=,' '__').log"
@@ -43,11 +47,11 @@ for run in $runs; do
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
   if grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     passed=$((passed + 1))
-    printf '%-16s pass  %6.2f s\n' "$name" "$seconds"
+    printf '%-20s pass  %6.2f s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
     first=$(grep -m1 '^ERROR' "$log" || echo "$last")
-    printf '%-16s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$first"
+    printf '%-20s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$first"
   fi
 done
 printf 'runs took %.2f s together\n' "$total"

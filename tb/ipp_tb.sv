@@ -591,7 +591,6 @@ module ipp_tb;
   bit     west_stop = 1'b0;
   longint west_last_eof = -100_000;
   int     west_last_gap = 0;
-  longint last_inject = -1;
 
   int     row_frame [ROW_SLOTS];
   int     row_line [ROW_SLOTS];
@@ -625,7 +624,6 @@ module ipp_tb;
   endfunction
 
   function automatic void inject(int f);
-    last_inject = cycle;
     abort_in_flight(cycle + 1, cycle + 6);
     mark_abort(f, cycle + 1, cycle + 6);
   endfunction
@@ -647,8 +645,7 @@ module ipp_tb;
     fr_sof[f] = cycle;
     if (verbose) $display("cycle %0d: frame %0d (case %0d, gap %0d) starts", cycle, f, fr_case[f], fr_gap[f]);
     if (fr_extra_gap[f] < 0) begin
-      last_inject = cycle;
-      abort_in_flight(cycle + 1, cycle + 6);
+        abort_in_flight(cycle + 1, cycle + 6);
     end
     return 1'b1;
   endfunction
@@ -847,7 +844,7 @@ module ipp_tb;
   endfunction
 
   function automatic void core_quiet_check();
-    if (!rst_n || cycle <= core_release_cycle + 2) begin
+    if (!test_mode && (!rst_n || cycle <= core_release_cycle + 2)) begin
       if (cal_in_ready !== 1'b0 || lag_in_ready !== 1'b0 || lag_out_valid !== 1'b0 || pix_out_valid !== 1'b0)
         fail($sformatf("handshake outputs during rst_n or two cycles after it: cal_in_ready %b lag_in_ready %b lag_out_valid %b pix_out_valid %b (rst_n %b, released in cycle %0d)",
                        cal_in_ready, lag_in_ready, lag_out_valid, pix_out_valid, rst_n, core_release_cycle));
@@ -1283,7 +1280,7 @@ module ipp_tb;
     wait_idle();
   endtask
 
-  // abort whose moment the bench cannot predict: confirmed through STATUS
+  // the moment of this abort is unknown, so it is confirmed through STATUS
   task automatic confirm_abort(input int f, input logic [31:0] event_bit, input int timeout);
     bit seen;
     wait_status(event_bit, timeout, seen);
@@ -1721,8 +1718,8 @@ module ipp_tb;
     int d;
     int f [2];
     longint sof_at;
-    longint offsets [16];
-    bit kept [16];
+    longint offsets [20];
+    bit kept [20];
     logic [31:0] status;
     logic [31:0] count;
 
@@ -1736,12 +1733,12 @@ module ipp_tb;
 
     // a clear that meets a new event keeps it
     drop_at(1, 1'b1, 1'b0);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 20; i++) begin
       d = new_drop_frame(0, 0, 1'b0);
       fr_send_lines[d] = 1;
       sof_at = cycle + 60 + (i % 2);
       fr_not_before[d] = sof_at;
-      wait_cycles(int'(sof_at - 20 + 2 * i - cycle));
+      wait_cycles(int'(sof_at - 14 + 2 * (i / 2) - cycle));
       reg_write(A_STATUS, FRAME_DROPPED);
       wait_sent(d);
       wait_cycles(4);
@@ -1754,8 +1751,8 @@ module ipp_tb;
         fail($sformatf("FRAME_DROPPED not cleared, sof %0d cycles before the clear", -offsets[i]));
       if (!kept[i]) drop_at(i % 2, 1'b1, 1'b0);
     end
-    for (int i = 0; i < 16; i++)
-      for (int j = 0; j < 16; j++)
+    for (int i = 0; i < 20; i++)
+      for (int j = 0; j < 20; j++)
         if (offsets[i] < offsets[j] && kept[i] && !kept[j])
           fail($sformatf("FRAME_DROPPED kept at offset %0d but lost at %0d", offsets[i], offsets[j]));
     reg_write(A_STATUS, FRAME_DROPPED);
@@ -1812,9 +1809,9 @@ module ipp_tb;
     int n;
     logic [31:0] value;
     logic [31:0] data;
-    logic [31:0] read_data;
+    logic [31:0] seen_data;
     logic [1:0]  resp;
-    logic [1:0]  read_resp;
+    logic [1:0]  seen_resp;
 
     // reset values
     reg_expect(A_ID, 32'h4950_5001);
@@ -1912,11 +1909,11 @@ module ipp_tb;
       value = old_value ^ 32'h0F0F_1234;
       fork
         axi_write(addr, value, 4'hF, resp, 0, 0, i);
-        axi_read(addr, read_data, read_resp, 0, 3 - i);
+        axi_read(addr, seen_data, seen_resp, 0, 3 - i);
       join
-      if (resp !== OKAY || read_resp !== OKAY) fail("write and read together: error response");
-      if (read_data !== old_value)
-        fail($sformatf("read meeting a write of %03h returned %08h, expected the old %08h", addr, read_data, old_value));
+      if (resp !== OKAY || seen_resp !== OKAY) fail("write and read together: error response");
+      if (seen_data !== old_value)
+        fail($sformatf("read meeting a write of %03h returned %08h, expected the old %08h", addr, seen_data, old_value));
       reg_expect(addr, value);
     end
 
@@ -2039,8 +2036,8 @@ module ipp_tb;
     for (int k = 0; k < 7; k++) begin
       fork
         begin
-          logic [1:0] write_resp;
-          axi_write(A_LAG_ALPHA, 32'h2222, 4'hF, write_resp, 0, k % 2, 2);
+          logic [1:0] seen_resp;
+          axi_write(A_LAG_ALPHA, 32'h2222, 4'hF, seen_resp, 0, k % 2, 2);
         end
         begin
           repeat (k) astep();
@@ -2053,9 +2050,9 @@ module ipp_tb;
     for (int k = 0; k < 6; k++) begin
       fork
         begin
-          logic [31:0] read_data;
-          logic [1:0] read_resp;
-          axi_read(A_NORM, read_data, read_resp, 0, 2);
+          logic [31:0] seen_data;
+          logic [1:0] seen_resp;
+          axi_read(A_NORM, seen_data, seen_resp, 0, 2);
         end
         begin
           repeat (k) astep();
@@ -2070,9 +2067,9 @@ module ipp_tb;
     for (int k = 0; k < 7; k++) begin
       fork
         begin
-          logic [1:0] write_resp;
-          axi_write(A_RQ, 32'(k + 1), 4'hF, write_resp, 0, k % 2, 2);
-          if (write_resp !== OKAY) fail($sformatf("write met by rst_n in its cycle %0d: response %0d", k, write_resp));
+          logic [1:0] seen_resp;
+          axi_write(A_RQ, 32'(k + 1), 4'hF, seen_resp, 0, k % 2, 2);
+          if (seen_resp !== OKAY) fail($sformatf("write met by rst_n in its cycle %0d: response %0d", k, seen_resp));
         end
         begin
           repeat (k) astep();
@@ -2084,23 +2081,47 @@ module ipp_tb;
     end
     stream_restart(frame_count);
 
-    // rst_n in the cycle of north transfers, early and late in the cycle
+    // rst_n in the cycle of a cal_in, a lag_in and a lag_out transfer, the last one early in the cycle
     load_case(0);
     enable_case(0);
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      bit transfer;
       f = new_frame(0, 0);
       fr_not_before[f] = cycle + FILL;
-      wait_beat(f, LINE + program_random(0, 200));
-      @(negedge clk);
-      while (!(lag_out_valid === 1'b1 && cal_in_ready === 1'b1 && lag_in_ready === 1'b1)) @(negedge clk);
-      if (k == 0) @(posedge clk);
-      #2;
+      wait_beat(f, LINE + program_random(0, 2000));
+      transfer = 1'b0;
+      while (!transfer) begin
+        @(negedge clk);
+        #1;
+        case (k)
+          0: transfer = cal_offer && cal_ready_seen;
+          1: transfer = lag_offer && lag_ready_seen;
+          default: transfer = lag_out_valid === 1'b1 && lag_out_ready;
+        endcase
+      end
+      if (k == 3) begin
+        @(posedge clk);
+        #2;
+      end
       core_reset(4);
       stream_restart(frame_count);
       wait_frame(f);
       reg_expect(A_STATUS, IDLE);
     end
     clean_pair(0, 0);
+
+    // test_mode holds the synchronized resets inactive
+    test_mode = 1'b1;
+    wait_cycles(2);
+    #3;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    wait_cycles(10);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    reg_expect(A_FRAME_COUNT, 32'(out_frames));
+    reg_expect(A_STATUS, IDLE);
   endtask
 
   // each run is a process of its own, which keeps the generated code small
