@@ -1312,15 +1312,20 @@ module ipp_tb;
     int second;
     longint span;
     real rate;
+    logic [31:0] status;
     load_case(4);
     enable_case(4);
     first = new_frame(4, 0);
     fr_not_before[first] = cycle + FILL;
     second = new_frame(4, 0);
+    wait_beat(first, LINE);
+    reg_read(A_STATUS, status);
+    if (status[0] !== 1'b0) fail("STATUS.IDLE set while a frame runs");
     wait_frame(second);
     wait_frame(first);
     expect_status('0);
     expect_frame_count();
+    wait_idle();
 
     span = fr_last_out[first] - fr_first_out[first] + 1;
     rate = 80.0 * real'(fr_pixels[first]) / real'(span);
@@ -1621,6 +1626,7 @@ module ipp_tb;
 
     // every protected write is refused while the frame runs
     wait_beat(a1, LINE + program_random(0, 2000));
+    reg_write(A_CTRL, case_ctrl[0] | 32'h1);
     write_case_expect(1, SLVERR);
     load_case_check_only(0);
 
