@@ -265,7 +265,7 @@ def trunk_check(args):
         return True
 
     allowed = set(args.trunk_layer)
-    failed = False
+    failures = 0
     print(f"{'trunk net':<40} {'cells':>5} {'sinks':>5} {'rule':<14} {'wiring (um)':<44} result")
     for name, tree_cells, sinks in trunks:
         pins, rule, length, longest, vias = nets[name]
@@ -291,19 +291,23 @@ def trunk_check(args):
                 problems.append(f"{layer} {total:.2f} um")
             elif longest[layer] > args.access_um:
                 problems.append(f"{layer} {longest[layer]:.2f} um piece")
+        access = sum(total for layer, total in length.items() if layer in args.access_layer)
+        if access > args.access_um * len(pins):
+            problems.append(f"{access:.1f} um below the trunk layers for {len(pins)} pins")
         for via, count in vias.items():
             if via_layers.get(via, set()) - allowed - set(args.access_layer) - {"via", "via2", "via3", "mcon"}:
                 problems.append(f"via {via}")
         wiring = " ".join(f"{layer}:{total:.1f}" for layer, total in sorted(length.items()))
         if set(length) - allowed:
             wiring += f" (longest off-trunk {max(longest[layer] for layer in set(length) - allowed):.2f})"
-        failed |= bool(problems)
+        failures += bool(problems)
         result = "PASS" if not problems else "FAIL " + ", ".join(problems)
         print(f"{name:<40} {tree_cells:>5} {sinks:>5} {rule or '-':<14} {wiring:<44} {result}")
     print(f"trunks: {len(trunks)} nets on {', '.join(args.trunk_layer)}, pin access up to {args.access_um} um "
-          f"on {', '.join(args.access_layer)}, rule at twice the default width and spacing")
-    print(f"trunk report: {'FAIL' if failed else 'PASS'}")
-    return failed
+          f"a piece and a pin on {', '.join(args.access_layer)}, rule at twice the default width and spacing")
+    print(f"trunks: {failures} of {len(trunks)} fail")
+    print(f"trunk report: {'FAIL' if failures else 'PASS'}")
+    return failures > 0
 
 
 def derate_lines(path):
@@ -404,7 +408,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--trunk-layer", action="append", default=[])
     parser.add_argument("--access-layer", action="append", default=[])
-    parser.add_argument("--access-um", type=float, default=1.5)
+    # wiring below the trunk layers counts as pin access while it stays within
+    # one cell row (2.72 um) a piece and a pin
+    parser.add_argument("--access-um", type=float, default=2.72)
     parser.add_argument("--signoff-dir")
     parser.add_argument("--signoff-config")
     parser.add_argument("--cell-derate", type=float, default=1.11)
