@@ -26,6 +26,15 @@ proc step_options {command} {
 proc read_flow_sdc {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports $::scan_enable]
+
+  # on outputs timed against a register pin the router credits the aclk source offset back
+  # as reconvergence, and sign-off does not, so the flow asks for the whole offset as hold
+  set axi_outputs [lmap port [all_outputs] {
+    expr {[string match $::axi_ports [get_full_name $port]] ? $port : [continue]}
+  }]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_output_delay {*}[at_mean_arrival aclk] -min [expr {-$::aclk_output_hold}] $axi_outputs
+  }
 }
 
 proc worst_slack_at {corner side} {

@@ -8,6 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 set block [ord::get_db_block]
 
+# every output leaves through a buffer of its own
+buffer_ports -outputs
+
 # both trees, every SRAM clock pin a sink of clk
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
   {*}[step_options clock_tree_synthesis]

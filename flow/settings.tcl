@@ -89,6 +89,8 @@ set balance_tolerance 0.1
 set balance_steps 20
 set trunk_rule clock_trunk
 set hold_margin 0.15
+set axi_ports s_axi_*
+set aclk_output_hold 0.5
 set setup_margin 0.1
 
 # routing
