@@ -10,6 +10,7 @@ SRAM_LIB ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FINAL_DIR ?= build/final
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -21,7 +22,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds signoff ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -58,6 +59,8 @@ $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC)))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage,final,$(LAYOUT_DIR)/eco.odb flow/corners.tcl $(LAYOUT_HOOKS)))
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
@@ -66,6 +69,36 @@ place: $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_floor
 cts: $(LAYOUT_DIR)/cts.odb
 
 route: $(LAYOUT_DIR)/route.odb
+
+eco: $(LAYOUT_DIR)/eco.odb
+
+final: $(LAYOUT_DIR)/final_func.rpt $(LAYOUT_DIR)/final_shift.rpt
+
+gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
+
+# sign-off from a clean checkout: synthesis, layout, ECO and GDS, then the project's own checks
+OWN_CHECKS ?=
+signoff: gds $(OWN_CHECKS)
+	signoff run signoff/ipp.toml
+
+$(LAYOUT_DIR)/final_%.rpt: $(LAYOUT_DIR)/final.odb flow/timing.tcl $(SDC)
+	SIGNOFF_MODE=$* $(PNR_BATCH) flow/timing.tcl 2>&1 | tee $@
+
+KIT_CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYER_MAP = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+$(FINAL_DIR)/ipp.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LAYOUT_LEF) \
+	  --gds $(KIT_CELL_GDS) --gds $(SRAM_KIT_GDS) --lyt $(LAYER_MAP) --top ipp --out $@ 2>&1 | tee $(FINAL_DIR)/gds.log
+	@test -s $@
+
+$(FINAL_DIR)/ipp.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
+	@test -s $@
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_PNG=$@ \

@@ -100,3 +100,6 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set route_setup_floor -0.6
 
+# eco
+set eco_hold_margin 0.05
+set antenna_rounds 3

@@ -4,7 +4,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/ipp.v"
-def = "build/layout/place.def"
+def = "build/layout/final.def"
 gds = "build/final/ipp.gds"
 
 [[mode]]
