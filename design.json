@@ -20,26 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "aclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "aclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": false}
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ipp_tb",
-    "files": ["tb/ipp_tb.sv"],
+    "files": [
+      "tb/ipp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=stalls",
+      "+test=protocol",
+      "+test=aborts",
+      "+test=aborts +seed=2",
+      "+test=frame_gap",
+      "+test=weights",
+      "+test=events",
+      "+test=defects",
+      "+test=axi",
+      "+test=resets"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ipp_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ipp.sdc"]},
-  "goal": {"figure": "bench_throughput_mpix_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ipp.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mpix_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

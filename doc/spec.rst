@@ -401,8 +401,9 @@ A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
 done, the core is not recovering from an abort, and both north streams are
 armed. A ``sof`` at any other time starts no frame. The frame is dropped:
 its beats up to the next ``sof`` are ignored and the block aborts as for an
-error, so the north streams drop that frame's words. If ``ENABLE`` was set,
-``STATUS.FRAME_DROPPED`` is set.
+error, so the north streams drop that frame's words. If nothing was in
+flight the core stays idle. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED``
+is set.
 The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
 previous frame, which is a frame gap error: the previous frame is abandoned
 and the new one is dropped. A frame may start while the pipeline still

@@ -231,7 +231,8 @@ module ipp_cal_fifo (
     end
   end
 
-  assign cal_armed = cal_head_valid && pop_first;
+  // arm only on a nearly full fifo, so that the stall budget holds from the first beat
+  assign cal_armed = cal_head_valid && pop_first && (used >= 11'd1016);
 
   // ready
   // ready for the next cycle leaves room for a word already at the pins in

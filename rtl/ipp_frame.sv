@@ -123,7 +123,14 @@ module ipp_frame (
   assign gap_error = sof_beat && flush_pending;
   assign dropped = sof_beat && (open || (state == RECOVER)) && enable && !would_start;
 
-  assign abort_request = (running && (line_check || frame_check))
+  // A sof that starts no frame also aborts, so that the north streams drop
+  // that frame's words. From idle nothing is in flight, so the core stays idle.
+  logic drop_abort;
+  logic error_abort;
+
+  assign drop_abort = sof_beat && !start && !running && !flush_pending;
+  assign abort_request = drop_abort || error_abort;
+  assign error_abort = (running && (line_check || frame_check))
                       || gap_error
                       || (in_flight && !enable)
                       || cal_underrun
@@ -162,7 +169,7 @@ module ipp_frame (
       flush_delay <= '0;
       wait_count <= '0;
     end else if (abort_request) begin
-      state <= RECOVER;
+      state <= (error_abort || state != IDLE) ? RECOVER : IDLE;
       col <= '0;
       col_last <= 1'b0;
       row <= '0;
@@ -334,7 +341,7 @@ module ipp_frame (
   start_or_abort: assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && abort));
   flush_continuous: assert property (@(posedge clk) disable iff (!rst_n)
     (w_flush && !col_last && !abort_request) |=> w_flush);
-  abort_recovers: assert property (@(posedge clk) disable iff (!rst_n) abort |-> (state == RECOVER));
+  abort_recovers: assert property (@(posedge clk) disable iff (!rst_n) abort |-> (state == RECOVER || state == IDLE));
 `endif
 
 endmodule

@@ -311,7 +311,10 @@ module ipp_lag (
       end
     end
 
-  assign lag_armed = consume_pair == 9'd0 && consume_row == 12'd0 && fill_ptr != consume_ptr && !lost;
+  // arm once 256 pairs of the frame are in, so that row 0 has a lead
+  wire [9:0] fill_lead = fill_ptr - consume_ptr;
+
+  assign lag_armed = consume_pair == 9'd0 && consume_row == 12'd0 && fill_lead >= 10'd256 && !lost;
 
   // A missing pair stops the update until the abort, so that no pair is
   // written back that was never filled.
