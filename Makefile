@@ -131,7 +131,7 @@ clean-layout:
 CHECK_DIR ?= build/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 CLOCK_DB ?= $(LAYOUT_DIR)/cts.odb
-GRADE_DEF ?= $(LAYOUT_DIR)/route.def
+GRADE_DEF ?= $(LAYOUT_DIR)/final.def
 SIGNOFF_DIR ?= build/signoff/ipp
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
