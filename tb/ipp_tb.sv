@@ -1913,10 +1913,7 @@ module ipp_tb;
       addr = i < 2 ? A_B2L : A_CHANNEL + 12'(4 * i);
       reg_read(addr, old_value);
       value = old_value ^ 32'h0F0F_1234;
-      fork
-        axi_write(addr, value, 4'hF, resp, 0, 0, i);
-        axi_read(addr, seen_data, seen_resp, 0, 3 - i);
-      join
+      write_and_read(addr, value, i, resp, seen_data, seen_resp);
       if (resp !== OKAY || seen_resp !== OKAY) fail("write and read together: error response");
       if (seen_data !== old_value)
         fail($sformatf("read meeting a write of %03h returned %08h, expected the old %08h", addr, seen_data, old_value));
@@ -1957,12 +1954,116 @@ module ipp_tb;
     reg_expect(A_CTRL, 0);
   endtask
 
+  // Tasks that run two things at once hand one of them to this process.
+  // The simulator's split of large generated functions loses the join
+  // state of a fork, so the bench uses no fork.
+  int          bg_job = 0;
+  int          bg_k;
+  logic [11:0] bg_addr;
+  logic [31:0] bg_data;
+  logic [1:0]  bg_resp;
+  bit          bg_reading;
+
+  initial forever begin
+    wait (bg_job != 0);
+    case (bg_job)
+      1: axi_read(bg_addr, bg_data, bg_resp, 0, 3 - bg_k);
+      2: begin
+        while (bg_reading) begin
+          axi_read(A_STATUS, bg_data, bg_resp);
+          if (bg_resp !== OKAY) fail("STATUS read in rst_n traffic not OKAY");
+        end
+      end
+      3: begin
+        wait_cycles(16);
+        west_stop = 1'b1;
+        stream_skip(bg_k);
+      end
+      4: axi_reset(4);
+      5: begin
+        repeat (bg_k) astep();
+        #1;
+        axi_reset(4);
+      end
+      default: begin
+        repeat (bg_k) astep();
+        #(program_random(1, 20));
+        core_reset(4);
+      end
+    endcase
+    bg_job = 0;
+  end
+
+  task automatic write_and_read(input logic [11:0] addr, input logic [31:0] value, input int i,
+                                output logic [1:0] resp, output logic [31:0] seen_data, output logic [1:0] seen_resp);
+    bg_addr = addr;
+    bg_k = i;
+    bg_job = 1;
+    axi_write(addr, value, 4'hF, resp, 0, 0, i);
+    wait (bg_job == 0);
+    seen_data = bg_data;
+    seen_resp = bg_resp;
+  endtask
+
+  task automatic core_reset_during_reads(output int next);
+    bg_reading = 1'b1;
+    bg_job = 2;
+    #(program_random(1, 11));
+    core_reset(program_random(4, 8));
+    next = new_frame(0, 1);
+    fr_not_before[next] = cycle + FILL;
+    stream_restart(next);
+    wait_cycles(40);
+    bg_reading = 1'b0;
+    wait (bg_job == 0);
+  endtask
+
+  task automatic axi_reset_during_frame(input int f);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bg_k = f;
+    bg_job = 3;
+    axi_reset(program_random(4, 6));
+    axi_read(A_CTRL, data, resp);
+    if (resp !== OKAY || data !== 0) fail($sformatf("CTRL read after aresetn: %08h response %0d", data, resp));
+    wait (bg_job == 0);
+  endtask
+
+  task automatic both_resets();
+    bg_job = 4;
+    core_reset(4);
+    wait (bg_job == 0);
+  endtask
+
+  task automatic axi_reset_in_write(input int k);
+    logic [1:0] seen_resp;
+    bg_k = k;
+    bg_job = 5;
+    axi_write(A_LAG_ALPHA, 32'h2222, 4'hF, seen_resp, 0, k % 2, 2);
+    wait (bg_job == 0);
+  endtask
+
+  task automatic axi_reset_in_read(input int k);
+    logic [31:0] seen_data;
+    logic [1:0] seen_resp;
+    bg_k = k;
+    bg_job = 5;
+    axi_read(A_NORM, seen_data, seen_resp, 0, 2);
+    wait (bg_job == 0);
+  endtask
+
+  task automatic core_reset_in_write(input int k);
+    logic [1:0] seen_resp;
+    bg_k = k;
+    bg_job = 6;
+    axi_write(A_RQ, 32'(k + 1), 4'hF, seen_resp, 0, k % 2, 2);
+    if (seen_resp !== OKAY) fail($sformatf("write met by rst_n in its cycle %0d: response %0d", k, seen_resp));
+    wait (bg_job == 0);
+  endtask
+
   task automatic run_resets();
     int f;
     int next;
-    bit reading;
-    logic [31:0] data;
-    logic [1:0]  resp;
     load_case(0);
     enable_case(0);
 
@@ -1970,24 +2071,7 @@ module ipp_tb;
     f = new_frame(0, 0);
     fr_not_before[f] = cycle + FILL;
     wait_beat(f, program_random(LINE, 3 * LINE));
-    reading = 1'b1;
-    fork
-      begin
-        while (reading) begin
-          axi_read(A_STATUS, data, resp);
-          if (resp !== OKAY) fail("STATUS read in rst_n traffic not OKAY");
-        end
-      end
-      begin
-        #(program_random(1, 11));
-        core_reset(program_random(4, 8));
-        next = new_frame(0, 1);
-        fr_not_before[next] = cycle + FILL;
-        stream_restart(next);
-        wait_cycles(40);
-        reading = 1'b0;
-      end
-    join
+    core_reset_during_reads(next);
     reg_expect(A_STATUS, IDLE);
     reg_expect(A_FRAME_COUNT, 0);
     wait_frame(f);
@@ -2003,18 +2087,7 @@ module ipp_tb;
     wait_beat(f, program_random(LINE, 3 * LINE));
     astep();
     abort_in_flight(cycle, cycle + 4);
-    fork
-      begin
-        axi_reset(program_random(4, 6));
-        axi_read(A_CTRL, data, resp);
-        if (resp !== OKAY || data !== 0) fail($sformatf("CTRL read after aresetn: %08h response %0d", data, resp));
-      end
-      begin
-        wait_cycles(16);
-        west_stop = 1'b1;
-        stream_skip(f);
-      end
-    join
+    axi_reset_during_frame(f);
     wait_frame(f);
     reg_expect(A_FRAME_COUNT, 32'(out_frames));
     expect_status('0);
@@ -2030,59 +2103,24 @@ module ipp_tb;
     reg_expect(A_FRAME_LINES, 3072);
     astep();
     #1;
-    fork
-      core_reset(4);
-      axi_reset(4);
-    join
+    both_resets();
     stream_restart(frame_count);
     reg_expect(A_STATUS, IDLE);
     reg_expect(A_LAG_ALPHA, 32'h1000);
 
     // aresetn in each cycle of a write and of a read
     for (int k = 0; k < 7; k++) begin
-      fork
-        begin
-          logic [1:0] seen_resp;
-          axi_write(A_LAG_ALPHA, 32'h2222, 4'hF, seen_resp, 0, k % 2, 2);
-        end
-        begin
-          repeat (k) astep();
-          #1;
-          axi_reset(4);
-        end
-      join
+      axi_reset_in_write(k);
       reg_expect(A_LAG_ALPHA, 32'h1000);
     end
     for (int k = 0; k < 6; k++) begin
-      fork
-        begin
-          logic [31:0] seen_data;
-          logic [1:0] seen_resp;
-          axi_read(A_NORM, seen_data, seen_resp, 0, 2);
-        end
-        begin
-          repeat (k) astep();
-          #1;
-          axi_reset(4);
-        end
-      join
+      axi_reset_in_read(k);
       reg_expect(A_NORM, 32'h0808);
     end
 
     // rst_n in each cycle of a write, which completes untouched
     for (int k = 0; k < 7; k++) begin
-      fork
-        begin
-          logic [1:0] seen_resp;
-          axi_write(A_RQ, 32'(k + 1), 4'hF, seen_resp, 0, k % 2, 2);
-          if (seen_resp !== OKAY) fail($sformatf("write met by rst_n in its cycle %0d: response %0d", k, seen_resp));
-        end
-        begin
-          repeat (k) astep();
-          #(program_random(1, 20));
-          core_reset(4);
-        end
-      join
+      core_reset_in_write(k);
       reg_expect(A_RQ, 32'(k + 1));
     end
     stream_restart(frame_count);
