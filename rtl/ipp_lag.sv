@@ -345,8 +345,12 @@ module ipp_lag (
   // verilator lint_on UNUSEDSIGNAL
   logic signed [16:0] difference;
   logic [2:0]         stage_valid;
-  logic [1:0]         stage_lane [3];
-  logic [15:0]        stage_state [3];
+  logic [1:0]         lane_0;
+  logic [1:0]         lane_1;
+  logic [1:0]         lane_2;
+  logic [15:0]        state_0;
+  logic [15:0]        state_1;
+  logic [15:0]        state_2;
 
   // The difference is registered ahead of the multiplier to keep the queue
   // mux and the subtraction out of its first stage.
@@ -369,23 +373,29 @@ module ipp_lag (
       update_write <= 1'b0;
     end else begin
       stage_valid  <= {stage_valid[1:0], update_take};
-      update_write <= stage_valid[2] && stage_lane[2] == 2'd3;
+      update_write <= stage_valid[2] && lane_2 == 2'd3;
     end
 
   wire signed [17:0] increment   = product[33:16];
-  wire signed [18:0] updated_sum = $signed({3'd0, stage_state[2]}) + increment;
+  wire signed [18:0] updated_sum = $signed({3'd0, state_2}) + increment;
   wire        [15:0] updated     = updated_sum < 0 ? 16'd0
                                    : updated_sum > 19'sd65535 ? 16'hffff : updated_sum[15:0];
 
   always_ff @(posedge clk) begin
-    stage_lane[0]  <= t_col[1:0];
-    stage_state[0] <= update_state;
-    for (int stage = 1; stage < 3; stage++) begin
-      stage_lane[stage]  <= stage_lane[stage - 1];
-      stage_state[stage] <= stage_state[stage - 1];
+    lane_0  <= t_col[1:0];
+    lane_1  <= lane_0;
+    lane_2  <= lane_1;
+    state_0 <= update_state;
+    state_1 <= state_0;
+    state_2 <= state_1;
+    if (stage_valid[2]) begin
+      case (lane_2)
+        2'd0: update_data[15:0] <= updated;
+        2'd1: update_data[31:16] <= updated;
+        2'd2: update_data[47:32] <= updated;
+        default: update_data[63:48] <= updated;
+      endcase
     end
-    if (stage_valid[2])
-      update_data[16 * stage_lane[2] +: 16] <= updated;
   end
 
   // drain queue and output register

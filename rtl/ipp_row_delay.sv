@@ -44,8 +44,14 @@ module ipp_row_delay (
     end
 
   always_ff @(posedge clk)
-    if (t_valid)
-      write_pair[16 * write_lane +: 16] <= t_cf;
+    if (t_valid) begin
+      case (write_lane)
+        2'd0: write_pair[15:0] <= t_cf;
+        2'd1: write_pair[31:16] <= t_cf;
+        2'd2: write_pair[47:32] <= t_cf;
+        default: write_pair[63:48] <= t_cf;
+      endcase
+    end
 
   // prefetch in the other cycles
   logic [9:0]  read_ptr;

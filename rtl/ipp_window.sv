@@ -88,8 +88,14 @@ module ipp_window (
 
   always_ff @(posedge clk) begin
     store_addr <= t_col[10:2];
-    if (t_valid)
-      store_word[8 * t_col[1:0] +: 8] <= pixel;
+    if (t_valid) begin
+      case (t_col[1:0])
+        2'd0: store_word[7:0] <= pixel;
+        2'd1: store_word[15:8] <= pixel;
+        2'd2: store_word[23:16] <= pixel;
+        default: store_word[31:24] <= pixel;
+      endcase
+    end
   end
 
   // prefetch of the rows above into short queues
