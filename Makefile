@@ -22,7 +22,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds signoff ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds signoff ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -76,7 +76,7 @@ final: $(LAYOUT_DIR)/final_func.rpt $(LAYOUT_DIR)/final_shift.rpt
 
 gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
 
-# sign-off from a clean checkout: synthesis, layout, ECO and GDS, then the project's own checks
+# OWN_CHECKS lists the project's own check targets, which are made with the GDS before sign-off runs
 OWN_CHECKS ?=
 signoff: gds $(OWN_CHECKS)
 	signoff run signoff/ipp.toml
@@ -109,6 +109,10 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/$*.def \
 	  --report $(LAYOUT_DIR)/$*_macro_pins.rpt | tee $@.new
 	mv $@.new $@
+
+# landing checks
+ci:
+	bash scripts/ci.sh
 
 # CI: through global placement and stitching, checked in both modes
 ci-place: $(LAYOUT_DIR)/scan_stitch_floorplan.rpt check-floorplan-case

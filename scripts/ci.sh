@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks: bench and mutants through the sign-off command, the layout
+# flow through global placement with its checks, equivalence of that
+# netlist, the early sign-off run on its DEF, and the project's own checks.
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+jobs=${CI_JOBS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-14s pass  %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-14s FAIL  %5d s  (see %s)\n' "$name" $((SECONDS - start)) "$log"
+    tail -5 "$log" | sed 's/^/    /'
+  fi
+}
+
+verdict() {
+  local log=$1
+  grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log" && ! grep -q '^SIGNOFF FAIL' "$log"
+}
+
+function_checks() {
+  signoff run signoff/ipp.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_function
+}
+
+early_checks() {
+  signoff run signoff/ipp.toml --early build/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_early
+}
+
+step function function_checks
+step layout make ci-place
+step equivalence make equiv-place PLACED_NETLIST=build/layout/scan_stitch.v
+step early early_checks
+step scan make check-scan SCAN_NETLIST=build/layout/scan_stitch.v
+step reset-x make check-reset-x
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
