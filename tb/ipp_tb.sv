@@ -1631,7 +1631,8 @@ module ipp_tb;
     load_case_check_only(0);
 
     // set B is written while the source keeps sending, and the sof that meets it is dropped
-    d = new_drop_frame(1, 0, 1'b1);
+    // with the words of another case, which must not reach the frame after it
+    d = new_drop_frame(0, 0, 1'b1);
     fr_extra_gap[d] = program_random(100, 450);
     b1 = new_frame(1, 0);
     fr_not_before[b1] = NEVER;
