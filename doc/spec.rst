@@ -24,8 +24,9 @@ Parameters and constants
      - value
      - meaning
    * - ``C1``
-     - 4 (accepted 3 to 5)
-     - layer-1 channels, a parameter of ``ipp``
+     - 5 (accepted 3 to 5)
+     - layer-1 channels, a parameter of ``ipp``, set from the first
+       synthesis (see `Sizing`_)
    * - line length
      - 1536 pixels
      - fixed; every line of a frame has exactly this length
@@ -624,3 +625,65 @@ window in cycle 10.
    * - ``cfg_*``
      - ``ipp_regs`` to core units
      - register fields, static while a frame runs
+
+Sizing
+------
+
+The first synthesis at the slow corner counted the cells of each unit with
+``C1`` = 4 and again with ``C1`` = 5. Buffers and ties that synthesis adds
+are included, and the clock tree, scan and repair are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned at ``C1`` = 4
+     - synthesized, ``C1`` = 4
+     - synthesized, ``C1`` = 5
+   * - ``ipp_layer1``
+     - 14,000
+     - 8,748
+     - 11,275
+   * - ``ipp_layer2``
+     - 3,000
+     - 2,014
+     - 2,407
+   * - ``ipp_output``
+     - 4,000
+     - 1,813
+     - 1,879
+   * - ``ipp_correct``
+     - 3,500
+     - 1,283
+     - 1,303
+   * - ``ipp_lag``
+     - 3,500
+     - 4,620
+     - 4,610
+   * - ``ipp_regs``
+     - 3,500
+     - 2,513
+     - 2,969
+   * - ``ipp_window``, ``ipp_row_delay``
+     - 2,600
+     - 2,627
+     - 2,633
+   * - ``ipp_cal_fifo``, ``ipp_frame``
+     - 1,800
+     - 1,701
+     - 1,710
+   * - top level and synchronizers
+     -
+     - 719
+     - 791
+   * - total
+     - 35,900
+     - 26,036
+     - 29,579
+
+One channel costs about 3,000 cells, against the 4,500 planned, because the
+8 x 8 products came out smaller. The clock tree, scan, hold repair at the
+SRAM inputs and timing repair add about 15% after placement, so ``C1`` = 5
+gives about 34,000 cells as placed and ``C1`` = 4 about 30,000. ``C1`` is set
+to 5, the value nearest 38,000 cells. The planned figures are kept above for
+comparison, and the measured ones replace them in every budget.

@@ -80,14 +80,14 @@ def case_configs():
     base = weights(rng, m.Config(frame_lines=4, lag_alpha=0x1000, rq_shift=6,
                                  rescale_n=0x0400, rescale_l=0x0300, b2n=-200, b2l=150),
                    40, 0)
-    base.b1 = [4000, 9000, -1500, 6500]
+    base.b1 = [4000, 9000, -1500, 6500, -3000]
     cases.append(base)
 
     # other shifts, fast lag, second weight set
     cases.append(weights(rng, m.Config(frame_lines=4, lag_alpha=0xFFFF, norm_pix=7,
                                        norm_lag=10, rq_shift=5, rescale_n=0x0100,
                                        rescale_l=0x0800, b2n=3000, b2l=-4000), 20, 0))
-    cases[-1].b1 = [2500, 1200, 3600, 800]
+    cases[-1].b1 = [2500, 1200, 3600, 800, 1900]
 
     # bypass with the first set loaded
     bypass = copy.deepcopy(base)
@@ -99,9 +99,9 @@ def case_configs():
     wrap = weights(rng, m.Config(frame_lines=5, lag_alpha=0, norm_pix=9, norm_lag=7,
                                  rq_shift=23, rescale_n=0x1000, rescale_l=0x0FFF,
                                  b2n=0x7FFFFFFF - 8000, b2l=-0x80000000 + 8000), 127, 0)
-    wrap.b1 = [0x7FFFFF00, -0x7FFFFF00, 0x7FF00000, -0x80000000]
-    wrap.w2n = [127, -128, 127, 100]
-    wrap.w2l = [-128, 127, -128, -100]
+    wrap.b1 = [0x7FFFFF00, -0x7FFFFF00, 0x7FF00000, -0x80000000, 0x40000000]
+    wrap.w2n = [127, -128, 127, 100, -60]
+    wrap.w2l = [-128, 127, -128, -100, 60]
     cases.append(wrap)
 
     # strong rescale, outputs clip at both ends
@@ -112,11 +112,12 @@ def case_configs():
     # extreme weights and shifts
     extreme = m.Config(frame_lines=6, lag_alpha=0x0001, norm_pix=0, norm_lag=15, rq_shift=0,
                        rescale_n=0x0010, rescale_l=0x0100, b2n=0, b2l=-1)
-    extreme.w1 = [[-128] * 9, [127] * 9, [(-128, 127)[t % 2] for t in range(9)], [1] * 9]
-    extreme.wl = [-128, 127, 0, 1]
-    extreme.w2n = [-128, 127, -1, 1]
-    extreme.w2l = [127, -128, 1, -1]
-    extreme.b1 = [-1, 0, 1, 0x10000]
+    extreme.w1 = [[-128] * 9, [127] * 9, [(-128, 127)[t % 2] for t in range(9)], [1] * 9,
+                  [(127, -128)[t % 2] for t in range(9)]]
+    extreme.wl = [-128, 127, 0, 1, -1]
+    extreme.w2n = [-128, 127, -1, 1, 64]
+    extreme.w2l = [127, -128, 1, -1, -64]
+    extreme.b1 = [-1, 0, 1, 0x10000, -0x10000]
     cases.append(extreme)
 
     # dense defects with the first set

@@ -7,6 +7,7 @@ import numpy as np
 LINE = 1536
 WORDS_PER_LINE = LINE // 2
 MAX_CHANNELS = 5
+C1 = 5
 
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
@@ -61,12 +62,12 @@ class Config:
     rescale_l: int = 0
     b2n: int = 0
     b2l: int = 0
-    channels: int = 4
-    w1: list = field(default_factory=lambda: [[0] * 9 for _ in range(4)])
-    wl: list = field(default_factory=lambda: [0] * 4)
-    w2n: list = field(default_factory=lambda: [0] * 4)
-    w2l: list = field(default_factory=lambda: [0] * 4)
-    b1: list = field(default_factory=lambda: [0] * 4)
+    channels: int = C1
+    w1: list = field(default_factory=lambda: [[0] * 9 for _ in range(C1)])
+    wl: list = field(default_factory=lambda: [0] * C1)
+    w2n: list = field(default_factory=lambda: [0] * C1)
+    w2l: list = field(default_factory=lambda: [0] * C1)
+    b1: list = field(default_factory=lambda: [0] * C1)
 
     def registers(self):
         """Register writes that load this configuration, CTRL last with ENABLE clear."""
@@ -95,7 +96,7 @@ class Config:
         return writes
 
     @classmethod
-    def from_registers(cls, registers, channels=4):
+    def from_registers(cls, registers, channels=C1):
         """Decode register values the way the block reads its fields."""
         def reg(addr):
             return registers.get(addr, 0)

@@ -1,5 +1,5 @@
 module ipp #(
-  parameter int C1 = 4
+  parameter int C1 = 5
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -60,7 +60,6 @@ module ipp #(
   // resets and enable
   logic core_rst_n;
   logic axi_rst_n;
-  logic cfg_rst_n;
   logic cfg_enable;
   logic enable;
 
@@ -78,16 +77,10 @@ module ipp #(
     .reset_out_n (axi_rst_n)
   );
 
-  ipp_reset_sync u_rst_cfg (
-    .clk         (clk),
-    .reset_in_n  (aresetn),
-    .test_mode   (test_mode),
-    .reset_out_n (cfg_rst_n)
-  );
-
+  // aresetn clears ENABLE in aclk, and the plain synchronizer carries the fall
   ipp_sync2 u_enable_sync (
     .clk     (clk),
-    .reset_n (cfg_rst_n),
+    .reset_n (core_rst_n),
     .d       (cfg_enable),
     .q       (enable)
   );

@@ -1,5 +1,5 @@
 module ipp_layer1 #(
-  parameter int C1 = 4
+  parameter int C1 = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,5 +1,5 @@
 module ipp_regs #(
-  parameter int C1 = 4
+  parameter int C1 = 5
 ) (
   input  logic                aclk,
   input  logic                rst_n,

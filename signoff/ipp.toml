@@ -45,7 +45,7 @@ reason = "core reset pin, asserted asynchronously and released through u_rst_cor
 scheme = "reset"
 from = ["aresetn"]
 modes = ["func"]
-reason = "register file reset pin, released through u_rst_axi in aclk and u_rst_cfg in clk"
+reason = "register file reset pin, released through u_rst_axi in aclk"
 
 [[allow]]
 what = "unread_input"

@@ -9,7 +9,7 @@ module ipp_tb;
   localparam int CASE_PIXELS = MAX_LINES * LINE;
   localparam int CASE_WORDS = MAX_LINES * WORDS;
   localparam int CFG_WORDS = 128;
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = 5;
   localparam int MAX_FRAMES = 96;
   localparam int ROW_SLOTS = 64;
   localparam int MAX_ERRORS = 20;
@@ -1811,8 +1811,10 @@ module ipp_tb;
     logic [11:0] rw_addr [13 + 4 * CHANNELS];
     logic [31:0] rw_mask [13 + 4 * CHANNELS];
     logic [31:0] rw_value [13 + 4 * CHANNELS];
-    logic [11:0] unmapped [14] = '{12'h02C, 12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h140, 12'h144,
-                                   12'h148, 12'h14C, 12'h150, 12'h200, 12'h404, 12'h814, 12'hFFC};
+    localparam logic [11:0] BEYOND = 12'h100 + 12'(16 * CHANNELS);
+    logic [11:0] unmapped [14] = '{12'h02C, 12'h038, 12'h03C, 12'h040, 12'h0FC, BEYOND, BEYOND + 12'h4,
+                                   BEYOND + 12'h8, BEYOND + 12'hC, BEYOND + 12'h10, 12'h200, 12'h404,
+                                   12'h814, 12'hFFC};
     int n;
     logic [31:0] value;
     logic [31:0] data;
