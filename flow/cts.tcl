@@ -6,6 +6,7 @@ source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+set_placement_padding -masters $npc_padding_masters -left 1
 set block [ord::get_db_block]
 
 # every output leaves through a buffer of its own

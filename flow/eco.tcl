@@ -10,6 +10,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+set_placement_padding -masters $npc_padding_masters -left 1
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $layout_dir/route_$corner.spef
 }

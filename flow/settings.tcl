@@ -77,6 +77,8 @@ set tie_padding 1
 set worst_paths 20
 
 # clock tree
+# and2_0 abutting an o21ai on its left breaks npc.2, so it keeps a site free there
+set npc_padding_masters {sky130_fd_sc_hd__and2_0}
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 set clock_ports {clk aclk}
