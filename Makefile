@@ -142,7 +142,7 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v 
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift_tb.sv --sim "$(SCAN_SHIFT_SIM)" \
-	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model $(SRAM_MODEL)
+	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model tests/scan_shift/sram_stub.v
 RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
 	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
