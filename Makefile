@@ -76,10 +76,14 @@ final: $(LAYOUT_DIR)/final_func.rpt $(LAYOUT_DIR)/final_shift.rpt
 
 gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
 
-# OWN_CHECKS lists the project's own check targets, which are made with the GDS before sign-off runs
-OWN_CHECKS ?=
-signoff: gds $(OWN_CHECKS)
-	signoff run signoff/ipp.toml
+# sign-off: the command's run, then the project's own checks; the grade
+# report reads the timing runs that the command leaves
+OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-clocks check-own-faults
+signoff: gds
+	signoff run signoff/ipp.toml -j $(THREADS) 2>&1 | tee build/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) check-grade SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	  exit $$status
 
 $(LAYOUT_DIR)/final_%.rpt: $(LAYOUT_DIR)/final.odb flow/timing.tcl $(SDC)
 	SIGNOFF_MODE=$* $(PNR_BATCH) flow/timing.tcl 2>&1 | tee $@
