@@ -28,7 +28,7 @@ Plan review
        after ``eof``. Latency is ``P + 20`` for every pixel. A gap inside a
        line is a protocol error.
      - ``gaps`` (line gaps 0 to 16 and 199, latency of every pixel),
-       ``aborts`` (gap inside a line)
+       ``protocol`` (gap inside a line)
    * - DR-2
      - high
      - A lag slot table fixed per cycle phase met the beat-tied update
@@ -55,7 +55,8 @@ Plan review
      - ``cal_in_sof``, ``lag_in_sof`` and ``lag_out_sof``. After an abort
        each stream drops words up to the next ``sof``, and a frame starts
        only when both streams are armed.
-     - ``aborts`` (every abort, two bit-exact frames after each)
+     - ``protocol`` and ``aborts`` (every abort, two bit-exact frames
+       after each)
    * - DR-5
      - medium
      - The flush needed a frame gap that the requirements do not give.
@@ -129,7 +130,8 @@ A second reading of the plan against the requirements gave five cases.
      - Frames have exactly ``FRAME_LINES`` lines. ``eof`` on another line,
        or no ``eof`` on the last, is a frame error. North words must carry
        ``sof`` on exactly each frame's first word.
-     - ``aborts`` (missing line, missing ``eof``, misplaced ``sof`` marks)
+     - ``protocol`` (missing line, missing ``eof``), ``aborts``
+       (misplaced ``sof`` marks)
    * - DR-13
      - high
      - With a line gap of 2 the line buffer needed port 0 of an

@@ -233,11 +233,13 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave serves one request at a time. A write needs both ``AW`` and
-``W``; it takes them in the same cycle or in different cycles. When a read
+``W``. The slave raises ``AWREADY`` and ``WREADY`` together once both valids
+are high, so the two may be offered in different cycles and are taken in
+the same one. Address bits 1:0 are not decoded. When a read
 and a write are both pending, the read is served first, so a read that
 meets a write to the same register returns the value before the write.
 ``AWPROT`` and ``ARPROT`` are not present. Each ready is high for a single
-cycle per request. ``BRESP`` and ``RRESP`` are OKAY (0) or SLVERR (2).
+cycle per request, and only while its valid is high. ``BRESP`` and ``RRESP`` are OKAY (0) or SLVERR (2).
 
 .. list-table:: Access outcomes
    :header-rows: 1

@@ -51,7 +51,7 @@ follow any line and any frame. Flags are read only on cycles with valid
 high.
 
 The line gap ``G`` is the number of cycles with valid low between the
-``eol`` of line 0 and the ``sol`` of line 1. A later line gap that differs
+``eol`` of line 0 and the ``sol`` of line 1, and must be below 65,535. A later line gap that differs
 from ``G`` sets ``STATUS.LINE_GAP_CHANGED`` and the frame goes on, but the
 latency of the pixels around that gap moves with it (see `Latency`_).
 
@@ -252,12 +252,12 @@ registers on the pixel's path:
      - east output register
      - ``ipp_output``
 
-Cycles 10 to 20 count from the cycle in which ``cf(x+1, y+1)`` stands in
-the transport register (cycle 8 of the pixel ``(x+1, y+1)``), so the
-window register for ``(x, y)`` is loaded one line period and one cycle
-after ``cf(x, y)`` stood there, and ``out(x, y)`` leaves ``P + 20`` cycles
-after ``(x, y)`` entered. With a line gap of 0 the latency is 1556
-cycles, within the limit of 1536 + 22.
+Cycles 10 to 20 are counted from the pixel's own cycle at the pin plus one
+line period. The pixel ``(x+1, y+1)`` stands in the transport register in
+cycle ``P + 9`` of ``(x, y)``, the window register for ``(x, y)`` is loaded
+in the next cycle, and ``out(x, y)`` leaves ``P + 20`` cycles after
+``(x, y)`` entered. With a line gap of 0 the latency is 1556 cycles, within
+the limit of 1536 + 22.
 
 Latency
 ~~~~~~~
@@ -407,7 +407,8 @@ flight the core stays idle. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED``
 is set.
 The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
 previous frame, which is a frame gap error: the previous frame is abandoned
-and the new one is dropped. A frame may start while the pipeline still
+and the new one is dropped. ``FRAME_DROPPED`` is not set for a ``sof`` that
+is itself an error (``GAP_ERROR`` or ``FRAME_ERROR``). A frame may start while the pipeline still
 emits the previous frame's last row, so frames at the minimum gap are all
 taken.
 
@@ -436,7 +437,8 @@ Each of these abandons the frame in flight.
      - ``LAG_UNDERRUN``
    * - no lag word when the update needs it, the slot not yet drained
      - ``DRAIN_OVERRUN``
-   * - misplaced ``sof`` mark on ``cal_in`` or ``lag_in``
+   * - misplaced ``sof`` mark on ``cal_in`` or ``lag_in`` (the word is
+       dropped with the abandoned frame)
      - ``CAL_ALIGN``, ``LAG_ALIGN``
    * - ``ENABLE`` falls, or ``aresetn`` asserts
      - none
