@@ -474,6 +474,14 @@ the fourth ``clk`` edge after ``aresetn`` asserts. A weight that ``aresetn``
 clears reaches the east register no earlier than that edge, so no east
 pixel carries a reset weight.
 
+The clock tree of ``clk`` reaches every register and the clock pins of all
+eight macros, and the tree of ``aclk`` the register file. Both start at the
+ports in the south gap. Because the clocks are synchronous, the ``aclk`` tree
+is lengthened at its root until the mean latency of its registers is within
+0.1 ns of that of ``clk`` at the slow corner. The nets from the root to the
+last buffer level (trunks) are routed on met3 and met4 under a rule of twice
+the default width and spacing. The leaf nets keep the default rule.
+
 Status bits and the frame counter are kept in ``clk`` and read by ``aclk``
 directly. A write of 1 to a status bit clears it in one ``clk`` cycle, the
 first of the ``aclk`` cycle that carries the clear, so an event in the
@@ -529,6 +537,69 @@ Modes
 Every flip-flop is a scan flip-flop on one of eight chains, which do not mix
 clocks. ``test_mode`` makes every clock gate transparent and holds the
 synchronized resets inactive.
+
+Floorplan
+---------
+
+Utilization counts the standard cells and the macros over the core area.
+The starting utilization is 46% with the netlist that enters the
+floorplan, so with eight macros of 284,538 um2 and 301,334 um2 of cells::
+
+   core area = (8 * 284,538 + 301,334) / 0.46 = 5.60 mm2
+
+The die is a 2:1 rectangle with the long axis west to east, and the core
+lies about 10 um inside it (rounded up to the site width and the row
+height). The outline was frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3377.78 x 1689.12 um
+   * - core
+     - 3357.54 x 1667.36 um, from (10.12, 10.88)
+   * - starting utilization
+     - 46.04%
+
+The macros stand in two rows of four, mirrored about the x axis (MX) and
+never rotated, so their met4 supply stripes run north to south under the
+met5 straps. In the kit's view port 0 lies on the south edge and port 1 on
+the north edge, so mirroring turns port 1 of the north row and port 0 of
+the south row towards the band between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - y range
+   * - north
+     - ``u_cal0``, ``u_cal1``, ``u_lag0``, ``u_lag1``
+     - 1219.56 to 1636.10 um, with 42.14 um of rows above
+   * - south
+     - ``u_act0``, ``u_act1``, 150 um gap, ``u_dly0``, ``u_dly1``
+     - 32.76 to 449.30 um, with 21.88 um of rows below
+
+The macros stand 60 um apart and the band between the rows is 770 um high.
+The calibration macros are at the north-west beside the correction logic
+and the lag macros at the north centre under the lag pins. The activation
+macros stand in the south row beside the network, the row delay macros at
+the south-east beside the output stage. Each top edge lies 0.8 um above a
+multiple of 6.9 um, which keeps the macros' pins on the routing grid. Soft
+placement blockages fill the 60 um channels between macros.
+
+Pins are placed by data flow: pixel in at the west end of the band, pixel
+out at its east end, ``cal_in`` above ``u_cal0`` and ``u_cal1``, ``lag_in``
+and ``lag_out`` above ``u_lag0`` and ``u_lag1``, and the AXI, clock, reset
+and test ports in the 150 um gap of the south row, where the clock root
+stands.
+
+The power grid has met1 rails, met4 straps of 1.6 um every 55.2 um and
+met5 straps of 1.6 um every 27.2 um, which are the chip straps. The met5
+straps cross the macros and join the met4 stripes of their ``vccd1`` and
+``vssd1`` supplies. Signals use met1 to met4. Tap cells stand every 14 um.
 
 Unit interfaces
 ---------------
@@ -689,3 +760,10 @@ SRAM inputs and timing repair add about 15% after placement, so ``C1`` = 5
 gives about 34,000 cells as placed and ``C1`` = 4 about 30,000. ``C1`` is set
 to 5, the value nearest 38,000 cells. The planned figures are kept above for
 comparison, and the measured ones replace them in every budget.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at ``C1`` = 5 with commit 3de6106, and the outline in
+`Floorplan`_ with it. Later RTL changes name the report, review or failing
+test that calls for them in their commit message.

@@ -9,12 +9,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 set_placement_padding -masters $npc_padding_masters -left 1
 set block [ord::get_db_block]
 
-# every output leaves through a buffer of its own
-buffer_ports -outputs
+# every port meets a buffer of its own, so that no port drives or loads
+# logic directly (the AXI valids feed their handshake logic)
+buffer_ports -inputs -outputs
 
 # both trees, every SRAM clock pin a sink of clk
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
-  {*}[step_options clock_tree_synthesis]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr none {*}[step_options clock_tree_synthesis]
 
 # aclk is divided from the source of clk outside the block, so its tree is
 # lengthened at the root until its registers see the mean latency of clk
@@ -36,13 +38,14 @@ estimate_parasitics -placement
 report_clock_tree tree
 report_corners tree
 
-# trunks are the clock nets that reach no register or macro
+# trunks are the clock nets from the root to the last buffer level, so every
+# clock net that drives a buffer, an inverter or a clock gate
 proc clock_trunks {} {
   set trunks {}
   set queue [lmap port $::clock_ports {[$::block findBTerm $port] getNet}]
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
-    set leaf 0
+    set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -50,9 +53,9 @@ proc clock_trunks {} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock] || ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [$master getName]]} {
-        set leaf 1
         continue
       }
+      set leaf 0
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]

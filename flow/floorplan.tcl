@@ -34,6 +34,13 @@ set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $r
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 
+# the outline is frozen with the RTL, so a later netlist keeps it
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+  set die_width [expr {$core_width + 2.0 * $margin_x}]
+  set die_height [expr {$core_height + 2.0 * $margin_y}]
+}
+
 # the core corner is snapped to the site grid, so the margins are rounded up to it
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,6 +16,8 @@ set thread_count 4
 set target_utilization 0.46
 set die_aspect 2.0
 set core_margin 10.0
+# frozen at RTL freeze from the netlist of C1 = 5 (301,334 um2 of cells)
+set frozen_core {3357.54 1667.36}
 
 # macros
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -84,6 +86,11 @@ set fast_corner ff_n40C_1v95
 set clock_ports {clk aclk}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# larger leaf clusters and strong tree buffers take levels out of the tree,
+# which sets the insertion delay
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 40
+set clock_cluster_diameter 80
 set clock_max_skew 0.2
 set clock_sink_slew 0.25
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
