@@ -1160,7 +1160,7 @@ module ipp_tb;
     axi_release_acycle = acycle;
   endtask
 
-  // program helpers
+  // register programming
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
