@@ -22,7 +22,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds signoff ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -113,6 +113,12 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/$*.def \
 	  --report $(LAYOUT_DIR)/$*_macro_pins.rpt | tee $@.new
 	mv $@.new $@
+
+# the small picture of the routed layout that the README shows
+doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 \
+	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
+	@test -s doc/layout.png
 
 # landing checks
 ci:
