@@ -11,6 +11,7 @@ SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2
 SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FINAL_DIR ?= build/final
+VIEWS_DIR ?= build/views
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -18,11 +19,11 @@ include tools/tools.mk
 
 LAYOUT_HOOKS ?= tools/layout.tcl
 
-export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS
+export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views check-views signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -75,6 +76,55 @@ eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final_func.rpt $(LAYOUT_DIR)/final_shift.rpt
 
 gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
+
+# hand-off views of the routed block, each timing model in a session of its own corner
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_INPUTS = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_FILES = ipp.lef ipp.v ipp.sdc ipp.gds ipp_pins.csv $(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner).spef)
+
+views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+$(VIEWS_DIR)/ipp.lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW_STEP=abstract $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_lef.log
+	@test -s $@
+
+$(VIEWS_DIR)/ipp.sdc: $(VIEW_INPUTS) $(SDC)
+	@mkdir -p $(@D)
+	VIEW_STEP=sdc $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_sdc.log
+	@test -s $@
+
+$(VIEWS_DIR)/ipp_%.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
+	VIEW_STEP=model VIEW_CORNER=$* $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_lib.log
+	@test -s $@
+
+# the flow extracts only the slow and fast corners, so the typical one is extracted here
+$(VIEWS_DIR)/ipp_tt_025C_1v80.spef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW_STEP=extract $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_tt_025C_1v80_spef.log
+	@test -s $@
+
+$(VIEWS_DIR)/ipp_%.spef: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final_$*.spef $@
+
+$(VIEWS_DIR)/ipp.v: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final.v $@
+
+$(VIEWS_DIR)/ipp.gds: $(FINAL_DIR)/ipp.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ipp_pins.csv: $(LAYOUT_DIR)/final.odb scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py --def $(LAYOUT_DIR)/final.def --out $@
+
+# every view must read back and name every port of the block
+check-views: views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_STEP=check VIEW_CORNER=$$corner $(PNR_BATCH) flow/views.tcl || exit 1; \
+	done 2>&1 | tee $(VIEWS_DIR)/check.log
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves

@@ -112,3 +112,11 @@ set route_setup_floor -0.6
 # eco
 set eco_hold_margin 0.05
 set antenna_rounds 3
+
+# views
+set view_mode func
+set typical_corner tt_025C_1v80
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set view_libs [dict create $slow_corner $slow_lib $typical_corner $typical_lib $fast_corner $fast_lib]
+# the power pins stand on met5, so the abstract obstructs only the layers below it
+set abstract_layers {li1 met1 met2 met3 met4}
