@@ -13,8 +13,8 @@ mixed ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` cells across the
 
 The tree stage now builds the tree levels from ``clkbuf_16`` alone and fills
 the leaf clusters up to 40 sinks within 80 um, so fewer levels are needed.
-Three other cluster settings were tried on the same netlist, judged at the
-tree stage by the tree builder's own latency figure:
+Other cluster, spacing and slew settings were tried on the same netlist,
+judged at the tree stage by the tree builder's own latency figure:
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +37,12 @@ tree stage by the tree builder's own latency figure:
    * - 40 sinks, 60 um
      - 7
      - 3.65 to 3.86 ns
+   * - 40 sinks, 80 um, buffers at most 300 um apart
+     - 7
+     - 4.99 to 5.33 ns
+   * - 40 sinks, 80 um, sink slew bound 0.32 ns in place of 0.25 ns
+     - 7
+     - 3.04 to 3.46 ns
 
 After extraction the chosen setting gave:
 
@@ -59,3 +65,8 @@ settings is larger than the differences in their leaf counts explain, so
 part of it comes from placement, which the cluster settings do not
 control. The clock report counts late arrivals with the SDC's derates,
 the 6% aging derate included.
+
+None of the five other settings came nearer the target, so the target stays
+open with the best figure, 3.663 ns, in ``signoff/pending``. A shorter tree
+needs the clock root nearer the centre of the sinks, which the pin plan
+(clock ports in the south gap) does not give.
