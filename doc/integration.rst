@@ -98,4 +98,8 @@ Hand-off views
 --------------
 
 The block is delivered as GDS, LEF, a Liberty timing model for each corner
-under the grade's derates, the netlist, SPEF, the SDC and the pin order.
+under the grade's derates, the netlist, SPEF, the SDC and the pin order,
+all built by ``make views``. The Liberty models are written without the
+ports' driving cell, so the chip's own drivers time the inputs. The LEF
+obstructs li1 to met4 over the whole block and leaves met5, where the
+supply pins lie, to the chip's straps.

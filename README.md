@@ -80,6 +80,7 @@ content of its inputs changes.
 | `make ci` | the landing checks: the bench and mutants through the sign-off command, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and reset checks |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
+| `make views` | the hand-off views under `build/views`: GDS, abstract LEF, a Liberty model for each corner under the grade's derates, netlist, SPEF, SDC and the pin order |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks |
 | `bash scripts/run_bench.sh` | every testbench run in Verilator |
 
