@@ -106,8 +106,8 @@ Plan review
        register pins and the clock root.
      - A 150 um central gap in the south row takes the AXI, clock, reset
        and test pins and the clock root.
-     - global route at the floorplan stage, ``scripts/check_floorplan.py``
-       (pin sides)
+     - trial global route after placement (``flow/place.tcl``),
+       ``scripts/check_floorplan.py`` (pin sides)
 
 Second review
 -------------
