@@ -27,18 +27,19 @@ access of up to 2.72 um a piece. Three layouts were read:
      - 123
      - 65
 
-Two causes show in the routed DEF. The router's clock layer range holds
-only clock nets that reach no clock pin of a register or macro, and the
-tree builder drives registers directly from nets that also feed buffers,
-so those nets are routed as signals on met1 to met4. On the nets that do
-fall under the range, the detailed router still leaves detours on met1 and
-met2 where it joins the met3 wires to a buffer pin, for example 40 um of
-met1 on ``clknet_1_0_0_clk``::
+In the first two layouts the rule went only to nets that reach no
+register, while the tree builder also drives registers from nets that feed
+buffers, and the router's clock layer range holds only nets that reach no
+register or macro clock pin. In ``signoff_c5`` every failing trunk drives
+buffers alone (a trial that gave the registers of mixed nets a leaf buffer
+found none to split), so the nets fall under the range. The detailed router
+still leaves detours on met1 and met2 where it joins the met3 and met4 wires
+to a buffer pin, for example 40 um of met1 on ``clknet_1_0_0_clk``::
 
    NEW met1 ( 1968110 869210 ) ( 2008130 * )
    NEW met2 ( 1239010 790160 ) ( * 807330 )
 
 Every trunk net carries the rule. The target stays open in
-``signoff/pending`` with the figure of ``signoff_c5``. Not tried yet: a tree
-whose trunk nets drive buffers alone, and route guides that the detailed
-router may not leave.
+``signoff/pending`` with the figure of ``signoff_c5``. Not tried yet: route
+guides that the detailed router may not leave, and a wider spacing of the
+tree buffers from the met1 and met2 wiring of their neighbours.

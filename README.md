@@ -54,10 +54,10 @@ does not measure are missed, and stand in `signoff/pending`:
 
 - the slowest clock arrival at the slow corner is 3.663 ns against the
   3.5 ns insertion delay target, at the clock pins of `u_lag1`;
-- 65 of 123 clock trunk nets carry met1 or met2 wire beyond pin access,
-  because the router keeps only clock nets that reach no register to
-  met3 and met4, and the tree builder drives registers from nets that also
-  drive buffers.
+- 65 of 123 clock trunk nets carry met1 or met2 wire beyond pin access.
+  Every trunk carries the double rule and falls under the router's
+  met3-met4 clock range, but the detailed router leaves detours of up to
+  100 um on met1 and met2 where it joins the trunk wires to buffer pins.
 
 SRAM timing, power and IR figures rest on the kit's typical-only macro
 view and are estimates. The IR figure assumes that the chip feeds the
