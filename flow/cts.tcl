@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 read_corner_stage place
 read_flow_sdc
@@ -13,10 +14,17 @@ set block [ord::get_db_block]
 # logic directly (the AXI valids feed their handshake logic)
 buffer_ports -inputs -outputs
 
-# both trees, every SRAM clock pin a sink of clk
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr none {*}[step_options clock_tree_synthesis]
+# both trees by script, every SRAM clock pin a sink of clk
+foreach clock $clock_ports {
+  build_clock_tree $clock $clock_levels($clock) $clock_root($clock) $clock_gate_level
+}
+set_propagated_clock [all_clocks]
+foreach clock $clock_ports {
+  split_slow_drivers $clock $clock_split_slew $clock_split_rounds
+  balance_tree $clock [llength $clock_levels($clock)] $clock_balance_tolerance $clock_balance_step \
+    $clock_balance_slew $clock_delay_buffer
+}
+detailed_placement
 
 # aclk is divided from the source of clk outside the block, so its tree is
 # lengthened at the root until its registers see the mean latency of clk

@@ -84,15 +84,35 @@ set npc_padding_masters {sky130_fd_sc_hd__and2_0}
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 set clock_ports {clk aclk}
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# larger leaf clusters and strong tree buffers take levels out of the tree,
-# which sets the insertion delay
-set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_cluster_size 40
-set clock_cluster_diameter 80
-set clock_max_skew 0.2
-set clock_sink_slew 0.25
+set clock_gate_masters {__s?dlclkp_}
+# driver levels from the leaves up: master, group size, group span (half perimeter, um);
+# a negative size asks for that many groups
+set clock_levels(clk) {
+  {sky130_fd_sc_hd__clkinv_16 40 250}
+  {sky130_fd_sc_hd__clkinv_16 4 500}
+  {sky130_fd_sc_hd__clkinv_16 -24 Inf}
+  {sky130_fd_sc_hd__clkinv_16 -8 Inf}
+  {sky130_fd_sc_hd__clkinv_16 -4 Inf}
+  {sky130_fd_sc_hd__clkinv_16 -2 Inf}
+  {sky130_fd_sc_hd__clkinv_16 -1 Inf}
+}
+set clock_root(clk) sky130_fd_sc_hd__clkinv_16
+set clock_levels(aclk) {
+  {sky130_fd_sc_hd__clkbuf_16 32 200}
+  {sky130_fd_sc_hd__clkbuf_16 8 900}
+  {sky130_fd_sc_hd__clkbuf_16 4 1400}
+}
+set clock_root(aclk) sky130_fd_sc_hd__clkbuf_16
+# a clock gate stands in for a driver of the level above the leaves
+set clock_gate_level 1
+set clock_driver_keepout 8.0
+set clock_split_slew 0.25
+set clock_split_rounds 8
+set clock_balance_tolerance 0.08
+set clock_balance_rank 0.9
+set clock_balance_step 0.3
+set clock_balance_slew 0.3
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_16
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
 set balance_tolerance 0.1
 set balance_steps 20

@@ -1,0 +1,344 @@
+# Clock tree of fixed depth. Sinks are split by recursive bisection into
+# groups of bounded size and span, one driver for each group at its centroid,
+# and the drivers are split again for the level above. The root stands at the
+# clock port. Every register and SRAM pin so sees the same chain of drivers,
+# and a clock gate takes the place of a driver of its level.
+
+proc point_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y] $iterm]
+}
+
+# groups of at most size points and at most span of half perimeter, cut
+# along the longer side at the share that leaves every group nearly full
+proc split_points {points size span} {
+  set count [llength $points]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set cut [expr {max(1, round($count * double($parts / 2) / $parts))}]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_points [lrange $sorted $cut end] $size $span]]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# a driver point outside every macro and its keep-out, inside the core, and
+# for trunk drivers midway between two met4 straps, where the trunk can drop
+# from met4 onto the pins
+proc driver_site {x y trunk} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin $::clock_driver_keepout
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[um [$box xMin]] - $margin}]
+    set right [expr {[um [$box xMax]] + $margin}]
+    set bottom [expr {[um [$box yMin]] - $margin}]
+    set top [expr {[um [$box yMax]] + $margin}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  set x [expr {min(max($x, [um [$core xMin]] + $margin), [um [$core xMax]] - $margin)}]
+  set y [expr {min(max($y, [um [$core yMin]] + $margin), [um [$core yMax]] - $margin)}]
+  if {$trunk} {
+    set origin [expr {[um [$core xMin]] + $::met4_offset + $::met4_pitch / 2}]
+    set x [expr {$origin + round(($x - $origin) / $::met4_pitch) * $::met4_pitch}]
+  }
+  return [list $x $y]
+}
+
+proc add_driver {name master x y trunk} {
+  set block [ord::get_db_block]
+  lassign [driver_site $x $y $trunk] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [expr {[dbu $y] - $height / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm [output_pin $inst]] connect $net
+  return $inst
+}
+
+proc output_pin {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "tree: [$inst getName] has no output"
+}
+
+proc input_pin {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      return [$mterm getName]
+    }
+  }
+  error "tree: [$inst getName] has no input"
+}
+
+# one driver for each group, its sinks moved onto the driver's net
+proc drive_groups {clock level groups master trunk} {
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    set inst [add_driver [format "ctree_%s_%d_%d" $clock $level $index] $master {*}[centroid $group] $trunk]
+    set net [[$inst findITerm [output_pin $inst]] getNet]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend drivers [point_of [$inst findITerm [input_pin $inst]]]
+    incr index
+  }
+  return $drivers
+}
+
+# levels: {master size span} for each driver level from the leaves up; a
+# clock gate stands at level gate_level (counted from the leaves, 0 for the
+# leaves), so the registers behind it get the levels below that
+proc build_clock_tree {clock levels root_master gate_level} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set depth [llength $levels]
+  set sinks {}
+  set gates {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp $::clock_gate_masters [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend sinks [point_of $iterm]
+    }
+  }
+  puts "tree: $clock has [llength $sinks] sinks and [llength $gates] clock gates"
+
+  # below each gate, the levels under the gate's own
+  set joining [dict create]
+  set gate_index 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points [lmap iterm [$gated_net getITerms] {
+      expr {[$iterm isInputSignal] ? [point_of $iterm] : [continue]}
+    }]
+    for {set step 0} {$step < $gate_level} {incr step} {
+      lassign [lindex $levels $step] master size span
+      set level [expr {$depth - $step}]
+      set points [drive_groups ${clock}_gate$gate_index $level [split_points $points $size $span] $master 0]
+    }
+    foreach point $points {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    dict lappend joining [expr {$gate_level + 1}] [point_of [$gate findITerm CLK]]
+    incr gate_index
+  }
+
+  # levels from the leaves up; the macro pins each get a leaf of their own
+  set points $sinks
+  for {set step 0} {$step < $depth} {incr step} {
+    lassign [lindex $levels $step] master size span
+    set level [expr {$depth - $step}]
+    if {[dict exists $joining $step]} {
+      lappend points {*}[dict get $joining $step]
+    }
+    set groups {}
+    if {$step == 0} {
+      set registers {}
+      foreach point $points {
+        if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+          lappend groups [list $point]
+        } else {
+          lappend registers $point
+        }
+      }
+      set points $registers
+    }
+    # a negative size asks for that many groups
+    if {$size < 0} {
+      set size [expr {([llength $points] - $size - 1) / -$size}]
+    }
+    lappend groups {*}[split_points $points $size $span]
+    set points [drive_groups $clock $level $groups $master [expr {$step > 0}]]
+    puts "tree: $clock level $level has [llength $points] $master"
+  }
+
+  if {[dict exists $joining $depth]} {
+    lappend points {*}[dict get $joining $depth]
+  }
+
+  # root at the port, on the port's side of the core
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set root [lindex [drive_groups $clock 0 [list $points] $root_master 1] 0]
+  set inst [[lindex $root 2] getInst]
+  lassign [driver_site $x $y 0] x y
+  $inst setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$inst getMaster] getHeight] / 2}]
+  [lindex $root 2] connect $port_net
+  return $inst
+}
+
+# a tree driver whose output slew is above the limit hands half of its loads,
+# split along the longer side, to a twin beside it on the same input net;
+# the tree keeps its depth and the twin adds only a pin to the net above
+proc split_slow_drivers {clock slew_limit rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach inst [$block getInsts] {
+      if {![string match ctree_${clock}_* [$inst getName]] || [$inst getName] eq "ctree_${clock}_0_0"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[output_pin $inst]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $slew_limit} {
+        lappend slow $inst
+      }
+    }
+    puts "tree: $clock round $round splits [llength $slow] drivers"
+    if {[llength $slow] == 0} {
+      return
+    }
+    foreach inst $slow {
+      set net [[$inst findITerm [output_pin $inst]] getNet]
+      set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? [point_of $iterm] : [continue]}
+      }]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      lassign [split_points $loads [expr {([llength $loads] + 1) / 2}] 1e9] kept handed
+      lassign [$inst getLocation] x y
+      set twin [add_driver [$inst getName]_[incr ::clock_twins] [[$inst getMaster] getName] 0 0 0]
+      $twin setLocation $x $y
+      set twin_net [[$twin findITerm [output_pin $twin]] getNet]
+      foreach point $handed {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      [$twin findITerm [input_pin $twin]] connect [[$inst findITerm [input_pin $inst]] getNet]
+    }
+  }
+}
+set ::clock_twins 0
+
+# arrival of the event that the port's rising edge causes at a driver output,
+# the earlier of its two edges since the tree stays within half a period
+proc driver_arrival {inst} {
+  set pin [get_pins [$inst getName]/[output_pin $inst]]
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc tree_drivers {clock level} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^ctree_${clock}(_gate\\d+)?_${level}_\\d+(_\\d+)*\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc clock_gates {clock} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::clock_gate_masters [[$inst getMaster] getName]] && [string match ctree_${clock}_* [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc output_slew {inst} {
+  set pin [get_pins [$inst getName]/[output_pin $inst]]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# level by level from the root: a driver far ahead of the late drivers of
+# its level (a rank, so that a few outliers don't set the target) gets a delay buffer in front of it, one a little ahead a weaker size;
+# the leaves are only resized, and a driver takes one delay buffer at most,
+# which keeps the trunk nets few; clock gates set the latest of their level
+proc balance_tree {clock depth tolerance step slew_limit delay_master} {
+  set block [ord::get_db_block]
+  for {set level 1} {$level <= $depth} {incr level} {
+    for {set round 0} {$round < 3} {incr round} {
+      estimate_parasitics -placement
+      set drivers [tree_drivers $clock $level]
+      set arrivals [lmap inst $drivers {driver_arrival $inst}]
+      set ranked $arrivals
+      if {$level == $depth - $::clock_gate_level} {
+        lappend ranked {*}[lmap gate [clock_gates $clock] {driver_arrival $gate}]
+      }
+      set ranked [lsort -real $ranked]
+      set target [lindex $ranked [expr {int($::clock_balance_rank * ([llength $ranked] - 1))}]]
+      set delayed 0
+      set weakened 0
+      foreach inst $drivers arrival $arrivals {
+        set gap [expr {$target - $arrival}]
+        set input [$inst findITerm [input_pin $inst]]
+        set net [$input getNet]
+        if {$gap > $step && ![string match ctree_${clock}_delay_* [$net getName]]} {
+          lassign [$inst getLocation] x y
+          set delay [add_driver ctree_${clock}_delay_[incr ::clock_delays] $delay_master 0 0 0]
+          $delay setLocation $x $y
+          [$delay findITerm [input_pin $delay]] connect $net
+          $input disconnect
+          $input connect [[$delay findITerm [output_pin $delay]] getNet]
+          incr delayed
+        } elseif {$gap > $tolerance && [regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size] && $size > 4} {
+          set stronger [$inst getMaster]
+          $inst swapMaster [[ord::get_db] findMaster $family[expr {$size / 2}]]
+          lappend ::clock_weakened [list $inst $stronger]
+          incr weakened
+        }
+      }
+      estimate_parasitics -placement
+      foreach entry $::clock_weakened {
+        lassign $entry inst stronger
+        if {[output_slew $inst] > $slew_limit} {
+          $inst swapMaster $stronger
+        }
+      }
+      set ::clock_weakened {}
+      puts [format "tree: %s level %d round %d latest %.3f ns, %d delayed, %d weakened" $clock $level $round $target $delayed $weakened]
+    }
+  }
+}
+set ::clock_delays 0
+set ::clock_weakened {}
