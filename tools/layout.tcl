@@ -2,3 +2,9 @@
 
 # the default price of area leaves the last tens of picoseconds of setup unrepaired
 set_opt_config -area_per_period 10
+
+# layer range for single nets, which the global and detailed router keep to
+# apart from the way into pins
+proc keep_net_layers {layers names} {
+  set_net_routing -layers $layers [get_nets $names]
+}
