@@ -125,8 +125,9 @@ proc drive_groups {clock level groups master trunk} {
 }
 
 # levels: {master size span} for each driver level from the leaves up; a
-# clock gate stands at level gate_level (counted from the leaves, 0 for the
-# leaves), so the registers behind it get the levels below that
+# clock gate stands in front of level gate_level (counted from the leaves, 0
+# for the leaves), so its registers see one stage more than free registers,
+# which the balancing evens out
 proc build_clock_tree {clock levels root_master gate_level} {
   set block [ord::get_db_block]
   set port [$block findBTerm $clock]
@@ -157,6 +158,14 @@ proc build_clock_tree {clock levels root_master gate_level} {
       set level [expr {$depth - $step}]
       set points [drive_groups ${clock}_gate$gate_index $level [split_points $points $size $span] $master 0]
     }
+
+    # a gate drives only one buffer of the next level, at the centroid of its
+    # leaves, and moves beside it
+    set master [lindex $levels $gate_level 0]
+    set points [drive_groups ${clock}_gate$gate_index [expr {$depth - $gate_level}] [list $points] $master 1]
+    set buffer [[lindex $points 0 2] getInst]
+    lassign [$buffer getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
     foreach point $points {
       set iterm [lindex $point 2]
       $iterm disconnect
@@ -275,16 +284,6 @@ proc tree_drivers {clock level} {
   return $found
 }
 
-proc clock_gates {clock} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $::clock_gate_masters [[$inst getMaster] getName]] && [string match ctree_${clock}_* [[[$inst findITerm CLK] getNet] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
 proc output_slew {inst} {
   set pin [get_pins [$inst getName]/[output_pin $inst]]
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -293,7 +292,7 @@ proc output_slew {inst} {
 # level by level from the root: a driver far ahead of the late drivers of
 # its level (a rank, so that a few outliers don't set the target) gets a delay buffer in front of it, one a little ahead a weaker size;
 # the leaves are only resized, and a driver takes one delay buffer at most,
-# which keeps the trunk nets few; clock gates set the latest of their level
+# which keeps the trunk nets few
 proc balance_tree {clock depth tolerance step slew_limit delay_master} {
   set block [ord::get_db_block]
   for {set level 1} {$level <= $depth} {incr level} {
@@ -301,11 +300,7 @@ proc balance_tree {clock depth tolerance step slew_limit delay_master} {
       estimate_parasitics -placement
       set drivers [tree_drivers $clock $level]
       set arrivals [lmap inst $drivers {driver_arrival $inst}]
-      set ranked $arrivals
-      if {$level == $depth - $::clock_gate_level} {
-        lappend ranked {*}[lmap gate [clock_gates $clock] {driver_arrival $gate}]
-      }
-      set ranked [lsort -real $ranked]
+      set ranked [lsort -real $arrivals]
       set target [lindex $ranked [expr {int($::clock_balance_rank * ([llength $ranked] - 1))}]]
       set delayed 0
       set weakened 0
@@ -342,3 +337,68 @@ proc balance_tree {clock depth tolerance step slew_limit delay_master} {
 }
 set ::clock_delays 0
 set ::clock_weakened {}
+
+# trunks are the clock nets from the root to the last buffer level, so every
+# clock net that drives a buffer, an inverter or a clock gate
+proc clock_trunks {} {
+  set trunks {}
+  set queue [lmap port $::clock_ports {[$::block findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [$master getName]]} {
+        continue
+      }
+      set leaf 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+
+# every net of both trees is a clock net, the clock gates' outputs too, so
+# that neither repair nor the router takes them for data
+proc mark_clock_nets {} {
+  set queue [lmap port $::clock_ports {[[ord::get_db_block] findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] ||
+          ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# trunk nets kept on the trunk layers, where the router takes such a request
+proc keep_trunk_layers {} {
+  set names [lmap net [clock_trunks] {$net getName}]
+  if {[llength [info procs keep_net_layers]]} {
+    keep_net_layers $::clock_layers $names
+    puts "route: [llength $names] trunk nets kept on $::clock_layers"
+  } else {
+    puts "route: no layer range for single nets, so the trunks route on the clock layer range alone"
+  }
+}

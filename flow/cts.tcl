@@ -24,6 +24,18 @@ foreach clock $clock_ports {
   balance_tree $clock [llength $clock_levels($clock)] $clock_balance_tolerance $clock_balance_step \
     $clock_balance_slew $clock_delay_buffer
 }
+
+# room beside every trunk driver keeps its pins' way up to met3 free of
+# neighbours' pins and wiring
+mark_clock_nets
+set trunk_drivers {}
+foreach net [clock_trunks] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend trunk_drivers [[$driver getInst] getName]
+  }
+}
+set_placement_padding -instances [get_cells $trunk_drivers] -left $trunk_padding -right $trunk_padding
 detailed_placement
 
 # aclk is divided from the source of clk outside the block, so its tree is
@@ -45,37 +57,6 @@ read_flow_sdc
 estimate_parasitics -placement
 report_clock_tree tree
 report_corners tree
-
-# trunks are the clock nets from the root to the last buffer level, so every
-# clock net that drives a buffer, an inverter or a clock gate
-proc clock_trunks {} {
-  set trunks {}
-  set queue [lmap port $::clock_ports {[$::block findBTerm $port] getNet}]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [$master getName]]} {
-        continue
-      }
-      set leaf 0
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    if {!$leaf} {
-      lappend trunks $net
-    }
-  }
-  return $trunks
-}
 
 # trunk rule on the trunk layers only, so that buffer pins on met1 keep their usual access
 create_ndr -name $trunk_rule -width {met1:met2 *1 met3:met4 *2} -spacing {met1:met2 *1 met3:met4 *2}

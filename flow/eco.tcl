@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 read_corner_stage route
 set ::clock_tree_built 1
@@ -38,6 +39,7 @@ foreach net [$block getNets] {
   }
 }
 
+keep_trunk_layers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

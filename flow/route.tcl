@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 read_corner_stage cts
 set ::clock_tree_built 1
@@ -13,6 +14,9 @@ set_placement_padding -masters $npc_padding_masters -left 1
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+set block [ord::get_db_block]
+keep_trunk_layers
 
 # global route, stopping on overflow
 global_route -congestion_report_file $layout_dir/route_congestion.rpt -verbose

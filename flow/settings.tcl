@@ -103,7 +103,7 @@ set clock_levels(aclk) {
   {sky130_fd_sc_hd__clkbuf_16 4 1400}
 }
 set clock_root(aclk) sky130_fd_sc_hd__clkbuf_16
-# a clock gate stands in for a driver of the level above the leaves
+# a clock gate stands in front of the level above the leaves
 set clock_gate_level 1
 set clock_driver_keepout 8.0
 set clock_split_slew 0.25
@@ -114,9 +114,12 @@ set clock_balance_step 0.3
 set clock_balance_slew 0.3
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_16
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
-set balance_tolerance 0.1
+# the short aclk trunks gain about 0.2 ns more than the clk trunks once they
+# are routed up to met3 and met4, so the tree stage leaves aclk that far ahead
+set balance_tolerance 0.25
 set balance_steps 20
 set trunk_rule clock_trunk
+set trunk_padding 2
 set hold_margin 0.15
 set axi_ports s_axi_*
 set aclk_output_hold 0.5
