@@ -128,7 +128,7 @@ check-views: views
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves
-OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-clocks check-own-faults
+OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-clocks check-clocks-routed check-own-faults
 signoff: gds
 	signoff run signoff/ipp.toml -j $(THREADS) 2>&1 | tee build/signoff.log; \
 	  status=$$?; \
@@ -210,7 +210,7 @@ CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/cloc
 	--corner ff_n40C_1v95=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(SRAM_LIB)
 GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config signoff/ipp.toml
 
-.PHONY: check-scan check-reset-x check-clocks check-grade check-own-faults
+.PHONY: check-scan check-reset-x check-clocks check-clocks-routed check-grade check-own-faults
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
@@ -220,9 +220,16 @@ check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(RESET_X) --work $(CHECK_DIR)/reset_x | tee $(CHECK_DIR)/reset_x.rpt
 
+# the tree as built, on estimated wires, and the routed tree from extraction
 check-clocks: $(SRAM_LIB)
 	@mkdir -p $(CHECK_DIR)
 	$(CLOCK_REPORT) --db $(CLOCK_DB) --work $(CHECK_DIR)/clocks | tee $(CHECK_DIR)/clocks.rpt
+
+check-clocks-routed: $(SRAM_LIB)
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_REPORT) --db $(LAYOUT_DIR)/final.odb --work $(CHECK_DIR)/clocks_routed \
+	  --spef ss_100C_1v60=$(LAYOUT_DIR)/final_ss_100C_1v60.spef --spef ff_n40C_1v95=$(LAYOUT_DIR)/final_ff_n40C_1v95.spef \
+	  | tee $(CHECK_DIR)/clocks_routed.rpt
 
 check-grade:
 	@mkdir -p $(CHECK_DIR)
@@ -242,6 +249,7 @@ check-own-faults: $(SRAM_LIB)
 	$(CLOCK_REPORT) --db $(LAYOUT_DIR)/place.odb --work $(CHECK_DIR)/faults/clocks \
 	  > $(CHECK_DIR)/faults/clocks.rpt; status=$$?; cat $(CHECK_DIR)/faults/clocks.rpt; test $$status -eq 1
 	grep -Eq '^ss_100C_1v60 +clk +[0-9]+ .* FAIL$$' $(CHECK_DIR)/faults/clocks.rpt
+	grep -Eq '^ss_100C_1v60 slew: .* FAIL$$' $(CHECK_DIR)/faults/clocks.rpt
 	$(GRADE_REPORT) --def tests/cases/grade_broken/route.def --signoff-dir tests/cases/grade_broken/signoff \
 	  > $(CHECK_DIR)/faults/grade.rpt; status=$$?; cat $(CHECK_DIR)/faults/grade.rpt; test $$status -eq 1
 	grep -Eq '^clk +1 .* PASS$$' $(CHECK_DIR)/faults/grade.rpt

@@ -223,14 +223,18 @@ proc build_clock_tree {clock levels root_master gate_level} {
 
 # a tree driver whose output slew is above the limit hands half of its loads,
 # split along the longer side, to a twin beside it on the same input net;
-# the tree keeps its depth and the twin adds only a pin to the net above
+# the tree keeps its depth and the twin adds only a pin to the net above;
+# an inverter at the root stays single, since its input loads the port
 proc split_slow_drivers {clock slew_limit rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set slow {}
     foreach inst [$block getInsts] {
-      if {![string match ctree_${clock}_* [$inst getName]] || [$inst getName] eq "ctree_${clock}_0_0"} {
+      if {![string match ctree_${clock}_* [$inst getName]]} {
+        continue
+      }
+      if {[$inst getName] eq "ctree_${clock}_0_0" && [regexp {inv} [[$inst getMaster] getName]]} {
         continue
       }
       set pin [get_pins [$inst getName]/[output_pin $inst]]

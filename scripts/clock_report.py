@@ -6,11 +6,13 @@ import shlex
 import subprocess
 import sys
 
+SLEW = re.compile(r"^clock_report: slew (\S+) pins (\d+) at (\S+)$")
 SUMMARY = re.compile(r"^clock_report: clock (\S+) sinks (\d+) macro_pins (\d+) min (\S+) max (\S+) early (\S+) first (\S+) last (\S+)$")
 
 
-def run_corner(args, corner, libraries):
-    environment = dict(os.environ, CLOCK_DB=args.db, CLOCK_LIBS=" ".join(libraries), SDC=args.sdc)
+def run_corner(args, corner, libraries, spef):
+    environment = dict(os.environ, CLOCK_DB=args.db, CLOCK_LIBS=" ".join(libraries), SDC=args.sdc,
+                       CLOCK_SPEF=spef or "")
     log_path = os.path.join(args.work, f"clock_{corner}.log")
     command = shlex.split(args.pnr) + [args.tcl]
     with open(log_path, "w") as log:
@@ -33,9 +35,12 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script on the layout")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIB,LIB")
+    parser.add_argument("--spef", action="append", default=[], metavar="NAME=FILE",
+                        help="extracted parasitics of a corner; without it wires are estimated from placement")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--skew-limit", type=float, default=0.6)
     parser.add_argument("--insertion-limit", type=float, default=3.5)
+    parser.add_argument("--slew-limit", type=float, default=0.5)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -47,8 +52,15 @@ def main():
             return 1
     os.makedirs(args.work, exist_ok=True)
 
+    spefs = dict(item.partition("=")[::2] for item in args.spef)
+    for corner, path in spefs.items():
+        if not os.path.isfile(path):
+            print(f"FAIL clocks: corner {corner} lacks its parasitics {path}")
+            return 1
+
     failed = False
     rows = []
+    slews = []
     for item in args.corner:
         corner, _, libraries = item.partition("=")
         libraries = [library for library in libraries.split(",") if library]
@@ -57,20 +69,35 @@ def main():
             print(f"FAIL clocks: corner {corner} lacks {', '.join(missing) or 'its libraries'}")
             failed = True
             continue
-        lines, error = run_corner(args, corner, libraries)
+        if args.spef and corner not in spefs:
+            print(f"FAIL clocks: corner {corner} has no parasitics while others have")
+            failed = True
+            continue
+        lines, error = run_corner(args, corner, libraries, spefs.get(corner))
         if error:
             print(f"FAIL clocks: {corner}: {error}")
             failed = True
             continue
 
         found = {}
+        slew = None
         for line in lines:
             match = SUMMARY.match(line)
-            if match:
+            slew_match = SLEW.match(line)
+            if slew_match:
+                slew = (float(slew_match.group(1)), int(slew_match.group(2)), slew_match.group(3))
+            elif match:
                 found[match.group(1)] = match.groups()[1:]
             elif line.startswith("clock_report: unclocked") or line.startswith("clock_report: macro pin off"):
                 print(f"FAIL clocks: {corner}: {line.split(': ', 1)[1]}")
                 failed = True
+        if slew is None or slew[1] == 0:
+            print(f"FAIL clocks: {corner}: no slew reading of the clock pins")
+            failed = True
+        else:
+            passed = slew[0] <= args.slew_limit
+            failed |= not passed
+            slews.append((corner, slew, passed))
         macro_total = sum(int(value[1]) for value in found.values())
         if macro_total == 0:
             print(f"FAIL clocks: {corner}: no SRAM clock pin among the sinks")
@@ -105,8 +132,11 @@ def main():
               f"{latest - early:>8.3f} {'PASS' if passed else 'FAIL'}")
     for corner, clock, _, _, earliest, latest, _, _, first, last, _ in rows:
         print(f"{corner} {clock}: earliest {first}, latest {last}")
+    for corner, (worst, pins, pin), passed in slews:
+        print(f"{corner} slew: {worst:.3f} ns worst of {pins} clock pins, at {pin} {'PASS' if passed else 'FAIL'}")
     print(f"limits: skew {args.skew_limit} ns, insertion delay {args.insertion_limit} ns, on late arrivals with the "
-          "constraints' derates and propagated clocks from the port")
+          f"constraints' derates and propagated clocks from the port; slew {args.slew_limit} ns on every clock pin")
+    print(f"parasitics: {'extracted' if spefs else 'estimated from placement'}")
     print("ocv: latest late against earliest early arrival, for information only")
     print(f"clock report: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

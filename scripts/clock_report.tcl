@@ -12,7 +12,11 @@ set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   set_clock_latency -source 0 $clock
 }
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # macro clock pins that a tree must reach
 set macro_pins {}
@@ -76,4 +80,35 @@ foreach pin $macro_pins {
   }
 }
 puts "clock_report: macro pins [llength $macro_pins]"
+
+# worst slew on every pin of both trees, from the ports to the register pins
+set queue [lmap port $clock_ports {[[ord::get_db_block] findBTerm $port] getNet}]
+set worst_slew 0.0
+set worst_pin none
+set counted 0
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew ne "" && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    incr counted
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] ||
+        ![regexp {__(clk)?(buf|inv)[a-z]*_|__s?dlclkp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts [format "clock_report: slew %.4f pins %d at %s" $worst_slew $counted $worst_pin]
 puts "clock_report: done"
