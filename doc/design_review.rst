@@ -105,9 +105,13 @@ Plan review
      - The south row covered the whole south edge, leaving no place for the
        register pins and the clock root.
      - A 150 um central gap in the south row takes the AXI, clock, reset
-       and test pins and the clock root.
+       and test pins and the clock root. The tree from that root is built
+       by script at a fixed depth (eight inverter stages for ``clk``), which
+       brought the latest arrival from 4.23 ns to 2.96 ns routed
+       (``runs/clock_tree_design.rst``).
      - trial global route after placement (``flow/place.tcl``),
-       ``scripts/check_floorplan.py`` (pin sides)
+       ``scripts/check_floorplan.py`` (pin sides), clock report at the tree
+       stage and from extraction (``make check-clocks check-clocks-routed``)
 
 Second review
 -------------
@@ -160,7 +164,9 @@ A second reading of the plan against the requirements gave five cases.
      - The ports may differ by 0.25 ns either way. The SDC applies it as
        source latency in setup and hold, and the integration notes make it
        a chip-level requirement.
-     - sign-off timing in ``func`` at every corner
+     - sign-off timing in ``func`` at every corner, and the clock report's
+       skew over the sinks of both clocks from extraction (0.49 ns, routed
+       means 0.1 ns apart)
 
 Specification review
 --------------------

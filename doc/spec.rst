@@ -474,20 +474,118 @@ the fourth ``clk`` edge after ``aresetn`` asserts. A weight that ``aresetn``
 clears reaches the east register no earlier than that edge, so no east
 pixel carries a reset weight.
 
-The clock tree of ``clk`` reaches every register and the clock pins of all
-eight macros, and the tree of ``aclk`` the register file. Both start at the
-ports in the south gap. Because the clocks are synchronous, the ``aclk`` tree
-is lengthened at its root until the mean latency of its registers is within
-0.1 ns of that of ``clk`` at the slow corner. The nets from the root to the
-last buffer level (trunks) are routed on met3 and met4 under a rule of twice
-the default width and spacing. The leaf nets keep the default rule.
-
 Status bits and the frame counter are kept in ``clk`` and read by ``aclk``
 directly. A write of 1 to a status bit clears it in one ``clk`` cycle, the
 first of the ``aclk`` cycle that carries the clear, so an event in the
 second ``clk`` cycle is kept. A read that meets the assertion of ``rst_n``
 may return any mix of old and reset bits of ``STATUS`` and
 ``FRAME_COUNT``.
+
+Clock tree
+----------
+
+Both trees are built by script at the tree stage (``flow/clock_tree.tcl``)
+with a fixed depth, so that every sink of a clock passes the same chain of
+drivers. The clock ports stay in the 150 um gap of the south row, as the
+pin plan asks, and the insertion delay counts from the ``clk`` port. The
+latency to the far corners is therefore set by the number of stages and the
+load of each, not by the root's place.
+
+``clk`` reaches 4,418 registers and the 16 clock pins of the eight macros
+through eight ``clkinv_16`` stages. The root stands at the port, on the
+core's south edge. The upper levels split the sinks by recursive bisection
+into 2, 4, 8 and 24 regions, which gives an H-tree bent to where the sinks
+lie: the root feeds one driver at the band centre, which feeds a west and
+an east driver, and so on. Below them, tap drivers take up to 4 leaves
+within 500 um (half perimeter) and leaves take up to 40 registers within
+250 um. Each SRAM clock pin has a leaf of its own beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drivers (routed block)
+     - grouping
+   * - root
+     - 1
+     - at the ``clk`` port
+   * - 1 to 4
+     - 2, 5, 7, 13
+     - 1, 2, 4 and 8 regions of the sinks, with twins
+   * - 5
+     - 30
+     - 24 regions, with twins
+   * - 6 (taps)
+     - 65
+     - up to 4 leaves within 500 um
+   * - 7 (leaves)
+     - 193
+     - up to 40 registers within 250 um, or one SRAM pin
+
+A driver whose output slew is above 0.25 ns on estimated wires hands half
+of its loads to a twin beside it on the same input net, so the depth stays
+and the net above gains only a pin. Then each level, from the root down,
+is balanced against its late drivers (the 90th percentile): a driver more
+than 0.3 ns early gets one ``clkbuf_16`` in front of it, and one more than
+0.08 ns early a weaker inverter while its slew stays within 0.35 ns.
+
+The latency budget follows from the slow Liberty view at an input slew of
+0.22 ns. A ``clkinv_16`` takes 0.120 ns at 0.011 pF, 0.165 ns at 0.049 pF
+and 0.290 ns at 0.229 pF. The slew bound of 0.25 ns holds every stage's
+load to about 0.24 pF on estimated wires. Extraction of the former tree
+gave 1.32 times the estimated wire capacitance on trunks (double width)
+and 1.18 times on leaf nets, so about 0.31 pF routed. With the late
+derate of 1.11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tree stage, ns
+     - routed, ns
+   * - port (``buf_4`` drive) to the root
+     - 0.16
+     - 0.16
+   * - each of eight inverter stages
+     - 0.30 x 1.11 = 0.33
+     - 0.35 x 1.11 = 0.39
+   * - latest arrival, bound
+     - 2.80
+     - 3.28
+   * - latest arrival, routed block
+     - 2.74
+     - 2.96
+
+The bound leaves 0.22 ns to the target of 3.5 ns. Delay buffers stand
+only on early branches, so they are not in the latest path. The SRAM's
+1.16 late derate applies to its own arcs from the clock pin, not to the
+arrival at that pin, which sits at the leaf level like every register.
+
+``aclk`` reaches 146 registers and the 27 clock gates of the register file
+through buffer stages: a ``clkbuf_4`` at the port, the ``clkbuf_16`` root
+(split into four twins), eight level 1 drivers, then either a level 2
+``clkbuf_16`` or a clock gate, and the leaves. A clock gate (``sdlclkp_4``)
+is one stage of the tree between levels 1 and 2. It drives a single level 2
+buffer at the centroid of its registers and is placed beside it, since a
+gate cannot drive the 0.3 pF of its spread registers within the slew limit.
+Gated registers so see one stage more than free ones, and the balancing
+gives each free level 2 driver a delay buffer instead. The port buffers of
+``aclk`` are added until the mean latency of its registers is within
+0.25 ns of that of ``clk`` at the slow corner on estimated wires, because
+its short trunks gain about 0.2 ns more than those of ``clk`` once routed
+on met3 and met4. Routed, the two means lie 0.1 ns apart.
+
+The project's clock report judges the tree at the tree stage on estimated
+wires and the routed block from extraction, against a skew of 0.6 ns over
+the sinks of both clocks, an insertion delay of 3.5 ns and a slew of
+0.5 ns on every clock pin.
+
+Trunks are the nets from the port to the last driver level, that is every
+clock net that drives a buffer, an inverter or a clock gate. They carry a
+rule of twice the default width and spacing on met3 and met4, and the
+router is asked to keep each of them on met3 and met4 apart from the way
+into pins. Their drivers keep two free sites on either side. The leaf nets
+keep the default rule and layers.
 
 Resets
 ------

@@ -39,7 +39,68 @@ to a buffer pin, for example 40 um of met1 on ``clknet_1_0_0_clk``::
    NEW met1 ( 1968110 869210 ) ( 2008130 * )
    NEW met2 ( 1239010 790160 ) ( * 807330 )
 
-Every trunk net carries the rule. The target stays open in
-``signoff/pending`` with the figure of ``signoff_c5``. Not tried yet: route
-guides that the detailed router may not leave, and a wider spacing of the
-tree buffers from the met1 and met2 wiring of their neighbours.
+Every trunk net carried the rule, yet the target stayed open.
+
+Classes by cause
+----------------
+
+The failing nets of the routed DEF were sorted by where their wire below
+met3 lies. The global routing guides of the same nets (``write_guides`` on
+the tree stage) showed the cause of each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+   * - port pin on met2
+     - the ``clk`` and ``aclk`` pins are on met2 at the die edge, and the
+       router ran met2 the 19 um up to the root
+   * - no wire on met3 or met4
+     - the router keeps its clock layer range only for clock nets that reach
+       no register clock pin; a net into a clock gate counts as reaching one,
+       a gate's output was a signal net (repair even buffered one), and nets
+       whose pins lie a few gcells apart got only pin guides on li1 to met2
+   * - detour below met3
+     - guides on met1 and met2 beside the pins let the detailed router run
+       whole segments there
+   * - pin access over the allowance
+     - the way from a pin up to met3 jogged 3 to 6 um on met1 or met2 past
+       neighbours' pins and wiring
+
+The fix for all four: every net of both trees is marked as a clock net,
+every trunk net is given the layer range met3-met4 through the layout hook
+(the router keeps to it apart from the way into pins), and every trunk
+driver keeps two free sites on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``signoff_c5``
+     - designed tree, before the fix
+     - after the fix
+   * - port pin on met2
+     - 1
+     - 2
+     - 0
+   * - no wire on met3 or met4
+     - 19
+     - 73
+     - 0
+   * - detour below met3
+     - 34
+     - 31
+     - 0
+   * - pin access over the allowance
+     - 11
+     - 20
+     - 0
+   * - failing / trunk nets
+     - 65 / 123
+     - 126 / 253
+     - 0 / 240
+
+The designed tree first had more trunk nets, 214 of them short nets from
+delay buffers in front of leaves, which fell into the second class; the
+balancing now gives a driver one delay buffer at most.
