@@ -1955,6 +1955,33 @@ module ipp_tb;
     reg_expect(A_STATUS, IDLE);
     reg_write(A_CTRL, 32'hFFFF_FFFC);
     reg_expect(A_CTRL, 0);
+
+    // test_mode opens every gate of the register file, so each gated word
+    // takes the captured write data on every aclk edge without a request.
+    // CTRL and RQ are plain registers and keep their values.
+    for (int i = 0; i < n; i++) reg_read(rw_addr[i], rw_value[i]);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [3:0] strobe;
+      logic [31:0] strobe_mask;
+      value = pass == 0 ? 32'h5AC3_96E1 : 32'h3C69_1EA5;
+      strobe = pass == 0 ? 4'hF : 4'b0110;
+      strobe_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      astep();
+      s_axi_wdata = value;
+      s_axi_wstrb = strobe;
+      astep();
+      test_mode = 1'b1;
+      repeat (3) astep();
+      test_mode = 1'b0;
+      astep();
+      s_axi_wdata = ~value;
+      s_axi_wstrb = 4'hF;
+      repeat (3) astep();
+      for (int i = 0; i < n; i++)
+        if (rw_addr[i] != A_CTRL && rw_addr[i] != A_RQ)
+          rw_value[i] = ((value & strobe_mask) | (rw_value[i] & ~strobe_mask)) & rw_mask[i];
+      for (int i = 0; i < n; i++) reg_expect(rw_addr[i], rw_value[i]);
+    end
   endtask
 
   // Tasks that run two things at once hand one of them to this process.
