@@ -78,7 +78,8 @@ Plan review
        pulses in ``clk`` were missed by ``aclk``.
      - One two-flop synchronizer for ``ENABLE``. Status and the frame
        counter are kept in ``clk`` and read by ``aclk`` directly.
-     - ``events``, gate-level runs of the sign-off command
+     - ``events``, gate-level runs of the sign-off command (the upper
+       half of ``FRAME_COUNT`` is not reached, see DR-31)
    * - DR-8
      - high
      - Rotated macros had their met4 stripes parallel to the met5 straps,
@@ -261,3 +262,106 @@ reviewed against the requirements and the plan in the same way.
      - Hold repair at the macro pins. The slew limit is listed as a macro
        pin limit with its reason, and the figures are marked as estimates.
      - sign-off timing (hold at ff), ``electrical``
+
+Mutant review
+-------------
+
+The mutant step of the sign-off command (``--only bench,mutants``) left
+three survivors on the frozen RTL, mutants 14, 16 and 29 of its draw over
+all modules. Each is a row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-29
+     - medium
+     - ``test_mode`` stuck at 0 in ``scan_en | test_mode``, the test
+       enable of the register file's clock gates, survived. No run raised
+       ``test_mode`` and then read a gated word.
+     - With ``test_mode`` high and no request, every gated word takes the
+       captured write data under its byte strobes on each ``aclk`` edge.
+       The run reads every word back, checks that ``CTRL`` and ``RQ`` keep
+       their values and that the gates close again when ``test_mode``
+       falls.
+     - ``axi``
+   * - DR-30
+     - low
+     - ``abort_request`` stuck at 0 as the condition of the abort branch,
+       in the logic of ``gap_length`` in ``ipp_frame``, survived. Its proof
+       did not decide within the command's limit.
+     - None. The mutant is equivalent, as shown in `Gap length after an
+       abort`_.
+     - none (argument)
+   * - DR-31
+     - low
+     - ``low_full`` stuck at 0 leaves the upper half of ``FRAME_COUNT``
+       unchanged, which only the 65,536th frame shows.
+     - None. The carry is a known weakness of the bench, because a run
+       that reaches it does not fit the bench's time budget (see
+       `Frame counter carry`_).
+     - none
+
+Gap length after an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets ``gap_length`` follow the normal branch in a cycle in which
+``abort_request`` is high. Every other register still takes the abort
+branch. The normal branch writes ``gap_length`` only on a valid ``sol``
+beat at row 1 of a running frame, so the mutant differs from the design
+only after such a beat that also aborts, and then only in ``gap_length``.
+
+``gap_length`` is read in two places, both while the state is ``RUN``: by
+``gap_changed`` on a ``sol`` beat at a row above 1, and on the ``eol``
+beat of the last row, which is row 1 or later because ``row_last`` is set
+only when the row advances. A frame enters ``RUN`` only on its ``sof`` beat
+at row 0, an abort leaves ``RUN`` with row 0, and the row advances only on
+``eol`` beats of a running frame. The first beat of row 1 must be a valid
+``sol``, because any other beat there is a line error and aborts.
+
+Every read of ``gap_length`` is therefore preceded, in the same frame, by a
+row-1 ``sol`` beat that did not abort. On that beat both designs load the
+same ``gap_count``, which the mutant does not touch. Between that beat and
+the read there is no abort, or the frame would have left ``RUN``. So
+``gap_length`` is equal in both designs whenever it is read, the registers
+that depend on it stay equal by induction from reset, and no port differs.
+
+Frame counter carry
+~~~~~~~~~~~~~~~~~~~
+
+The smallest legal frame has 2 lines with a line gap of 0, and the next
+``sof`` may follow ``eof`` by 1540 cycles, so frames repeat every 4611
+cycles. A stream of 90 such frames, in a trial copy of the bench with
+``FRAME_LINES`` = 2 and case c2 (bypass, so its rows do not depend on the
+frame height), passed with every pixel and lag word checked. It ran at
+184,000 cycles per second in Verilator, built as ``scripts/run_bench.sh``
+builds the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - frames to the carry
+     - 65,536
+   * - cycles to the carry
+     - 302,186,496
+   * - run time at 184,000 cycles per second
+     - about 1,640 s
+   * - bench budget, all runs together
+     - 40 s
+   * - all twelve runs today
+     - about 5.3 s
+
+One run to the carry would take about 27 minutes, forty times the budget
+of the whole bench and more than the 20 minutes that CI aims at, and the
+mutant step repeats the runs for every mutant. The bench also holds twelve
+runs already, the most that the sign-off command takes. The upper half of
+``FRAME_COUNT`` and its carry are therefore not checked by any run.
+Internal state is not forced to reach the carry, because the mutant step
+would not see such a run as a test of the RTL.
