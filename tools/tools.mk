@@ -36,6 +36,10 @@ SIM = poppy sim --top ipp_tb
 RESET_X_SIM = poppy sim --top reset_x_tb --threads $(THREADS)
 SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb --threads $(THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY=
 
+# the RTL from a drawn start: every register and memory inside ipp in two
+# states, drawn from the seed that the check puts in place of {seed}
+RESET_RANDOM_SIM = poppy sim --top reset_random_tb --threads $(THREADS) --two-state-module ipp --two-state=random:{seed}
+
 # equivalence
 # scan_out is tied low in the RTL and driven by the chains after layout, so
 # it is left out of both sides, and function holds both test controls low
