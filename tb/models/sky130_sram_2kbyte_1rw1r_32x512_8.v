@@ -32,6 +32,21 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg        checking;
   integer    lane;
 
+  // seeded fill for runs that start from a random state, drawn apart for
+  // each instance from its path
+  integer      fill_seed;
+  integer      word;
+  reg [8*96:1] path;
+
+  initial
+    if ($value$plusargs("sram_seed=%d", fill_seed)) begin
+      $sformat(path, "%m");
+      for (word = 1; word <= 96; word = word + 1)
+        fill_seed = fill_seed * 31 + path[8*word -: 8];
+      for (word = 0; word < 512; word = word + 1)
+        mem[word] = $random(fill_seed);
+    end
+
   // port 0 write and read request
   always @(posedge clk0) begin
     read0      <= (csb0 === 1'b0) && (web0 === 1'b1);
