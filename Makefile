@@ -128,7 +128,7 @@ check-views: views
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves
-OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-clocks check-own-faults
+OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-reset-random check-clocks check-own-faults
 signoff: gds
 	signoff run signoff/ipp.toml -j $(THREADS) 2>&1 | tee build/signoff.log; \
 	  status=$$?; \
@@ -205,12 +205,16 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift
 	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model tests/scan_shift/sram_stub.v
 RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
 	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
+RESET_SEEDS ?= 1 2 8
+RESET_RANDOM = $(PYTHON) scripts/reset_random_check.py --bench tests/reset_random/reset_random_tb.sv \
+	--sim "$(RESET_RANDOM_SIM)" --model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL) \
+	$(addprefix --seed ,$(RESET_SEEDS))
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
 	--corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) \
 	--corner ff_n40C_1v95=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(SRAM_LIB)
 GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config signoff/ipp.toml
 
-.PHONY: check-scan check-reset-x check-clocks check-grade check-own-faults
+.PHONY: check-scan check-reset-x check-reset-random check-reset-random-fault check-clocks check-grade check-own-faults
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
@@ -219,6 +223,12 @@ check-scan:
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	$(RESET_X) --work $(CHECK_DIR)/reset_x | tee $(CHECK_DIR)/reset_x.rpt
+
+# both resets at their minimum lengths from drawn start states, one run a seed
+check-reset-random:
+	@mkdir -p $(CHECK_DIR)
+	$(RESET_RANDOM) --values tests/reset_random/reset_values.csv --work $(CHECK_DIR)/reset_random \
+	  | tee $(CHECK_DIR)/reset_random.rpt
 
 check-clocks: $(SRAM_LIB)
 	@mkdir -p $(CHECK_DIR)
@@ -230,7 +240,7 @@ check-grade:
 
 # each check must reject its broken case, and for the reason that the case holds;
 # the clock case is the placed layout, which has no tree yet
-check-own-faults: $(SRAM_LIB)
+check-own-faults: $(SRAM_LIB) check-reset-random-fault
 	@mkdir -p $(CHECK_DIR)/faults
 	$(PYTHON) tests/cases/scan_broken/make_case.py $(SCAN_NETLIST) $(CHECK_DIR)/faults/scan_broken.v
 	$(SCAN_SHIFT) --netlist $(CHECK_DIR)/faults/scan_broken.v --work $(CHECK_DIR)/faults/scan \
@@ -252,3 +262,11 @@ check-own-faults: $(SRAM_LIB)
 	grep -Eq '^func +ff_n40C_1v95 .* 1.100 FAIL$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^shift +ff_n40C_1v95 .* FAIL \(no run' $(CHECK_DIR)/faults/grade.rpt
 	@echo "check-own-faults: every check rejected its broken case"
+
+# the random reset check must reject a reset value table with one wrong row
+check-reset-random-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	$(RESET_RANDOM) --values tests/cases/reset_random_broken/reset_values.csv --work $(CHECK_DIR)/faults/reset_random \
+	  > $(CHECK_DIR)/faults/reset_random.rpt; status=$$?; cat $(CHECK_DIR)/faults/reset_random.rpt; test $$status -eq 1
+	test $$(grep -Ec '^LAG_ALPHA +0x018 +0x00010000 +0x00001000 +OKAY +FAIL$$' $(CHECK_DIR)/faults/reset_random.rpt) -eq $(words $(RESET_SEEDS))
+	test $$(grep -c FAIL $(CHECK_DIR)/faults/reset_random.rpt) -eq $$(( $(words $(RESET_SEEDS)) * 2 + 1 ))

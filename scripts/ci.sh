@@ -46,6 +46,7 @@ step equivalence make equiv-place PLACED_NETLIST=build/layout/scan_stitch.v
 step early early_checks
 step scan make check-scan SCAN_NETLIST=build/layout/scan_stitch.v
 step reset-x make check-reset-x
+step reset-random make check-reset-random
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
