@@ -263,12 +263,13 @@ reviewed against the requirements and the plan in the same way.
        pin limit with its reason, and the figures are marked as estimates.
      - sign-off timing (hold at ff), ``electrical``
 
-Mutant review
--------------
+Verification review
+-------------------
 
 The mutant step of the sign-off command (``--only bench,mutants``) left
 three survivors on the frozen RTL, mutants 14, 16 and 29 of its draw over
-all modules. Each is a row below.
+all modules (DR-29 to DR-31). The start state of the reset runs was
+reviewed as well (DR-32).
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +307,20 @@ all modules. Each is a row below.
        that reaches it does not fit the bench's time budget (see
        `Frame counter carry`_).
      - none
+   * - DR-32
+     - medium
+     - No reset run started from a random state. The sign-off command runs
+       the bench with every register and memory at 0, and the four-state
+       check (``make check-reset-x``) starts from unknown values, which
+       shows that outputs become known but not that they take their reset
+       values.
+     - Every register and memory inside ``ipp`` starts from values drawn
+       from a recorded seed, both resets are asserted together for exactly
+       4 ``clk`` and 4 ``aclk`` cycles, and the handshake outputs and all
+       33 readable registers are checked against their reset values (see
+       `Random start state`_).
+     - ``make check-reset-random``, its broken case in
+       ``make check-reset-random-fault``
 
 Gap length after an abort
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,3 +380,50 @@ runs already, the most that the sign-off command takes. The upper half of
 ``FRAME_COUNT`` and its carry are therefore not checked by any run.
 Internal state is not forced to reach the carry, because the mutant step
 would not see such a run as a test of the RTL.
+
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+``make check-reset-random`` runs ``tests/reset_random/reset_random_tb.sv``
+once for each seed in ``RESET_SEEDS`` (1, 2 and 8 by default). The
+simulator draws every register inside ``ipp`` from the seed, and the SRAM
+model fills its words from ``+sram_seed``, drawn apart for each instance.
+Both resets are asserted before the first clock edge at a phase drawn from
+the seed, so that no edge moves the drawn state first. The report prints
+the seed and a few drawn registers and memory words, and the check fails
+when any of them is unknown or when two seeds drew the same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rule
+   * - ``pix_out_valid`` and its four flags, ``lag_out_valid``
+     - low from the assertion of ``rst_n`` on, since no pixel or word is
+       offered
+   * - ``cal_in_ready``, ``lag_in_ready``
+     - low from the assertion of ``rst_n`` until 2 ``clk`` cycles after its
+       release, then high from their first rise on, since the streams wait
+       for a word marked ``sof``
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - low from the assertion of ``aresetn`` until the first read
+
+The registers are then read and compared with
+``tests/reset_random/reset_values.csv``, which holds the reset values of
+:doc:`interface`. Data buses, ``lag_out_sof``, the response codes and
+``scan_out`` have no reset value in the specification and are not judged.
+
+A synchronized reset that is low in the drawn state gives the simulator no
+edge, so its flops keep their drawn values until the first clock edge,
+although in hardware they would be held in reset from power-up. The
+outputs of that domain are judged from its first clock edge, and the
+report notes it. Seed 1 draws both synchronized resets low and seed 2 the
+one of ``aclk``. Seed 8 draws both high, so the outputs of both domains are
+judged at the assertion itself.
+
+A reset one cycle short of either minimum also passes, because every flop
+that the reset must clear has an asynchronous reset, so the broken case
+is a copy of the reset value table with ``LAG_ALPHA`` wrong, under
+``tests/cases/reset_random_broken``. ``make check-reset-random-fault``
+requires that the check fails on that row alone for every seed.
