@@ -70,3 +70,7 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 [[goal]]
 figure = "bench_throughput_mpix_s"
 min = 80.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5706000                  # frozen outline 3377.78 x 1689.12 um, 2:1, 46% starting utilization
