@@ -82,7 +82,7 @@ proc add_driver {name master x y trunk} {
   set height [[$inst getMaster] getHeight]
   $inst setLocation [expr {[dbu $x] - $width / 2}] [expr {[dbu $y] - $height / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm [output_pin $inst]] connect $net
   return $inst
