@@ -225,7 +225,7 @@ proc build_clock_tree {clock levels root_master gate_level} {
 # split along the longer side, to a twin beside it on the same input net;
 # the tree keeps its depth and the twin adds only a pin to the net above;
 # an inverter at the root stays single, since its input loads the port
-proc split_slow_drivers {clock slew_limit rounds} {
+proc split_slow_drivers {clock depth slew_limit rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -237,9 +237,11 @@ proc split_slow_drivers {clock slew_limit rounds} {
       if {[$inst getName] eq "ctree_${clock}_0_0" && [regexp {inv} [[$inst getMaster] getName]]} {
         continue
       }
-      set pin [get_pins [$inst getName]/[output_pin $inst]]
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $slew_limit} {
+      set limit $slew_limit
+      if {[regexp "^ctree_${clock}(_gate\\d+)?_${depth}_" [$inst getName]]} {
+        set limit [expr {min($slew_limit, $::clock_leaf_slew)}]
+      }
+      if {[output_slew $inst] > $limit} {
         lappend slow $inst
       }
     }
@@ -295,8 +297,8 @@ proc output_slew {inst} {
 
 # level by level from the root: a driver far ahead of the late drivers of
 # its level (a rank, so that a few outliers don't set the target) gets a delay buffer in front of it, one a little ahead a weaker size;
-# the leaves are only resized, and a driver takes one delay buffer at most,
-# which keeps the trunk nets few
+# a driver takes one delay buffer at most, which keeps the trunk nets few;
+# leaves stay sharp enough for the register pins' slew bound
 proc balance_tree {clock depth tolerance step slew_limit delay_master} {
   set block [ord::get_db_block]
   for {set level 1} {$level <= $depth} {incr level} {
@@ -328,9 +330,10 @@ proc balance_tree {clock depth tolerance step slew_limit delay_master} {
         }
       }
       estimate_parasitics -placement
+      set limit [expr {$level == $depth ? min($slew_limit, $::clock_leaf_slew) : $slew_limit}]
       foreach entry $::clock_weakened {
         lassign $entry inst stronger
-        if {[output_slew $inst] > $slew_limit} {
+        if {[output_slew $inst] > $limit} {
           $inst swapMaster $stronger
         }
       }

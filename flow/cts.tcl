@@ -20,7 +20,7 @@ foreach clock $clock_ports {
 }
 set_propagated_clock [all_clocks]
 foreach clock $clock_ports {
-  split_slow_drivers $clock $clock_split_slew $clock_split_rounds
+  split_slow_drivers $clock [llength $clock_levels($clock)] $clock_split_slew $clock_split_rounds
   balance_tree $clock [llength $clock_levels($clock)] $clock_balance_tolerance $clock_balance_step \
     $clock_balance_slew $clock_delay_buffer
 }

@@ -112,6 +112,9 @@ set clock_balance_tolerance 0.08
 set clock_balance_rank 0.9
 set clock_balance_step 0.3
 set clock_balance_slew 0.3
+# register clock pins may see 150 ps at the typical corner, about 0.22 ns at the
+# slow one once routed, so leaves keep 0.2 ns on estimated wires
+set clock_leaf_slew 0.2
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_16
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
 # the short aclk trunks gain about 0.2 ns more than the clk trunks once they
