@@ -79,8 +79,11 @@ gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
 
 # hand-off views of the routed block, each timing model in a session of its own corner
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+VIEW_WORK_DIR ?= build/views_work
 VIEW_INPUTS = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
-VIEW_FILES = ipp.lef ipp.v ipp.sdc ipp.gds ipp_pins.csv $(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner).spef)
+VIEW_FILES = ipp.lef ipp.v ipp.gds ipp_pins.csv $(foreach mode,$(VIEW_MODES),ipp_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner)_clocks.csv ipp_$(corner).spef)
 
 views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
@@ -89,14 +92,20 @@ $(VIEWS_DIR)/ipp.lef: $(VIEW_INPUTS)
 	VIEW_STEP=abstract $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_lef.log
 	@test -s $@
 
-$(VIEWS_DIR)/ipp.sdc: $(VIEW_INPUTS) $(SDC)
+$(VIEWS_DIR)/ipp_%.sdc: $(VIEW_INPUTS) $(SDC)
 	@mkdir -p $(@D)
-	VIEW_STEP=sdc $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_sdc.log
+	VIEW_STEP=sdc VIEW_MODE=$* $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_sdc.log
 	@test -s $@
 
-$(VIEWS_DIR)/ipp_%.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
-	VIEW_STEP=model VIEW_CORNER=$* $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_lib.log
-	@test -s $@
+# the model writer leaves the derates out of the clock-to-output and clock tree delays, so
+# the model step measures those with and without them, and the script scales the tables
+MODEL_SCRIPTS = scripts/model_derates.py scripts/liberty.py
+$(VIEWS_DIR)/ipp_%.lib $(VIEWS_DIR)/ipp_%_clocks.csv: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC) $(MODEL_SCRIPTS)
+	@mkdir -p $(VIEW_WORK_DIR)
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_WORK_DIR=$(VIEW_WORK_DIR) $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_lib.log
+	$(PYTHON) scripts/model_derates.py --raw $(VIEW_WORK_DIR)/ipp_$*_raw.lib --delays $(VIEW_WORK_DIR)/ipp_$*_delays.csv \
+	  --out $(VIEWS_DIR)/ipp_$*.lib 2>&1 | tee -a $(VIEWS_DIR)/ipp_$*_lib.log
+	@test -s $(VIEWS_DIR)/ipp_$*.lib && test -s $(VIEWS_DIR)/ipp_$*_clocks.csv
 
 # the flow extracts only the slow and fast corners, so the typical one is extracted here
 $(VIEWS_DIR)/ipp_tt_025C_1v80.spef: $(VIEW_INPUTS)

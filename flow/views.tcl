@@ -3,6 +3,9 @@ source [file dirname [info script]]/common.tcl
 set views_dir $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $view_mode
+if {[info exists ::env(VIEW_MODE)]} {
+  set ::SIGNOFF_MODE $::env(VIEW_MODE)
+}
 
 # one corner a session, because with several loaded every view takes the slow corner's delays
 proc read_view_corner {corner spef} {
@@ -11,6 +14,67 @@ proc read_view_corner {corner spef} {
   read_liberty -corner $corner $::env(SRAM_LIB)
   read_db $::layout_dir/final.odb
   read_spef -corner $corner $spef
+}
+
+# the model counts a driving cell into every arc, so the SDC is read without one; the
+# writer sets port loads aside, so they go too and the measured delays match its own
+proc read_model_sdc {path} {
+  set file [open $::env(SDC)]
+  set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(set_driving_cell|set_load) }]
+  close $file
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+  read_sdc $path
+  set_propagated_clock [all_clocks]
+
+  # the aclk offset at the ports is the chip's, and the model leaves it out
+  unset_clock_latency -source [all_clocks]
+}
+
+# {clock {min max}}: earliest and latest arrival of a clock edge at the register pins, in ns
+proc clock_latencies {edge} {
+  set found {}
+  foreach clock [all_clocks] {
+    with_output_to_variable text [list report_clock_latency -clock $clock -digits 6]
+    set sections [regexp -all -inline -line "^$edge -> $edge\$" $text]
+    set at [string first "$edge -> $edge" $text]
+    if {[llength $sections] != 1 || ![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} [string range $text $at end] -> early late]} {
+      error "no $edge latency of [get_name $clock] in its report"
+    }
+    dict set found [get_name $clock] [list $early $late]
+  }
+  return $found
+}
+
+# {{port clock side edge} ns}: arrival of each output's edges after the clock edge that launches it
+proc output_arrivals {} {
+  set found {}
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $ends]} {
+            set arrival [expr {[[[lindex $ends 0] path] arrival] * 1e9}]
+            dict set found [list [get_full_name $port] [get_name $clock] $side $edge] $arrival
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc delay_rows {kind derated plain} {
+  set rows {}
+  dict for {key value} $derated {
+    if {![dict exists $plain $key]} {
+      error "$kind $key has no delay without derates"
+    }
+    lappend rows [join [list $kind {*}$key [format %.6f $value] [format %.6f [dict get $plain $key]]] ,]
+  }
+  return $rows
 }
 
 proc signal_ports {} {
@@ -113,7 +177,7 @@ switch $::env(VIEW_STEP) {
   sdc {
     read_view_corner $slow_corner $layout_dir/final_$slow_corner.spef
     read_sdc $::env(SDC)
-    write_sdc $views_dir/ipp.sdc
+    write_sdc $views_dir/ipp_$::SIGNOFF_MODE.sdc
   }
 
   extract {
@@ -125,18 +189,49 @@ switch $::env(VIEW_STEP) {
 
   model {
     set corner $::env(VIEW_CORNER)
+    set work_dir $::env(VIEW_WORK_DIR)
     read_view_corner $corner $views_dir/ipp_$corner.spef
+    read_model_sdc $work_dir/model_$corner.sdc
 
-    # the model counts a driving cell into every arc, so the view reads the SDC without one
-    set file [open $::env(SDC)]
-    set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell }]
+    # the writer puts the derates into the checks but not into the clock-to-output and
+    # clock tree delays, so those are measured here with and without them and scaled after
+    set means {}
+    foreach clock [all_clocks] {
+      dict set means [get_name $clock] [mean_clock_arrival $clock]
+    }
+    set derated_outputs [output_arrivals]
+    set derated_rise [clock_latencies rise]
+    set derated_fall [clock_latencies fall]
+    write_timing_model -library_name ipp_$corner -cell_name $top_module $work_dir/ipp_${corner}_raw.lib
+
+    unset_timing_derate
+    set plain_outputs [output_arrivals]
+    set plain_rise [clock_latencies rise]
+    set plain_fall [clock_latencies fall]
+
+    set rows [list "kind,pin,clock,side,edge,derated_ns,plain_ns"]
+    lappend rows {*}[delay_rows output $derated_outputs $plain_outputs]
+    foreach edge {rise fall} {
+      dict for {clock times} [set derated_$edge] {
+        foreach side {min max} derated $times plain [dict get [set plain_$edge] $clock] {
+          lappend rows [join [list clock_tree $clock $clock $side $edge $derated $plain] ,]
+        }
+      }
+    }
+    set file [open $work_dir/ipp_${corner}_delays.csv w]
+    puts $file [join $rows \n]
     close $file
-    set model_sdc $views_dir/model_$corner.sdc
-    set file [open $model_sdc w]
-    puts $file [join $lines \n]
+
+    # the port budgets count from the mean arrival at the registers
+    set file [open $views_dir/ipp_${corner}_clocks.csv w]
+    puts $file "# generated by make views with the $corner model, derates included"
+    puts $file "clock,mean_arrival_ns,early_latency_ns,late_latency_ns"
+    dict for {clock mean} $means {
+      lassign [dict get $derated_rise $clock] early late
+      puts $file [format "%s,%.4f,%.4f,%.4f" $clock $mean $early $late]
+    }
     close $file
-    read_sdc $model_sdc
-    write_timing_model -library_name ipp_$corner -cell_name $top_module $views_dir/ipp_$corner.lib
+    puts "ipp_$corner: [llength [dict keys $derated_outputs]] output delays and [dict size $means] clock trees measured"
   }
 
   check {
