@@ -12,6 +12,9 @@ SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FINAL_DIR ?= build/final
 VIEWS_DIR ?= build/views
+CHECK_DIR ?= build/checks
+GRADE_DEF ?= $(LAYOUT_DIR)/final.def
+SIGNOFF_DIR ?= build/signoff/ipp
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -23,7 +26,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds views check-views signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views release-reports check-views signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -84,8 +87,9 @@ VIEW_WORK_DIR ?= build/views_work
 VIEW_INPUTS = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 VIEW_FILES = ipp.lef ipp.v ipp.gds ipp_pins.csv $(foreach mode,$(VIEW_MODES),ipp_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner)_clocks.csv ipp_$(corner).spef)
+RELEASE_REPORTS = ipp_trunks.rpt ipp_aging.rpt
 
-views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) release-reports
 
 $(VIEWS_DIR)/ipp.lef: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
@@ -128,6 +132,28 @@ $(VIEWS_DIR)/ipp.gds: $(FINAL_DIR)/ipp.gds
 $(VIEWS_DIR)/ipp_pins.csv: $(LAYOUT_DIR)/final.odb scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py --def $(LAYOUT_DIR)/final.def --out $@
+
+# grade reports of the released database beside the views; a report is kept whatever its
+# verdict, and only one that stops short of its verdict line fails the target
+release-reports: $(addprefix $(VIEWS_DIR)/,$(RELEASE_REPORTS))
+
+$(VIEWS_DIR)/ipp_trunks.rpt: $(GRADE_DEF) $(TECH_LEF) scripts/grade_report.py
+	@mkdir -p $(@D)
+	$(GRADE_REPORT) --def $(GRADE_DEF) > $@.new; cat $@.new; grep -Eq '^trunk report: (PASS|FAIL)$$' $@.new
+	mv $@.new $@
+
+# the aging report reads the constraints of every timing run that the sign-off command left
+SIGNOFF_MODES = func shift
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_RUNS = $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_DIR)/timing/$(mode)/$(corner)/effective.sdc))
+
+$(SIGNOFF_RUNS):
+	@echo "no sign-off timing run $(@D): run make signoff, or signoff run signoff/ipp.toml --only slack"; exit 1
+
+$(VIEWS_DIR)/ipp_aging.rpt: $(SIGNOFF_RUNS) signoff/ipp.toml scripts/grade_report.py
+	@mkdir -p $(@D)
+	$(GRADE_REPORT) --signoff-dir $(SIGNOFF_DIR) > $@.new; cat $@.new; grep -Eq '^aging report: (PASS|FAIL)$$' $@.new
+	mv $@.new $@
 
 # every view must read back and name every port of the block
 check-views: views
@@ -201,11 +227,8 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # own checks, beside the sign-off command
-CHECK_DIR ?= build/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 CLOCK_DB ?= $(LAYOUT_DIR)/cts.odb
-GRADE_DEF ?= $(LAYOUT_DIR)/final.def
-SIGNOFF_DIR ?= build/signoff/ipp
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
