@@ -155,11 +155,28 @@ $(VIEWS_DIR)/ipp_aging.rpt: $(SIGNOFF_RUNS) signoff/ipp.toml scripts/grade_repor
 	$(GRADE_REPORT) --signoff-dir $(SIGNOFF_DIR) > $@.new; cat $@.new; grep -Eq '^aging report: (PASS|FAIL)$$' $@.new
 	mv $@.new $@
 
-# every view must read back and name every port of the block
-check-views: views
+# every view must read back and agree with the specification; the models without derates
+# are the check's own, each written like its view with the derates removed
+CHECK_VIEWS_DIR = $(CHECK_DIR)/views
+PLAIN_CORNERS = ss_100C_1v60 ff_n40C_1v95
+PLAIN_MODELS = $(foreach corner,$(PLAIN_CORNERS),$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --interface doc/interface.rst --spec doc/spec.rst \
+	--settings flow/settings.tcl --signoff-config signoff/ipp.toml \
+	$(foreach corner,$(VIEW_CORNERS),--cell-lib $(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
+
+$(CHECK_VIEWS_DIR)/ipp_%_plain.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
+	@mkdir -p $(@D)
+	VIEW_STEP=plain VIEW_CORNER=$* VIEW_WORK_DIR=$(CHECK_VIEWS_DIR) $(PNR_BATCH) flow/views.tcl 2>&1 \
+	  | tee $(CHECK_VIEWS_DIR)/ipp_$*_plain.log
+	@test -s $@
+
+check-views: views $(PLAIN_MODELS)
+	@mkdir -p $(CHECK_VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_STEP=check VIEW_CORNER=$$corner $(PNR_BATCH) flow/views.tcl || exit 1; \
-	done 2>&1 | tee $(VIEWS_DIR)/check.log
+	done 2>&1 | tee $(CHECK_VIEWS_DIR)/read_back.log
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) $(foreach corner,$(PLAIN_CORNERS),--plain $(corner)=$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib) \
+	  | tee $(CHECK_VIEWS_DIR)/spec.rpt
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves

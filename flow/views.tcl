@@ -234,8 +234,18 @@ switch $::env(VIEW_STEP) {
     puts "ipp_$corner: [llength [dict keys $derated_outputs]] output delays and [dict size $means] clock trees measured"
   }
 
+  plain {
+    set corner $::env(VIEW_CORNER)
+    set work_dir $::env(VIEW_WORK_DIR)
+    read_view_corner $corner $views_dir/ipp_$corner.spef
+    read_model_sdc $work_dir/model_$corner.sdc
+    unset_timing_derate
+    write_timing_model -library_name ipp_${corner}_plain -cell_name $top_module $work_dir/ipp_${corner}_plain.lib
+  }
+
   check {
-    read_db $layout_dir/final.odb
+    set corner $::env(VIEW_CORNER)
+    read_view_corner $corner $views_dir/ipp_$corner.spef
     set ports [signal_ports]
     set file [open $views_dir/ipp.lef]
     set pins [lef_pins [read $file]]
@@ -244,7 +254,11 @@ switch $::env(VIEW_STEP) {
     puts "ipp.lef: [llength $pins] pins, [llength $missing] of [llength $ports] ports missing $missing"
     set failed [llength $missing]
 
-    set corner $::env(VIEW_CORNER)
+    foreach mode {func shift} {
+      read_sdc $views_dir/ipp_$mode.sdc
+      puts "ipp_$mode.sdc: read back with [llength [all_clocks]] clocks"
+    }
+
     read_liberty $views_dir/ipp_$corner.lib
     set cell [get_lib_cells ipp_$corner/$top_module]
     set names [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]]
@@ -257,6 +271,6 @@ switch $::env(VIEW_STEP) {
   }
 
   default {
-    error "VIEW_STEP must be abstract, sdc, extract, model or check"
+    error "VIEW_STEP must be abstract, sdc, extract, model, plain or check"
   }
 }
