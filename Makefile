@@ -26,7 +26,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds views release-reports check-views signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -170,13 +170,33 @@ $(CHECK_VIEWS_DIR)/ipp_%_plain.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC
 	  | tee $(CHECK_VIEWS_DIR)/ipp_$*_plain.log
 	@test -s $@
 
-check-views: views $(PLAIN_MODELS)
+check-views: views $(PLAIN_MODELS) check-views-case
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_STEP=check VIEW_CORNER=$$corner $(PNR_BATCH) flow/views.tcl || exit 1; \
 	done 2>&1 | tee $(CHECK_VIEWS_DIR)/read_back.log
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) $(foreach corner,$(PLAIN_CORNERS),--plain $(corner)=$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib) \
 	  | tee $(CHECK_VIEWS_DIR)/spec.rpt
+
+# the comparison must reject a copy of the views broken in each of the ways it checks
+check-views-case: views $(PLAIN_MODELS)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	rm -rf $(CHECK_VIEWS_DIR)/broken
+	$(PYTHON) tests/views_broken/make_case.py --views $(VIEWS_DIR) --plain $(CHECK_VIEWS_DIR)/ipp_ss_100C_1v60_plain.lib \
+	  --out $(CHECK_VIEWS_DIR)/broken
+	$(CHECK_VIEWS) --views $(CHECK_VIEWS_DIR)/broken --plain ss_100C_1v60=$(CHECK_VIEWS_DIR)/broken/ipp_ss_100C_1v60_plain.lib \
+	  > $(CHECK_VIEWS_DIR)/broken.rpt; status=$$?; cat $(CHECK_VIEWS_DIR)/broken.rpt; test $$status -eq 1
+	grep -Eq '^FAIL ports ipp.lef: missing lag_out_ready$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL ports ipp.v: cal_in_sof is output$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL widths ipp_ss_100C_1v60.lib: cal_in_data\[31:0\] is \[30:0\]$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL sdc shift: .*scan_en held at 0' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL derates ss_100C_1v60: 2 of [0-9]+ arcs .*pix_out_sof rising_edge' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL budget pixel in inputs: 1 of 21 over .*pix_in_valid' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL lef sides: 2 pins .*pix_in_valid on north, planned west; pix_out_data\[3\] on met4, planned met3' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL supply VPWR: 1 of 61 planned straps have no pin' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL read ipp_ff_n40C_1v95.lib: ' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL report ipp_aging.rpt: ' $(CHECK_VIEWS_DIR)/broken.rpt
+	@echo "check-views-case: the comparison rejected every fault of the broken views"
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves
