@@ -97,9 +97,156 @@ counted at 6 mW each, an estimate from typical-only models.
 Hand-off views
 --------------
 
-The block is delivered as GDS, LEF, a Liberty timing model for each corner
-under the grade's derates, the netlist, SPEF, the SDC and the pin order,
-all built by ``make views``. The Liberty models are written without the
-ports' driving cell, so the chip's own drivers time the inputs. The LEF
-obstructs li1 to met4 over the whole block and leaves met5, where the
-supply pins lie, to the chip's straps.
+``make views`` writes the views of the routed block into ``build/views``
+from the released database (``build/layout/final.odb`` and its DEF) and the
+sign-off command's timing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``ipp.gds``
+     - layout with the kit's cells and SRAM macros merged in
+   * - ``ipp.lef``
+     - abstract with every port, li1 to met4 obstructed over the whole block
+       and the supply pins on the met5 straps
+   * - ``ipp.v``
+     - routed netlist with the scan chains
+   * - ``ipp_ss_100C_1v60.spef``, ``ipp_ff_n40C_1v95.spef``,
+       ``ipp_tt_025C_1v80.spef``
+     - parasitics on the maximum, minimum and nominal RC rules
+   * - ``ipp_func.sdc``, ``ipp_shift.sdc``
+     - the block's constraints of each mode as the timer read them
+   * - ``ipp_ss_100C_1v60.lib``, ``ipp_ff_n40C_1v95.lib``,
+       ``ipp_tt_025C_1v80.lib``
+     - timing model of each corner, the typical one for reference only
+   * - ``ipp_<corner>_clocks.csv``
+     - mean, earliest and latest arrival of each clock at the registers,
+       from the clock pin
+   * - ``ipp_pins.csv``
+     - pins in order by edge, with their positions and layers
+   * - ``ipp_trunks.rpt``, ``ipp_aging.rpt``
+     - the grade's reports on the clock trunks of ``final.def`` and on the
+       aging derate of every sign-off timing run
+
+The aging report needs the timing runs under ``build/signoff/ipp/timing``,
+and ``make views`` stops when one of them is missing. Both reports are kept
+whatever their verdict.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written with only its own corner loaded, from
+``constraints/ipp.sdc`` in mode ``func`` without the driving cells and the
+port loads, so the chip's own drivers and loads time the ports. Clocks are
+propagated from the ports through the block's tree. The aclk offset of
+0.25 ns at the ports is left out, because the chip's clock tree sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - timed from
+     - derates
+   * - setup and hold of each input
+     - rising edge at ``clk`` or ``aclk``, through the tree to the register
+     - late data and early clock for setup, the reverse for hold
+   * - clock to output, late and early
+     - rising edge at the clock pin, through the tree and the register
+     - late derates in the late group, early derates in the early group
+   * - minimum and maximum clock tree path on ``clk`` and ``aclk``
+     - the clock pin to the earliest and the latest register
+     - early and late
+   * - minimum period and pulse width on ``clk`` and ``aclk``
+     - the clock pin
+     - as in the block's own checks
+
+Every group with an ``sdf_cond`` holds early delays, and the group of the
+same arc without one holds the late delays. The SDC derates cell delays by
+1.11 late and 0.95 early, the SRAM by 1.16 and 0.90, and wires by 1.05 and
+0.95. The model writer applies these derates to the checks, the period and
+the pulse widths, but not to the clock-to-output and clock tree delays.
+``make views`` therefore times every output and both trees with and
+without the derates in the same run, and scales those tables by the ratio
+of the two (1.10 to 1.11 late and 0.95 early at the slow corner). Because
+the models already carry the derates, the chip must set the late and early
+cell derates of the ``ipp`` cell to 1.0.
+
+The port budgets of :doc:`interface` count from the mean arrival at the
+registers in ``ipp_<corner>_clocks.csv``. An input's setup arc plus the mean
+arrival, and an output's clock-to-output less the mean arrival, must fit in
+the period less the setup uncertainty of 0.375 ns and the port's budget.
+At the slow corner, with ``sky130_fd_sc_hd__buf_4`` driving the inputs and
+the clock pins and 20 fF on the outputs, the models give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - worst arc
+     - from the mean arrival
+     - allowed
+   * - pixel in
+     - setup -0.878 ns at ``pix_in_eof``
+     - 2.582 ns
+     - 7.125 ns
+   * - pixel out
+     - clock to output 8.242 ns at ``pix_out_valid``
+     - 4.782 ns
+     - 6.525 ns
+   * - ``cal_in_``, ``lag_in_``, ``lag_out_ready``
+     - setup 0.467 ns at ``lag_out_ready``
+     - 3.926 ns
+     - 5.325 ns
+   * - ``cal_in_ready``, ``lag_in_ready``, ``lag_out_``
+     - clock to output 7.128 ns at ``lag_out_data[20]``
+     - 3.669 ns
+     - 5.325 ns
+   * - AXI4-Lite inputs
+     - setup 1.090 ns at ``s_axi_rready``
+     - 4.712 ns
+     - 12.125 ns
+   * - AXI4-Lite outputs
+     - clock to output 8.045 ns at ``s_axi_rdata[10]``
+     - 4.423 ns
+     - 12.125 ns
+
+The clock pins carry the insertion delay of the block's tree, rising edge,
+derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest, mean, latest
+     - ``aclk`` earliest, mean, latest
+   * - ss_100C_1v60
+     - 2.939, 3.460, 3.971 ns
+     - 3.247, 3.622, 4.006 ns
+   * - ff_n40C_1v95
+     - 1.078, 1.253, 1.421 ns
+     - 1.149, 1.278, 1.426 ns
+
+From the pins, the mean arrival of ``aclk`` at the slow corner is 0.16 ns
+later than that of ``clk``. Sign-off drove both clock ports with
+``sky130_fd_sc_hd__buf_4`` and saw the two means within 0.02 ns of each
+other, because the ``clk`` pin carries 43 fF against 8 fF on ``aclk``.
+
+Checks
+~~~~~~
+
+``make check-views`` reads every view back and compares the views with this
+specification: every port of the port table in :doc:`interface` with its
+direction and width in the LEF, the netlist, the pin order and each model,
+the clocks and held inputs of each mode's SDC, the derates of the SDC, the
+slow and fast models against models written the same way without derates,
+the insertion delay on the clock pins, the port budgets at the slow corner,
+the pins on their planned edges and layers, and the supply pins on the
+met5 straps. ``make check-views-case`` shows the comparison failing on a
+copy of the views with one fault for each of these parts.
+
+Besides its straps, the VGND pin has two met5 segments at y 15.30 um
+under the south row, off the strap pitch, and ``make check-views`` fails on
+them. The trunk report fails on 65 of 123 trunk nets, which stands open in
+``signoff/pending``.
