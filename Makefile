@@ -12,6 +12,9 @@ SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FINAL_DIR ?= build/final
 VIEWS_DIR ?= build/views
+CHECK_DIR ?= build/checks
+GRADE_DEF ?= $(LAYOUT_DIR)/final.def
+SIGNOFF_DIR ?= build/signoff/ipp
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -23,7 +26,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds views check-views signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -79,24 +82,34 @@ gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
 
 # hand-off views of the routed block, each timing model in a session of its own corner
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+VIEW_WORK_DIR ?= build/views_work
 VIEW_INPUTS = $(LAYOUT_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
-VIEW_FILES = ipp.lef ipp.v ipp.sdc ipp.gds ipp_pins.csv $(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner).spef)
+VIEW_FILES = ipp.lef ipp.v ipp.gds ipp_pins.csv $(foreach mode,$(VIEW_MODES),ipp_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),ipp_$(corner).lib ipp_$(corner)_clocks.csv ipp_$(corner).spef)
+RELEASE_REPORTS = ipp_trunks.rpt ipp_aging.rpt
 
-views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+views: final $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) release-reports
 
 $(VIEWS_DIR)/ipp.lef: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
 	VIEW_STEP=abstract $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_lef.log
 	@test -s $@
 
-$(VIEWS_DIR)/ipp.sdc: $(VIEW_INPUTS) $(SDC)
+$(VIEWS_DIR)/ipp_%.sdc: $(VIEW_INPUTS) $(SDC)
 	@mkdir -p $(@D)
-	VIEW_STEP=sdc $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_sdc.log
+	VIEW_STEP=sdc VIEW_MODE=$* $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_sdc.log
 	@test -s $@
 
-$(VIEWS_DIR)/ipp_%.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
-	VIEW_STEP=model VIEW_CORNER=$* $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_lib.log
-	@test -s $@
+# the model writer leaves the derates out of the clock-to-output and clock tree delays, so
+# the model step measures those with and without them, and the script scales the tables
+MODEL_SCRIPTS = scripts/model_derates.py scripts/liberty.py
+$(VIEWS_DIR)/ipp_%.lib $(VIEWS_DIR)/ipp_%_clocks.csv: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC) $(MODEL_SCRIPTS)
+	@mkdir -p $(VIEW_WORK_DIR)
+	VIEW_STEP=model VIEW_CORNER=$* VIEW_WORK_DIR=$(VIEW_WORK_DIR) $(PNR_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/ipp_$*_lib.log
+	$(PYTHON) scripts/model_derates.py --raw $(VIEW_WORK_DIR)/ipp_$*_raw.lib --delays $(VIEW_WORK_DIR)/ipp_$*_delays.csv \
+	  --out $(VIEWS_DIR)/ipp_$*.lib 2>&1 | tee -a $(VIEWS_DIR)/ipp_$*_lib.log
+	@test -s $(VIEWS_DIR)/ipp_$*.lib && test -s $(VIEWS_DIR)/ipp_$*_clocks.csv
 
 # the flow extracts only the slow and fast corners, so the typical one is extracted here
 $(VIEWS_DIR)/ipp_tt_025C_1v80.spef: $(VIEW_INPUTS)
@@ -120,11 +133,70 @@ $(VIEWS_DIR)/ipp_pins.csv: $(LAYOUT_DIR)/final.odb scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py --def $(LAYOUT_DIR)/final.def --out $@
 
-# every view must read back and name every port of the block
-check-views: views
+# grade reports of the released database beside the views; a report is kept whatever its
+# verdict, and only one that stops short of its verdict line fails the target
+release-reports: $(addprefix $(VIEWS_DIR)/,$(RELEASE_REPORTS))
+
+$(VIEWS_DIR)/ipp_trunks.rpt: $(GRADE_DEF) $(TECH_LEF) scripts/grade_report.py
+	@mkdir -p $(@D)
+	$(GRADE_REPORT) --def $(GRADE_DEF) > $@.new; cat $@.new; grep -Eq '^trunk report: (PASS|FAIL)$$' $@.new
+	mv $@.new $@
+
+# the aging report reads the constraints of every timing run that the sign-off command left
+SIGNOFF_MODES = func shift
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_RUNS = $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_DIR)/timing/$(mode)/$(corner)/effective.sdc))
+
+$(SIGNOFF_RUNS):
+	@echo "no sign-off timing run $(@D): run make signoff, or signoff run signoff/ipp.toml --only slack"; exit 1
+
+$(VIEWS_DIR)/ipp_aging.rpt: $(SIGNOFF_RUNS) signoff/ipp.toml scripts/grade_report.py
+	@mkdir -p $(@D)
+	$(GRADE_REPORT) --signoff-dir $(SIGNOFF_DIR) > $@.new; cat $@.new; grep -Eq '^aging report: (PASS|FAIL)$$' $@.new
+	mv $@.new $@
+
+# every view must read back and agree with the specification; the models without derates
+# are the check's own, each written like its view with the derates removed
+CHECK_VIEWS_DIR = $(CHECK_DIR)/views
+PLAIN_CORNERS = ss_100C_1v60 ff_n40C_1v95
+PLAIN_MODELS = $(foreach corner,$(PLAIN_CORNERS),$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --interface doc/interface.rst --spec doc/spec.rst \
+	--settings flow/settings.tcl --signoff-config signoff/ipp.toml \
+	$(foreach corner,$(VIEW_CORNERS),--cell-lib $(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
+
+$(CHECK_VIEWS_DIR)/ipp_%_plain.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
+	@mkdir -p $(@D)
+	VIEW_STEP=plain VIEW_CORNER=$* VIEW_WORK_DIR=$(CHECK_VIEWS_DIR) $(PNR_BATCH) flow/views.tcl 2>&1 \
+	  | tee $(CHECK_VIEWS_DIR)/ipp_$*_plain.log
+	@test -s $@
+
+check-views: views $(PLAIN_MODELS) check-views-case
+	@mkdir -p $(CHECK_VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_STEP=check VIEW_CORNER=$$corner $(PNR_BATCH) flow/views.tcl || exit 1; \
-	done 2>&1 | tee $(VIEWS_DIR)/check.log
+	done 2>&1 | tee $(CHECK_VIEWS_DIR)/read_back.log
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) $(foreach corner,$(PLAIN_CORNERS),--plain $(corner)=$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib) \
+	  | tee $(CHECK_VIEWS_DIR)/spec.rpt
+
+# the comparison must reject a copy of the views broken in each of the ways it checks
+check-views-case: views $(PLAIN_MODELS)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	rm -rf $(CHECK_VIEWS_DIR)/broken
+	$(PYTHON) tests/views_broken/make_case.py --views $(VIEWS_DIR) --plain $(CHECK_VIEWS_DIR)/ipp_ss_100C_1v60_plain.lib \
+	  --out $(CHECK_VIEWS_DIR)/broken
+	$(CHECK_VIEWS) --views $(CHECK_VIEWS_DIR)/broken --plain ss_100C_1v60=$(CHECK_VIEWS_DIR)/broken/ipp_ss_100C_1v60_plain.lib \
+	  > $(CHECK_VIEWS_DIR)/broken.rpt; status=$$?; cat $(CHECK_VIEWS_DIR)/broken.rpt; test $$status -eq 1
+	grep -Eq '^FAIL ports ipp.lef: missing lag_out_ready$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL ports ipp.v: cal_in_sof is output$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL widths ipp_ss_100C_1v60.lib: cal_in_data\[31:0\] is \[30:0\]$$' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL sdc shift: .*scan_en held at 0' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL derates ss_100C_1v60: 2 of [0-9]+ arcs .*pix_out_sof rising_edge' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL budget pixel in inputs: 1 of 21 over .*pix_in_valid' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL lef sides: 2 pins .*pix_in_valid on north, planned west; pix_out_data\[3\] on met4, planned met3' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL supply VPWR: 1 of 61 planned straps have no pin' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL read ipp_ff_n40C_1v95.lib: ' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL report ipp_aging.rpt: ' $(CHECK_VIEWS_DIR)/broken.rpt
+	@echo "check-views-case: the comparison rejected every fault of the broken views"
 
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves
@@ -192,11 +264,8 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # own checks, beside the sign-off command
-CHECK_DIR ?= build/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 CLOCK_DB ?= $(LAYOUT_DIR)/cts.odb
-GRADE_DEF ?= $(LAYOUT_DIR)/final.def
-SIGNOFF_DIR ?= build/signoff/ipp
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
