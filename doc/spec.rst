@@ -492,13 +492,13 @@ latency to the far corners is therefore set by the number of stages and the
 load of each, not by the root's place.
 
 ``clk`` reaches 4,418 registers and the 16 clock pins of the eight macros
-through eight ``clkinv_16`` stages. The root stands at the port, on the
-core's south edge. The upper levels split the sinks by recursive bisection
-into 2, 4, 8 and 24 regions, which gives an H-tree bent to where the sinks
-lie: the root feeds one driver at the band centre, which feeds a west and
-an east driver, and so on. Below them, tap drivers take up to 4 leaves
-within 500 um (half perimeter) and leaves take up to 40 registers within
-250 um. Each SRAM clock pin has a leaf of its own beside it.
+through a ``clkbuf_16`` root and eight ``clkinv_16`` stages. The root stands
+at the port, on the core's south edge, and drives the trunk up the gap to
+level 1 at the band centre. Levels 3 to 6 split the sinks by recursive
+bisection into 2, 4, 8 and 24 regions, which gives an H-tree bent to where
+the sinks lie. Below them, taps take up to 4 leaves within 500 um (half
+perimeter) and leaves take up to 40 registers within 250 um. Each SRAM
+clock pin has a leaf of its own beside it.
 
 .. list-table::
    :header-rows: 1
@@ -507,73 +507,87 @@ within 500 um (half perimeter) and leaves take up to 40 registers within
      - drivers (routed block)
      - grouping
    * - root
-     - 1
+     - 1 ``clkbuf_16``
      - at the ``clk`` port
-   * - 1 to 4
-     - 2, 5, 7, 13
-     - 1, 2, 4 and 8 regions of the sinks, with twins
-   * - 5
-     - 30
-     - 24 regions, with twins
-   * - 6 (taps)
-     - 65
+   * - 1 and 2
+     - 1 and 3
+     - at the band centre
+   * - 3 to 6
+     - 6, 8, 13, 27
+     - 2, 4, 8 and 24 regions of the sinks
+   * - 7 (taps)
+     - 60
      - up to 4 leaves within 500 um
-   * - 7 (leaves)
-     - 193
+   * - 8 (leaves)
+     - 180
      - up to 40 registers within 250 um, or one SRAM pin
 
-A driver whose output slew is above 0.25 ns on estimated wires hands half
-of its loads to a twin beside it on the same input net, so the depth stays
-and the net above gains only a pin. Then each level, from the root down,
-is balanced against its late drivers (the 90th percentile): a driver more
-than 0.3 ns early gets one ``clkbuf_16`` in front of it, and one more than
-0.08 ns early a weaker inverter while its slew stays within 0.35 ns.
+Counts above the region count are twins. A driver whose output slew is
+above 0.25 ns on estimated wires (0.2 ns for a leaf) hands half of its
+loads to a twin beside it on the same input net, so the depth stays and the
+net above gains only a pin. Then each level, from the root down, is
+balanced against its late drivers (the 90th percentile): a driver more than
+0.3 ns early gets one ``clkbuf_16`` in front of it, and one more than
+0.08 ns early a weaker inverter while its slew stays within 0.3 ns (0.2 ns
+for a leaf, which keeps the register clock pins within 150 ps at the
+typical corner).
+
+The root is a buffer, not an inverter, because both clock ports must carry
+the same load (one ``clkbuf_16`` input each). The offset between the clocks
+then holds at the pins as it does at the chip's drivers.
 
 The latency budget follows from the slow Liberty view at an input slew of
 0.22 ns. A ``clkinv_16`` takes 0.120 ns at 0.011 pF, 0.165 ns at 0.049 pF
-and 0.290 ns at 0.229 pF. The slew bound of 0.25 ns holds every stage's
-load to about 0.24 pF on estimated wires. Extraction of the former tree
-gave 1.32 times the estimated wire capacitance on trunks (double width)
-and 1.18 times on leaf nets, so about 0.31 pF routed. With the late
-derate of 1.11:
+and 0.290 ns at 0.229 pF, and a ``clkbuf_16`` 0.475 ns at 0.181 pF. The slew
+bound holds every inverter's load to about 0.24 pF on estimated wires, and
+the root drives 0.2 pF of trunk. With the late derate of 1.11:
 
 .. list-table::
    :header-rows: 1
 
    * - part
+     - bound, ns
      - tree stage, ns
      - routed, ns
-   * - port (``buf_4`` drive) to the root
-     - 0.16
-     - 0.16
-   * - each of eight inverter stages
-     - 0.30 x 1.11 = 0.33
-     - 0.35 x 1.11 = 0.39
-   * - latest arrival, bound
-     - 2.80
-     - 3.28
-   * - latest arrival, routed block
-     - 2.74
-     - 2.96
+   * - port to the root's input
+     - 0.05
+     - 0.05
+     - 0.05
+   * - root ``clkbuf_16``
+     - 0.475 x 1.11 = 0.53
+     - 0.49
+     - 0.57
+   * - eight ``clkinv_16`` stages
+     - 8 x 0.30 x 1.11 = 2.64
+     - 2.37
+     - 2.53
+   * - latest ``clk`` arrival
+     - 3.22
+     - 2.92
+     - 3.16
 
-The bound leaves 0.22 ns to the target of 3.5 ns. Delay buffers stand
-only on early branches, so they are not in the latest path. The SRAM's
-1.16 late derate applies to its own arcs from the clock pin, not to the
-arrival at that pin, which sits at the leaf level like every register.
+The bound takes every stage at its slew limit and leaves 0.28 ns to the
+target of 3.5 ns at the tree stage. Routing adds capacitance (1.32 times the
+estimate on the trunks of the former tree, 1.18 times on leaf nets), so the
+routed figure rests on extraction: 3.16 ns for ``clk`` and 3.19 ns for the
+gated ``aclk`` registers, 0.31 ns inside the target. Delay
+buffers stand only on early branches and are not in the latest path. The
+SRAM's 1.16 late derate applies to its own arcs from the clock pin, not to
+the arrival at that pin, which sits at the leaf level like every register.
 
 ``aclk`` reaches 146 registers and the 27 clock gates of the register file
-through buffer stages: a ``clkbuf_4`` at the port, the ``clkbuf_16`` root
-(split into four twins), eight level 1 drivers, then either a level 2
-``clkbuf_16`` or a clock gate, and the leaves. A clock gate (``sdlclkp_4``)
-is one stage of the tree between levels 1 and 2. It drives a single level 2
-buffer at the centroid of its registers and is placed beside it, since a
-gate cannot drive the 0.3 pF of its spread registers within the slew limit.
-Gated registers so see one stage more than free ones, and the balancing
-gives each free level 2 driver a delay buffer instead. The port buffers of
-``aclk`` are added until the mean latency of its registers is within
-0.25 ns of that of ``clk`` at the slow corner on estimated wires, because
-its short trunks gain about 0.2 ns more than those of ``clk`` once routed
-on met3 and met4. Routed, the two means lie 0.1 ns apart.
+through ``clkbuf_16`` stages: a delay buffer at the port, the root, two
+level 1 drivers, eight at level 2, then either a level 3 buffer or a clock
+gate, and the leaves. A clock gate (``sdlclkp_4``) is one stage of the tree
+between levels 2 and 3. It drives a single level 3 buffer at the centroid
+of its registers and is placed beside it, since a gate cannot drive the
+0.3 pF of its spread registers within the slew limit. Gated registers so
+see one stage more than free ones, and the balancing gives free level 3
+drivers a delay buffer instead. Delay buffers are added at the ``aclk``
+port until the mean latency of its registers is within 0.25 ns of that of
+``clk`` at the slow corner on estimated wires, because its short trunks gain
+about 0.2 ns more than those of ``clk`` once routed on met3 and met4. Routed,
+the two means lie within 0.05 ns of each other.
 
 The project's clock report judges the tree at the tree stage on estimated
 wires and the routed block from extraction, against a skew of 0.6 ns over
@@ -695,7 +709,13 @@ and test ports in the 150 um gap of the south row, where the clock root
 stands.
 
 The power grid has met1 rails, met4 straps of 1.6 um every 55.2 um and
-met5 straps of 1.6 um every 27.2 um, which are the chip straps. The met5
+met5 straps of 1.6 um every 27.2 um, which are the chip straps. The first
+``VPWR`` strap lies 4.8 um above the core's south edge (y 15.68 um) and
+each ``VGND`` strap 13.6 um above a ``VPWR`` strap, so both nets have a strap
+in the 21.88 um of rows below the south macros and in the 42.14 um above
+the north macros. With an offset of 13.6 um only ``VPWR`` fell below the
+south row, and the grid generator added a ``VGND`` strap off the pitch to
+feed the rails there. The met5
 straps cross the macros and join the met4 stripes of their ``vccd1`` and
 ``vssd1`` supplies. Signals use met1 to met4. Tap cells stand every 14 um.
 

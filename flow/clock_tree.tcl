@@ -224,7 +224,7 @@ proc build_clock_tree {clock levels root_master gate_level} {
 # a tree driver whose output slew is above the limit hands half of its loads,
 # split along the longer side, to a twin beside it on the same input net;
 # the tree keeps its depth and the twin adds only a pin to the net above;
-# an inverter at the root stays single, since its input loads the port
+# the root stays single, since its input is the port's load
 proc split_slow_drivers {clock depth slew_limit rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -234,7 +234,7 @@ proc split_slow_drivers {clock depth slew_limit rounds} {
       if {![string match ctree_${clock}_* [$inst getName]]} {
         continue
       }
-      if {[$inst getName] eq "ctree_${clock}_0_0" && [regexp {inv} [[$inst getMaster] getName]]} {
+      if {[$inst getName] eq "ctree_${clock}_0_0"} {
         continue
       }
       set limit $slew_limit

@@ -61,7 +61,7 @@ set met4_pitch 55.2
 set met4_offset 27.6
 set met5_width 1.6
 set met5_pitch 27.2
-set met5_offset 13.6
+set met5_offset 4.8
 
 # scan
 set scan_chains 8
@@ -95,12 +95,16 @@ set clock_levels(clk) {
   {sky130_fd_sc_hd__clkinv_16 -4 Inf}
   {sky130_fd_sc_hd__clkinv_16 -2 Inf}
   {sky130_fd_sc_hd__clkinv_16 -1 Inf}
+  {sky130_fd_sc_hd__clkinv_16 -1 Inf}
 }
-set clock_root(clk) sky130_fd_sc_hd__clkinv_16
+# both roots are single clkbuf_16 cells, so that the two clock ports carry the
+# same load and the offset between the clocks holds at the pins as at the drivers
+set clock_root(clk) sky130_fd_sc_hd__clkbuf_16
 set clock_levels(aclk) {
   {sky130_fd_sc_hd__clkbuf_16 32 200}
   {sky130_fd_sc_hd__clkbuf_16 8 900}
   {sky130_fd_sc_hd__clkbuf_16 4 1400}
+  {sky130_fd_sc_hd__clkbuf_16 -2 Inf}
 }
 set clock_root(aclk) sky130_fd_sc_hd__clkbuf_16
 # a clock gate stands in front of the level above the leaves
@@ -116,7 +120,7 @@ set clock_balance_slew 0.3
 # slow one once routed, so leaves keep 0.2 ns on estimated wires
 set clock_leaf_slew 0.2
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_16
-set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_buffer sky130_fd_sc_hd__clkbuf_16
 # the short aclk trunks gain about 0.2 ns more than the clk trunks once they
 # are routed up to met3 and met4, so the tree stage leaves aclk that far ahead
 set balance_tolerance 0.25
