@@ -78,7 +78,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 
 final: $(LAYOUT_DIR)/final_func.rpt $(LAYOUT_DIR)/final_shift.rpt
 
-gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png
+gds: final $(FINAL_DIR)/ipp.gds $(FINAL_DIR)/ipp.png $(FINAL_DIR)/layout_summary.rpt
 
 # hand-off views of the routed block, each timing model in a session of its own corner
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -219,6 +219,11 @@ $(FINAL_DIR)/ipp.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	$(PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LAYOUT_LEF) \
 	  --gds $(KIT_CELL_GDS) --gds $(SRAM_KIT_GDS) --lyt $(LAYER_MAP) --top ipp --out $@ 2>&1 | tee $(FINAL_DIR)/gds.log
 	@test -s $@
+
+# floorplan, grid and tree figures of the routed block, for the release record
+$(FINAL_DIR)/layout_summary.rpt: $(LAYOUT_DIR)/final.odb scripts/layout_summary.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_summary.py --def $(LAYOUT_DIR)/final.def --lef $(SC_LEF) --lef $(SRAM_LAYOUT_LEF) | tee $@
 
 $(FINAL_DIR)/ipp.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	@mkdir -p $(@D)

@@ -62,7 +62,35 @@ is placed beside it. The ``aclk`` root drove eight level 1 buffers with
 may take twins like any other driver. The ``clk`` root, an inverter, stays
 single because its input loads the port.
 
-Results, for the routed block of commit 222ed5d at ss_100C_1v60:
+Leaves weakened for balance left 649 register clock pins over the
+sign-off bound of 150 ps at the typical corner (197 ps at
+``u_regs.s_axi_rvalid``). Leaves are now split and weakened only within
+0.2 ns of estimated slew at the slow corner, and sign-off reads 126 ps.
+
+Port loads
+----------
+
+The views check found that the ``clk`` pin carried 43 fF (the
+``clkinv_16`` root) against 8 fF on ``aclk``, so the port drivers of the
+SDC (``buf_4``) delayed ``clk`` by 0.156 ns and ``aclk`` by 0.037 ns. The
+0.25 ns offset that the chip may put between the clocks was thus signed off
+at the drivers, not at the pins, where the integration notes give it. A
+trial that dropped the driving cell on the clock ports for an input
+transition failed the sign-off command's ``sdc`` check, which asks for a
+driving cell on every input::
+
+   fail driver/func: aclk, clk: no set_driving_cell for both edges, min and max
+
+Both roots are now single ``clkbuf_16`` cells (7.5 fF), never split, with a
+``clkbuf_16`` for the ``aclk`` delay too. ``clk`` takes one more inverter
+level to keep its polarity, and ``aclk`` one more buffer level so that its
+root drives two loads instead of eight.
+
+Results
+-------
+
+For the routed block of commit 04120b2 at ss_100C_1v60, read by the clock
+report:
 
 .. list-table::
    :header-rows: 1
@@ -72,25 +100,24 @@ Results, for the routed block of commit 222ed5d at ss_100C_1v60:
      - after
    * - latest arrival, tree stage (estimated)
      - 3.663 ns
-     - 2.743 ns
+     - 2.917 ns
    * - latest arrival, routed (extracted)
      - 4.227 ns
-     - 2.959 ns
+     - 3.186 ns
    * - skew over both clocks, routed
      - 0.539 ns
-     - 0.486 ns
-   * - worst clock slew, routed
+     - 0.513 ns
+   * - worst slew on a clock pin, routed
      - not read
-     - 0.417 ns
-   * - mean latency clk / aclk, routed
-     - 3.98 / 3.97 ns
-     - 2.74 / 2.62 ns
-   * - setup after the ECO stage (flow's timing)
-     - 0.28 ns
-     - 0.135 ns
+     - 0.462 ns
+   * - load on the ``clk`` and ``aclk`` pins
+     - 43 fF and 8 fF
+     - one ``clkbuf_16`` input each
+   * - setup and hold slack, sign-off
+     - 0.282 and 0.127 ns
+     - 0.407 and 0.137 ns
 
 The earlier tree stage figure, 3.663 ns, was read on estimated wires; the
-routed reading was not made then. The setup margin fell because skew is
-now spread over eight stages instead of being absorbed by the tree
-builder's timing-driven balancing; the sign-off run records the final
-figure.
+routed reading was not made then. The worst clock slew, 0.462 ns, is on the
+input of the ``clk`` level 1 inverter at the end of the 820 um trunk from
+the root; it is within the 0.5 ns limit by 0.04 ns.
