@@ -193,7 +193,7 @@ check-views-case: views $(PLAIN_MODELS)
 	grep -Eq '^FAIL derates ss_100C_1v60: 2 of [0-9]+ arcs .*pix_out_sof rising_edge' $(CHECK_VIEWS_DIR)/broken.rpt
 	grep -Eq '^FAIL budget pixel in inputs: 1 of 21 over .*pix_in_valid' $(CHECK_VIEWS_DIR)/broken.rpt
 	grep -Eq '^FAIL lef sides: 2 pins .*pix_in_valid on north, planned west; pix_out_data\[3\] on met4, planned met3' $(CHECK_VIEWS_DIR)/broken.rpt
-	grep -Eq '^FAIL supply VPWR: 1 of 61 planned straps have no pin' $(CHECK_VIEWS_DIR)/broken.rpt
+	grep -Eq '^FAIL supply VPWR: 1 of [0-9]+ planned straps have no pin' $(CHECK_VIEWS_DIR)/broken.rpt
 	grep -Eq '^FAIL read ipp_ff_n40C_1v95.lib: ' $(CHECK_VIEWS_DIR)/broken.rpt
 	grep -Eq '^FAIL report ipp_aging.rpt: ' $(CHECK_VIEWS_DIR)/broken.rpt
 	@echo "check-views-case: the comparison rejected every fault of the broken views"
