@@ -9,23 +9,78 @@ provide so that the block works as specified.
 Clocks
 ------
 
-``clk`` runs at 80 MHz and ``aclk`` at 40 MHz, divided by two from the same
-source. Every rising edge of ``aclk`` must reach the block's ``aclk`` port
-within 0.25 ns of a rising edge of ``clk`` at the ``clk`` port, at every
-corner. The block's sign-off applies this offset as source latency in
-setup and hold, and the chip's clock tree must meet it, because the
-block's timing model does not show the paths between the two clocks
-inside it. In scan shift both clocks run at 20 MHz in phase.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - load at the pin
+     - the chip must provide
+   * - ``clk``
+     - 12.5 ns (80 MHz), 50 ns in scan shift
+     - one ``sky130_fd_sc_hd__clkbuf_16`` input (7.5 fF) and about 10 um of
+       wire
+     - the reference clock
+   * - ``aclk``
+     - 25 ns (40 MHz), 50 ns in scan shift
+     - the same
+     - every rising edge within 0.25 ns of a rising edge of ``clk`` at the
+       pins, at every corner; in phase with ``clk`` in scan shift
+
+``aclk`` is divided by two from the source of ``clk``. Paths between the
+clocks are timed as synchronous paths, and the block's sign-off applies the
+offset as source latency on ``aclk`` in setup and hold. The sign-off
+constraints drive both clock ports with ``sky130_fd_sc_hd__buf_4``; both
+pins carry the same load, so the offset holds at the pins as at the
+drivers. The chip's clock tree must meet the offset, because the timing
+models do not show the paths between the two clocks inside the block.
+
+The block's own tree starts at each pin, in the 150 um gap of the south
+row. For the chip's clock balancing, its insertion delay from the pins to
+the registers and SRAM clock pins, with the grade's derates, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest, mean, latest
+     - ``aclk`` earliest, mean, latest
+   * - ss_100C_1v60
+     - 2.210, 2.666, 3.063 ns
+     - 2.251, 2.652, 3.079 ns
+   * - tt_025C_1v80
+     - 1.254, 1.526, 1.748 ns
+     - 1.224, 1.432, 1.662 ns
+   * - ff_n40C_1v95
+     - 0.854, 1.048, 1.198 ns
+     - 0.807, 0.947, 1.099 ns
+
+These are the rising-edge delays of the timing models (release 1.0), from
+the pin to the registers and SRAM clock pins. The chip balances its tree to
+the mean; the block's port budgets count from it.
 
 Resets
 ------
 
-``rst_n`` must stay low for at least 4 ``clk`` cycles and ``aresetn`` for
-at least 4 ``aclk`` cycles. Either may be asserted alone. ``rst_n`` alone
-leaves the register settings in place, so the next frame runs with them
-once the streams are armed. ``aresetn`` alone returns every register to its
-reset value and abandons the frame in flight. Software then reprograms the
-registers before it sets ``ENABLE``.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles low
+     - core, streams and status; the register settings stay
+   * - ``aresetn``
+     - 4 ``aclk`` cycles low
+     - register file and AXI4-Lite port; ``ENABLE`` clears, the frame in
+       flight is abandoned
+
+Either reset may be asserted alone and at any time. Both are synchronized
+inside the block, so their release needs no timing relation to the clocks.
+After ``rst_n`` the next frame runs with the kept settings once the streams
+are armed. After ``aresetn`` software reprograms the registers before it
+sets ``ENABLE``.
 
 Pixel source
 ------------
@@ -49,10 +104,7 @@ one lag word per two pixels, and takes the updated lag words back on
 - deliver each frame's first 1024 calibration words and first 512 lag
   words before the frame's ``sof`` on ``pix_in``, so that both streams are
   armed when it arrives;
-- keep each stream ahead of the pixels, within the stall limits of the
-  specification (calibration: west beats minus words accepted since the
-  FIFO was last full below 1000; lag: cycles of valid low on ``lag_in`` and
-  of ready low on ``lag_out`` together at most 400 in any 1600);
+- keep each stream ahead of the pixels, within the stall limits below;
 - stream the words of every frame that the pixel source sends, in order.
   The block drops the words of frames that it drops or abandons. A frame
   whose first words arrive after its ``sof`` on ``pix_in`` is dropped, but
@@ -63,6 +115,23 @@ one lag word per two pixels, and takes the updated lag words back on
   word marked ``sof`` and starts the next frame for which both streams are
   armed. A frame whose ``sof`` arrives before the streams are armed is
   dropped with its words, and ``FRAME_DROPPED`` is set.
+
+The stall limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - limit
+     - beyond it
+   * - ``cal_in``
+     - west beats minus calibration words accepted, counted from the last
+       cycle with ``cal_in_ready`` low, below 1000
+     - ``CAL_UNDERRUN`` and an abort
+   * - ``lag_in`` and ``lag_out``
+     - cycles with ``lag_in_valid`` low and cycles with ``lag_out_ready``
+       low, counted together, at most 400 in any 1600 cycles
+     - ``LAG_UNDERRUN`` or ``DRAIN_OVERRUN`` and an abort
 
 Output formatter
 ----------------
@@ -89,10 +158,52 @@ inactive. ``scan_en`` selects shift.
 Power
 -----
 
-The block's static IR-drop limit is 3% per rail, measured from its met5
-straps. The chip's grid must hold its own drop to the straps within the
-rest of the chip's budget, since the two add. The eight SRAM macros are
-counted at 6 mW each, an estimate from typical-only models.
+The block's supply pins are its met5 straps, 1.6 um wide and running west
+to east over the whole core: ``VPWR`` at y = 15.68 + 27.2 k um (62 straps)
+and ``VGND`` at y = 29.28 + 27.2 k um (61 straps), measured from the die's
+south edge. The chip's met5 straps must land on these, along their length.
+The static IR figure of the block (0.05% per rail against a limit of 3%)
+assumes supply fed along every strap. The chip's grid must hold its own drop
+to the straps within the rest of the chip's budget, since the two add.
+
+Routing over the block
+----------------------
+
+The abstract obstructs li1 to met4 over the whole block, so the chip routes
+no signal across it below met5. Met5 carries the block's straps every
+13.6 um, so the chip's met5 over the block can only be its own straps
+joining them. Signals must go round the block.
+
+Pins
+----
+
+Pins stand on the die edge by data flow: pixel in on the west edge and
+pixel out on the east edge on met3, ``cal_in`` above ``u_cal0`` and
+``u_cal1`` and ``lag_in`` and ``lag_out`` above ``u_lag0`` and ``u_lag1`` on
+the north edge on met2, and the AXI, clock, reset and test pins in the
+150 um gap of the south edge on met2. ``ipp_pins.csv`` lists every pin in
+order along its edge with its position and layer.
+
+Estimates
+---------
+
+The kit's SRAM macros have a typical view only. The following figures rest
+on it and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - basis
+   * - timing of every path through an SRAM pin, at every corner
+     - the typical view derated by 1.16 late and 0.90 early
+   * - hold at the SRAM inputs (about 0.7 ns at the fast corner)
+     - the typical view's hold checks
+   * - power of the macros, 6 mW each
+     - the figure given to the sign-off command for a macro, since the view
+       is typical only
+   * - the static IR drop
+     - the power figure above
 
 Hand-off views
 --------------
@@ -178,60 +289,44 @@ registers in ``ipp_<corner>_clocks.csv``. An input's setup arc plus the mean
 arrival, and an output's clock-to-output less the mean arrival, must fit in
 the period less the setup uncertainty of 0.375 ns and the port's budget.
 At the slow corner, with ``sky130_fd_sc_hd__buf_4`` driving the inputs and
-the clock pins and 20 fF on the outputs, the models give:
+20 fF on the outputs, the models of release 1.0 give:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - worst arc
+     - worst port
      - from the mean arrival
      - allowed
    * - pixel in
-     - setup -0.878 ns at ``pix_in_eof``
-     - 2.582 ns
+     - ``pix_in_eof``
+     - 2.900 ns
      - 7.125 ns
    * - pixel out
-     - clock to output 8.242 ns at ``pix_out_valid``
-     - 4.782 ns
+     - ``pix_out_eof``
+     - 3.934 ns
      - 6.525 ns
    * - ``cal_in_``, ``lag_in_``, ``lag_out_ready``
-     - setup 0.467 ns at ``lag_out_ready``
-     - 3.926 ns
+     - ``lag_out_ready``
+     - 4.317 ns
      - 5.325 ns
    * - ``cal_in_ready``, ``lag_in_ready``, ``lag_out_``
-     - clock to output 7.128 ns at ``lag_out_data[20]``
-     - 3.669 ns
+     - ``lag_in_ready``
+     - 3.124 ns
      - 5.325 ns
    * - AXI4-Lite inputs
-     - setup 1.090 ns at ``s_axi_rready``
-     - 4.712 ns
+     - ``s_axi_arvalid``
+     - 4.679 ns
      - 12.125 ns
    * - AXI4-Lite outputs
-     - clock to output 8.045 ns at ``s_axi_rdata[10]``
-     - 4.423 ns
+     - ``s_axi_rdata[9]``
+     - 4.327 ns
      - 12.125 ns
 
-The clock pins carry the insertion delay of the block's tree, rising edge,
-derates included:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` earliest, mean, latest
-     - ``aclk`` earliest, mean, latest
-   * - ss_100C_1v60
-     - 2.939, 3.460, 3.971 ns
-     - 3.247, 3.622, 4.006 ns
-   * - ff_n40C_1v95
-     - 1.078, 1.253, 1.421 ns
-     - 1.149, 1.278, 1.426 ns
-
-From the pins, the mean arrival of ``aclk`` at the slow corner is 0.16 ns
-later than that of ``clk``. Sign-off drove both clock ports with
-``sky130_fd_sc_hd__buf_4`` and saw the two means within 0.02 ns of each
-other, because the ``clk`` pin carries 43 fF against 8 fF on ``aclk``.
+The clock pins carry the insertion delay of the block's tree given under
+Clocks. Both clock pins load the chip with one ``clkbuf_16`` input, and the
+mean arrivals of the two clocks from the pins lie within 0.02 ns of each
+other at the slow corner.
 
 Checks
 ~~~~~~
@@ -246,7 +341,5 @@ the pins on their planned edges and layers, and the supply pins on the
 met5 straps. ``make check-views-case`` shows the comparison failing on a
 copy of the views with one fault for each of these parts.
 
-Besides its straps, the VGND pin has two met5 segments at y 15.30 um
-under the south row, off the strap pitch, and ``make check-views`` fails on
-them. The trunk report fails on 65 of 123 trunk nets, which stands open in
-``signoff/pending``.
+For release 1.0 every part of the comparison passes, and the trunk and
+aging reports both pass.

@@ -1,0 +1,145 @@
+Release 1.0
+===========
+
+Release 1.0 is the run ``release_1_0``: ``make signoff THREADS=8`` from a
+clean checkout of commit 04120b2, then ``make views`` in the same checkout.
+The views' fault case expected 61 ``VPWR`` straps where the moved grid has
+62, so ``make check-views`` first stopped in ``check-views-case``. After the
+fast-forward to commit bc85f27, which changes only that expected count and
+files outside the layout flow, ``make check-views`` passed without
+rebuilding any view or layout stage. ``signoff run --record --only
+bench,size,placement,routing,slack,power,constrained,exceptions`` on the
+same build then renewed ``runs/signoff.csv``.
+
+The command's verdict::
+
+   PASS  slack        45 of 45 items passed, 131 s
+   PASS  clocks       16 of 16 items passed, 282 s
+   PASS  lvs          10 of 10 items passed, 687 s
+   PASS  drc          3 of 3 items passed, 1221 s
+   SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks, run by ``make signoff`` on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through the eight chains of the routed netlist
+     - pass, chains of 737, 737, 737, 737, 737, 733, 492 and 491 flops
+   * - four-state reset check of the RTL
+     - pass
+   * - both resets at their minimum lengths from random start states
+     - pass for seeds 1, 2 and 8
+   * - clock report at the tree stage, estimated wires
+     - pass: latest 2.917 ns, skew 0.526 ns over both clocks, slew 0.363 ns
+   * - clock report on the routed block, extracted
+     - pass: latest 3.186 ns, skew 0.513 ns, slew 0.462 ns
+   * - clock trunks on met3 and met4 under the double rule
+     - pass, 0 of 211 trunk nets fail
+   * - aging derate in every timing run of the command
+     - pass, 1.11 on cells and 1.16 on the SRAM in all six runs
+   * - each own check against its broken case
+     - pass
+   * - the views against the specification (``make check-views``)
+     - pass, after its own fault case passed
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, ss_100C_1v60
+     - 0.407 ns
+   * - hold slack, func, ss_100C_1v60 and ff_n40C_1v95
+     - 0.461 ns and 0.137 ns
+   * - setup slack, shift, ss_100C_1v60
+     - 12.209 ns
+   * - clock skew and port skew, as the command counts them
+     - 0.416 ns and 0.212 ns
+   * - clock slew at register pins, tt_025C_1v80
+     - 126 ps
+   * - static IR drop
+     - 0.05% (0.93 mV), fed over the met5 straps
+   * - power on the workload
+     - 126.8 mW, of which 83.5 mW in the macros
+   * - cells after synthesis and as placed (taps, fill and decap aside)
+     - 29,417 and 39,063
+   * - utilization after routing, as the command counts it
+     - 48.8%
+   * - coverage, lines and branches
+     - 99.46% and 98.24%
+   * - mutants caught, all and control
+     - 28 of 30 and 20 of 20
+   * - router and DRC deck markers
+     - 0 and 0
+
+Layout against the specification
+--------------------------------
+
+``make gds`` writes ``build/final/layout_summary.rpt`` from the routed DEF.
+Its figures for this run agree with the floorplan and clock tree sections
+of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout
+   * - outline
+     - die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um from (10.12, 10.88)
+   * - macros
+     - north row at y 1219.56 to 1636.10, south row at y 32.76 to 449.30, all
+       mirrored about the x axis (FS in the DEF), 60 um apart, with the
+       150 um gap between ``u_act1`` and ``u_dly0``
+   * - pins
+     - 21 west and 21 east on met3, 105 north and 128 south on met2
+   * - met5 straps
+     - 62 ``VPWR`` from y 15.68 um and 61 ``VGND`` from y 29.28 um, every
+       27.2 um
+   * - ``clk`` tree, drivers by level
+     - root 1, then 1, 3, 6, 8, 13, 27, 60 and 180, and 10 delay buffers
+   * - ``aclk`` tree, drivers by level
+     - root 1, then 2, 8, 36 (4 free and 32 behind the 27 clock gates) and
+       132, and 5 delay buffers besides the one at the port
+
+Views
+-----
+
+``make views`` wrote into ``build/views``: ``ipp.gds``, ``ipp.lef``,
+``ipp.v``, ``ipp_func.sdc``, ``ipp_shift.sdc``, ``ipp_pins.csv``, the
+timing models ``ipp_ss_100C_1v60.lib``, ``ipp_ff_n40C_1v95.lib`` and
+``ipp_tt_025C_1v80.lib`` (the typical one for reference), the parasitics
+``ipp_ss_100C_1v60.spef``, ``ipp_ff_n40C_1v95.spef`` and
+``ipp_tt_025C_1v80.spef``, the mean clock arrivals
+``ipp_<corner>_clocks.csv``, and the grade reports ``ipp_trunks.rpt`` and
+``ipp_aging.rpt``::
+
+   trunks: 211 nets on met3, met4, pin access up to 2.72 um a piece and a pin
+   on li1, met1, met2, rule at twice the default width and spacing
+   trunks: 0 of 211 fail
+   trunk report: PASS
+   aging: late cell derate 1.11 and 1.16 on the SRAM, in the constraints as
+   read by each run under build/signoff/ipp/timing
+   aging report: PASS
+
+From the slow model, the clock pins show an insertion delay of 2.210 to
+3.063 ns on ``clk`` (mean 2.666 ns) and 2.251 to 3.079 ns on ``aclk`` (mean
+2.652 ns), and the minimum period of ``clk`` is 12.101 ns.
+
+What was not run
+----------------
+
+No gate-level simulation with back-annotated delays was run; the command's
+``gatesim`` runs the routed netlist without timing. The double spacing of
+the trunk rule is given to the router, but neither the trunk report nor the
+command's routing check measures the spacing achieved (the command holds
+nets with a non-default rule to the LEF's spacing). The upper half of the
+frame counter is not reached by any bench run (a run to the carry takes
+about 27 minutes), and one mutant in the frame unit's gap length is
+argued equivalent in the design review rather than caught. The SRAM timing,
+power and IR figures rest on the kit's typical-only view.
