@@ -99,7 +99,7 @@ driver keeps two free sites on either side.
    * - failing / trunk nets
      - 65 / 123
      - 126 / 253
-     - 0 / 240
+     - 0 / 240 (0 / 211 in ``release_1_0``)
 
 The designed tree first had more trunk nets, 214 of them short nets from
 delay buffers in front of leaves, which fell into the second class; the
