@@ -338,6 +338,7 @@ check-own-faults: $(SRAM_LIB) check-reset-random-fault
 	  > $(CHECK_DIR)/faults/grade.rpt; status=$$?; cat $(CHECK_DIR)/faults/grade.rpt; test $$status -eq 1
 	grep -Eq '^clk +1 .* PASS$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^clk_1 .* FAIL met2 ' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^clk_1 .* met3 spacing 0.45 um to data0$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^clk_gate .* FAIL no rule' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^aclk .* FAIL met3 width .*met5' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^func +tt_025C_1v80 +1.050 .* FAIL$$' $(CHECK_DIR)/faults/grade.rpt

@@ -53,7 +53,7 @@ def lef_rules(path):
 
 
 def def_sections(path):
-    wanted = {"NONDEFAULTRULES", "VIAS", "COMPONENTS", "PINS", "NETS"}
+    wanted = {"NONDEFAULTRULES", "VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"}
     sections = {name: [] for name in wanted}
     units = None
     current = None
@@ -89,6 +89,135 @@ def def_sections(path):
     if not sections["NETS"]:
         raise ReadError(f"{path} has no nets")
     return units, sections
+
+
+def wire_rectangles(words, units, widths, special, tapered=None):
+    """Rectangles of the straight wires of a net statement on the given layers,
+    as (layer, x0, y0, x1, y1, tapered) in microns. The ends of a routed wire
+    reach half its width on and those of a special wire end flush, as DEF has
+    them. A tapered wire keeps the default rule of its layer, width and
+    spacing, as it leaves a pin. Patches (RECT) are left out."""
+    rectangles = []
+    layer = width = point = None
+    taper = False
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(words):
+            layer = words[index + 1]
+            point = None
+            width = None
+            taper = False
+            index += 2
+            if special and index < len(words) and re.fullmatch(r"\d+", words[index]):
+                width = int(words[index]) / units
+                index += 1
+            elif layer in widths:
+                width = widths[layer]
+            continue
+        if word == "RECT" and index + 1 < len(words) and words[index + 1] == "(":
+            index = words.index(")", index) + 1
+            continue
+        if word == "VIRTUAL" and index + 1 < len(words) and words[index + 1] == "(":
+            close = words.index(")", index)
+            values = words[index + 2:close]
+            if point is not None and len(values) >= 2:
+                point = (point[0] if values[0] == "*" else int(values[0]) / units,
+                         point[1] if values[1] == "*" else int(values[1]) / units)
+            index = close + 1
+            continue
+        if word == "MASK":
+            index += 2
+            continue
+        if word == "TAPER" and tapered and layer in tapered:
+            width = tapered[layer]
+            taper = True
+            index += 1
+            continue
+        if word == "(" and layer is not None:
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) >= 2 and re.fullmatch(r"-?\d+|\*", values[0]) and re.fullmatch(r"-?\d+|\*", values[1]):
+                x = point[0] if values[0] == "*" and point else int(values[0]) / units
+                y = point[1] if values[1] == "*" and point else int(values[1]) / units
+                if point is not None and width is not None and layer in widths:
+                    half = width / 2
+                    along = 0.0 if special else half
+                    grow_x = half if x == point[0] else along
+                    grow_y = half if y == point[1] else along
+                    rectangles.append((layer, min(x, point[0]) - grow_x, min(y, point[1]) - grow_y,
+                                       max(x, point[0]) + grow_x, max(y, point[1]) + grow_y, taper))
+                point = (x, y)
+            index = close + 1
+            continue
+        if word == ";":
+            break
+        index += 1
+    return rectangles
+
+
+def gap(first, second):
+    dx = max(0.0, second[1] - first[3], first[1] - second[3])
+    dy = max(0.0, second[2] - first[4], first[2] - second[4])
+    return round((dx * dx + dy * dy) ** 0.5, 3)
+
+
+def trunk_spacing(sections, units, trunk_names, net_rules, rules, defaults, layers):
+    """Least spacing from each trunk's wires under its rule, tapered ways into
+    pins aside, to the wires of other nets and the grid's wires on the trunk
+    layers, vias and pins aside: {trunk: (gap, layer, neighbour)}."""
+    cell = 10.0
+    buckets = {}
+    owners = []
+
+    def add(owner, rectangle):
+        owners.append((owner, rectangle))
+        layer, x0, y0, x1, y1, _ = rectangle
+        for column in range(int(x0 // cell), int(x1 // cell) + 1):
+            for row in range(int(y0 // cell), int(y1 // cell) + 1):
+                buckets.setdefault((layer, column, row), []).append(len(owners) - 1)
+
+    own = {}
+    for words in sections["NETS"]:
+        if words[0] != "-":
+            continue
+        name = words[1]
+        widths = {layer: defaults[layer][0] for layer in layers}
+        rule = net_rules.get(name)
+        if rule in rules:
+            for layer in layers:
+                if rules[rule].get(layer, (None, None))[0]:
+                    widths[layer] = rules[rule][layer][0]
+        tapered = {layer: defaults[layer][0] for layer in layers}
+        for rectangle in wire_rectangles(words, units, widths, False, tapered):
+            add(name, rectangle)
+            if name in trunk_names and not rectangle[5]:
+                own.setdefault(name, []).append(rectangle)
+    for words in sections["SPECIALNETS"]:
+        if words[0] == "-":
+            for rectangle in wire_rectangles(words, units, {layer: None for layer in layers}, True):
+                add(words[1], rectangle)
+
+    found = {}
+    for name, rectangles in own.items():
+        best = (float("inf"), None, None)
+        for rectangle in rectangles:
+            layer, x0, y0, x1, y1, _ = rectangle
+            reach = 2 * defaults[layer][1]
+            seen = set()
+            for column in range(int((x0 - reach) // cell), int((x1 + reach) // cell) + 1):
+                for row in range(int((y0 - reach) // cell), int((y1 + reach) // cell) + 1):
+                    for index in buckets.get((layer, column, row), ()):
+                        if index in seen:
+                            continue
+                        seen.add(index)
+                        owner, other = owners[index]
+                        if owner != name:
+                            distance = gap(rectangle, other)
+                            if distance < best[0]:
+                                best = (distance, layer, owner)
+        found[name] = best
+    return found
 
 
 def read_rules(statements, units):
@@ -264,6 +393,10 @@ def trunk_check(args):
         print("FAIL trunks: no clock net drives a buffer, inverter or clock gate")
         return True
 
+    net_rules = {name: values[1] for name, values in nets.items()}
+    gaps = trunk_spacing(sections, units, {name for name, _, _ in trunks}, net_rules, rules, defaults,
+                            args.trunk_layer)
+
     allowed = set(args.trunk_layer)
     failures = 0
     print(f"{'trunk net':<40} {'cells':>5} {'sinks':>5} {'rule':<14} {'wiring (um)':<44} result")
@@ -297,7 +430,12 @@ def trunk_check(args):
         for via, count in vias.items():
             if via_layers.get(via, set()) - allowed - set(args.access_layer) - {"via", "via2", "via3", "mcon"}:
                 problems.append(f"via {via}")
+        distance, layer, neighbour = gaps.get(name, (float("inf"), None, None))
+        if layer is not None and distance < 2 * defaults[layer][1] - 1e-6:
+            problems.append(f"{layer} spacing {distance:.2f} um to {neighbour}")
         wiring = " ".join(f"{layer}:{total:.1f}" for layer, total in sorted(length.items()))
+        if distance < float("inf"):
+            wiring += f" gap {distance:.2f}"
         if set(length) - allowed:
             wiring += f" (longest off-trunk {max(longest[layer] for layer in set(length) - allowed):.2f})"
         failures += bool(problems)
@@ -305,6 +443,9 @@ def trunk_check(args):
         print(f"{name:<40} {tree_cells:>5} {sinks:>5} {rule or '-':<14} {wiring:<44} {result}")
     print(f"trunks: {len(trunks)} nets on {', '.join(args.trunk_layer)}, pin access up to {args.access_um} um "
           f"a piece and a pin on {', '.join(args.access_layer)}, rule at twice the default width and spacing")
+    print("trunks: gap is the least spacing from a trunk's wires under its rule (tapered ways into pins aside) "
+          f"to other nets' wires and the grid's wires on {', '.join(args.trunk_layer)}, at least twice the default; "
+          "vias and pins are not measured")
     print(f"trunks: {failures} of {len(trunks)} fail")
     print(f"trunk report: {'FAIL' if failures else 'PASS'}")
     return failures > 0

@@ -35,7 +35,7 @@ PINS 2 ;
         + LAYER met3 ( -150 -150 ) ( 150 150 )
         + PLACED ( 90000 0 ) N ;
 END PINS
-NETS 7 ;
+NETS 8 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED met3 ( 100000 0 ) ( * 50000 ) M3M4_PR
       NEW met4 ( 100000 50000 ) ( * 100200 ) M3M4_PR
@@ -60,5 +60,7 @@ NETS 7 ;
       NEW met4 ( 100000 10000 ) ( * 20000 ) M3M4_PR ;
     - aclk_leaf ( clkbuf_0_aclk X ) ( areg0 CLK ) + USE CLOCK
       + ROUTED met1 ( 100000 20000 ) ( 120000 * ) ;
+    - data0 ( reg1 D ) ( reg2 Q )
+      + ROUTED met3 ( 110000 101100 ) ( 140000 * ) ;
 END NETS
 END DESIGN
