@@ -298,7 +298,9 @@ proc output_slew {inst} {
 # level by level from the root: a driver far ahead of the late drivers of
 # its level (a rank, so that a few outliers don't set the target) gets a delay buffer in front of it, one a little ahead a weaker size;
 # a driver takes one delay buffer at most, which keeps the trunk nets few;
-# leaves stay sharp enough for the register pins' slew bound
+# only leaves are weakened, because the smaller buffers' input and output
+# pins stand too close for the double spacing of two trunks, and leaves stay
+# sharp enough for the register pins' slew bound
 proc balance_tree {clock depth tolerance step slew_limit delay_master} {
   set block [ord::get_db_block]
   for {set level 1} {$level <= $depth} {incr level} {
@@ -322,7 +324,7 @@ proc balance_tree {clock depth tolerance step slew_limit delay_master} {
           $input disconnect
           $input connect [[$delay findITerm [output_pin $delay]] getNet]
           incr delayed
-        } elseif {$gap > $tolerance && [regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size] && $size > 4} {
+        } elseif {$gap > $tolerance && $level == $depth && [regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size] && $size > 4} {
           set stronger [$inst getMaster]
           $inst swapMaster [[ord::get_db] findMaster $family[expr {$size / 2}]]
           lappend ::clock_weakened [list $inst $stronger]
