@@ -46,14 +46,14 @@ the registers and SRAM clock pins, with the grade's derates, is:
      - ``clk`` earliest, mean, latest
      - ``aclk`` earliest, mean, latest
    * - ss_100C_1v60
-     - 2.210, 2.666, 3.063 ns
-     - 2.251, 2.652, 3.079 ns
+     - 2.188, 2.606, 2.997 ns
+     - 2.199, 2.591, 3.080 ns
    * - tt_025C_1v80
-     - 1.254, 1.526, 1.748 ns
-     - 1.224, 1.432, 1.662 ns
+     - 1.260, 1.502, 1.730 ns
+     - 1.208, 1.403, 1.663 ns
    * - ff_n40C_1v95
-     - 0.854, 1.048, 1.198 ns
-     - 0.807, 0.947, 1.099 ns
+     - 0.865, 1.035, 1.186 ns
+     - 0.802, 0.930, 1.099 ns
 
 These are the rising-edge delays of the timing models (release 1.0), from
 the pin to the registers and SRAM clock pins. The chip balances its tree to
@@ -300,27 +300,27 @@ At the slow corner, with ``sky130_fd_sc_hd__buf_4`` driving the inputs and
      - allowed
    * - pixel in
      - ``pix_in_eof``
-     - 2.900 ns
+     - 2.843 ns
      - 7.125 ns
    * - pixel out
-     - ``pix_out_eof``
-     - 3.934 ns
+     - ``pix_out_valid``
+     - 4.091 ns
      - 6.525 ns
    * - ``cal_in_``, ``lag_in_``, ``lag_out_ready``
      - ``lag_out_ready``
-     - 4.317 ns
+     - 4.378 ns
      - 5.325 ns
    * - ``cal_in_ready``, ``lag_in_ready``, ``lag_out_``
-     - ``lag_in_ready``
-     - 3.124 ns
+     - ``lag_out_data[0]``
+     - 3.116 ns
      - 5.325 ns
    * - AXI4-Lite inputs
-     - ``s_axi_arvalid``
-     - 4.679 ns
+     - ``s_axi_rready``
+     - 4.184 ns
      - 12.125 ns
    * - AXI4-Lite outputs
-     - ``s_axi_rdata[9]``
-     - 4.327 ns
+     - ``s_axi_rdata[15]``
+     - 4.331 ns
      - 12.125 ns
 
 The clock pins carry the insertion delay of the block's tree given under

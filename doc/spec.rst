@@ -522,15 +522,17 @@ clock pin has a leaf of its own beside it.
      - 180
      - up to 40 registers within 250 um, or one SRAM pin
 
-Counts above the region count are twins. A driver whose output slew is
+Counts above the region count are twins. The balancing adds 40 delay
+buffers to ``clk`` and 7 to ``aclk``. A driver whose output slew is
 above 0.25 ns on estimated wires (0.2 ns for a leaf) hands half of its
 loads to a twin beside it on the same input net, so the depth stays and the
 net above gains only a pin. Then each level, from the root down, is
 balanced against its late drivers (the 90th percentile): a driver more than
-0.3 ns early gets one ``clkbuf_16`` in front of it, and one more than
-0.08 ns early a weaker inverter while its slew stays within 0.3 ns (0.2 ns
-for a leaf, which keeps the register clock pins within 150 ps at the
-typical corner).
+0.3 ns early gets one ``clkbuf_16`` in front of it, and a leaf more than
+0.08 ns early a weaker inverter while its slew stays within 0.2 ns, which
+keeps the register clock pins within 150 ps at the typical corner. Trunk
+drivers keep their full size, because the input and output pins of the
+smaller cells stand too close for two trunks at double spacing.
 
 The root is a buffer, not an inverter, because both clock ports must carry
 the same load (one ``clkbuf_16`` input each). The offset between the clocks
@@ -556,20 +558,20 @@ the root drives 0.2 pF of trunk. With the late derate of 1.11:
    * - root ``clkbuf_16``
      - 0.475 x 1.11 = 0.53
      - 0.49
-     - 0.57
+     - 0.56
    * - eight ``clkinv_16`` stages
      - 8 x 0.30 x 1.11 = 2.64
-     - 2.37
-     - 2.53
+     - 2.36
+     - 2.47
    * - latest ``clk`` arrival
      - 3.22
-     - 2.92
-     - 3.16
+     - 2.90
+     - 3.09
 
 The bound takes every stage at its slew limit and leaves 0.28 ns to the
 target of 3.5 ns at the tree stage. Routing adds capacitance (1.32 times the
 estimate on the trunks of the former tree, 1.18 times on leaf nets), so the
-routed figure rests on extraction: 3.16 ns for ``clk`` and 3.19 ns for the
+routed figure rests on extraction: 3.09 ns for ``clk`` and 3.19 ns for the
 gated ``aclk`` registers, 0.31 ns inside the target. Delay
 buffers stand only on early branches and are not in the latest path. The
 SRAM's 1.16 late derate applies to its own arcs from the clock pin, not to
@@ -598,8 +600,10 @@ Trunks are the nets from the port to the last driver level, that is every
 clock net that drives a buffer, an inverter or a clock gate. They carry a
 rule of twice the default width and spacing on met3 and met4, and the
 router is asked to keep each of them on met3 and met4 apart from the way
-into pins. Their drivers keep two free sites on either side. The leaf nets
-keep the default rule and layers.
+into pins. Their drivers keep two free sites on either side. The trunk
+report checks the rule, the layers and the spacing achieved from each
+trunk's wires to other wires on met3 and met4. The leaf nets keep the
+default rule and layers.
 
 Resets
 ------

@@ -89,8 +89,8 @@ root drives two loads instead of eight.
 Results
 -------
 
-For the routed block of commit 04120b2 at ss_100C_1v60, read by the clock
-report:
+For the routed block of release 1.0 (commit 0faf44a) at ss_100C_1v60, read
+by the clock report:
 
 .. list-table::
    :header-rows: 1
@@ -100,24 +100,26 @@ report:
      - after
    * - latest arrival, tree stage (estimated)
      - 3.663 ns
-     - 2.917 ns
+     - 2.903 ns
    * - latest arrival, routed (extracted)
      - 4.227 ns
      - 3.186 ns
    * - skew over both clocks, routed
      - 0.539 ns
-     - 0.513 ns
+     - 0.539 ns
    * - worst slew on a clock pin, routed
      - not read
-     - 0.462 ns
+     - 0.452 ns
    * - load on the ``clk`` and ``aclk`` pins
      - 43 fF and 8 fF
      - one ``clkbuf_16`` input each
    * - setup and hold slack, sign-off
      - 0.282 and 0.127 ns
-     - 0.407 and 0.137 ns
+     - 0.499 and 0.137 ns
 
 The earlier tree stage figure, 3.663 ns, was read on estimated wires; the
-routed reading was not made then. The worst clock slew, 0.462 ns, is on the
+routed reading was not made then. The worst clock slew, 0.452 ns, is on the
 input of the ``clk`` level 1 inverter at the end of the 820 um trunk from
-the root; it is within the 0.5 ns limit by 0.04 ns.
+the root; it is within the 0.5 ns limit by 0.05 ns. Since only leaves are
+weakened (``clock_trunks.rst``, Spacing), the balancing uses 40 delay
+buffers in ``clk`` where it used 10.

@@ -104,3 +104,50 @@ driver keeps two free sites on either side.
 The designed tree first had more trunk nets, 214 of them short nets from
 delay buffers in front of leaves, which fell into the second class; the
 balancing now gives a driver one delay buffer at most.
+
+Spacing
+-------
+
+The report first checked only the rule that each trunk carries, and the
+sign-off command's routing check holds nets with a non-default rule to the
+LEF's spacing. The report now also measures the least spacing from each
+trunk's wires under its rule to the wires of other nets and of the grid on
+met3 and met4, against twice the default (0.6 um). Tapered ways into pins
+keep the default rule and are not measured, nor are vias and pins.
+
+Read on the layout of commit 04120b2 (run ``closure_rel2``), 2 of 211 trunk
+nets failed::
+
+   u_regs._0013_                1 0 clock_trunk met1:0.0 met2:0.3 met3:1.8 met4:6.1 gap 0.56
+     FAIL met3 spacing 0.56 um to ctree_aclk_gate20_3_0_clock
+
+The two nets are the output of the clock gate of ``g_word[15]`` and the
+output of its buffer. Balancing had weakened that buffer to a ``clkbuf_8``,
+whose input and output pins stand so close that the two trunks came within
+0.556 um (corner to corner) above it. A first version of the measurement
+read tapered segments at the rule's width and found 13 failures on the same
+layout; all but these two were tapered wires and did not stand.
+
+Three other layouts were tried before the cause was found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - trunk nets failing
+     - other effect
+   * - routing keep-outs one default spacing around every grid shape on
+       met3 and met4
+     - 6, measured before tapered segments were told apart
+     - none
+   * - keep-outs of 1.5 default spacings
+     - 1 (a met1 piece of 2.76 um at a pin)
+     - none
+   * - keep-outs of 2 default spacings
+     - 5, measured before tapered segments were told apart
+     - 28 router markers and 400 antenna violations at the route stage
+
+None was kept. Trunk drivers now keep their full size, and balancing
+weakens only leaves (whose output nets are not trunks); early trunk drivers
+take their one delay buffer instead. On the layout of commit 0faf44a the
+report finds 0 of 243 trunk nets failing, spacing included.

@@ -1,7 +1,7 @@
 Sign-off runs of the closure
 ============================
 
-Three whole runs of ``make signoff`` from clean checkouts led to the release.
+Four whole runs of ``make signoff`` from clean checkouts led to the release.
 
 ``closure_c1`` (commit 222ed5d) was the first run with the scripted tree.
 Each tree driver and its net had one name, which the sign-off command's
@@ -24,7 +24,14 @@ Leaves weakened for balance drove their registers too slowly. Leaves are now
 held to 0.2 ns of estimated slew at the slow corner (126 ps at typical in
 sign-off). The views of that layout also showed the two stray ``VGND``
 straps (``met5_offset.rst``) and the unequal clock port loads
-(``clock_tree_design.rst``), which were mended before the release run.
+(``clock_tree_design.rst``), which were mended before the next run.
+
+``closure_rel2`` (commit 04120b2) gave SIGNOFF PASS with every own check
+passing, and its views passed their comparison once the views' fault case
+counted 62 ``VPWR`` straps. The trunk report then gained its spacing
+measurement, which found two trunk nets 0.556 um apart beside a weakened
+gate buffer (``clock_trunks.rst``, Spacing). Balancing now weakens only
+leaves, and ``release_1_0`` (commit 0faf44a) is the release.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +51,13 @@ straps (``met5_offset.rst``) and the unequal clock port loads
      - FAIL, ``clocks``
      - 0.386 ns
      - 0.110 ns
-   * - ``release_1_0``
+   * - ``closure_rel2``
      - 04120b2
-     - PASS
+     - PASS, 2 trunks under double spacing
      - 0.407 ns
+     - 0.137 ns
+   * - ``release_1_0``
+     - 0faf44a
+     - PASS
+     - 0.499 ns
      - 0.137 ns

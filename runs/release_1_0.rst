@@ -2,21 +2,19 @@ Release 1.0
 ===========
 
 Release 1.0 is the run ``release_1_0``: ``make signoff THREADS=8`` from a
-clean checkout of commit 04120b2, then ``make views`` in the same checkout.
-The views' fault case expected 61 ``VPWR`` straps where the moved grid has
-62, so ``make check-views`` first stopped in ``check-views-case``. After the
-fast-forward to commit bc85f27, which changes only that expected count and
-files outside the layout flow, ``make check-views`` passed without
-rebuilding any view or layout stage. ``signoff run --record --only
+clean checkout of commit 0faf44a, then ``make views check-views`` in the
+same checkout. ``signoff run --record --only
 bench,size,placement,routing,slack,power,constrained,exceptions`` on the
-same build then renewed ``runs/signoff.csv``.
+same build then renewed ``runs/signoff.csv``. An earlier run of the same
+flow (``closure_rel2``, commit 04120b2) also passed, but the trunk report's
+new spacing measurement found two trunks too close on its layout
+(``closure_runs.rst``).
 
 The command's verdict::
 
-   PASS  slack        45 of 45 items passed, 131 s
-   PASS  clocks       16 of 16 items passed, 282 s
-   PASS  lvs          10 of 10 items passed, 687 s
-   PASS  drc          3 of 3 items passed, 1221 s
+   PASS  slack        45 of 45 items passed, 151 s
+   PASS  clocks       16 of 16 items passed, 298 s
+   PASS  lvs          10 of 10 items passed, 708 s
    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks, run by ``make signoff`` on the same build:
@@ -33,11 +31,11 @@ The project's own checks, run by ``make signoff`` on the same build:
    * - both resets at their minimum lengths from random start states
      - pass for seeds 1, 2 and 8
    * - clock report at the tree stage, estimated wires
-     - pass: latest 2.917 ns, skew 0.526 ns over both clocks, slew 0.363 ns
+     - pass: latest 2.903 ns, skew 0.539 ns over both clocks, slew 0.363 ns
    * - clock report on the routed block, extracted
-     - pass: latest 3.186 ns, skew 0.513 ns, slew 0.462 ns
-   * - clock trunks on met3 and met4 under the double rule
-     - pass, 0 of 211 trunk nets fail
+     - pass: latest 3.186 ns, skew 0.539 ns, slew 0.452 ns
+   * - clock trunks on met3 and met4 under the double rule, spacing included
+     - pass, 0 of 243 trunk nets fail
    * - aging derate in every timing run of the command
      - pass, 1.11 on cells and 1.16 on the SRAM in all six runs
    * - each own check against its broken case
@@ -54,23 +52,23 @@ Figures
    * - figure
      - value
    * - setup slack, func, ss_100C_1v60
-     - 0.407 ns
+     - 0.499 ns
    * - hold slack, func, ss_100C_1v60 and ff_n40C_1v95
-     - 0.461 ns and 0.137 ns
+     - 0.433 ns and 0.137 ns
    * - setup slack, shift, ss_100C_1v60
-     - 12.209 ns
+     - 11.735 ns
    * - clock skew and port skew, as the command counts them
-     - 0.416 ns and 0.212 ns
+     - 0.461 ns and 0.217 ns
    * - clock slew at register pins, tt_025C_1v80
-     - 126 ps
+     - 131 ps
    * - static IR drop
      - 0.05% (0.93 mV), fed over the met5 straps
    * - power on the workload
-     - 126.8 mW, of which 83.5 mW in the macros
+     - 127.8 mW, of which 83.5 mW in the macros
    * - cells after synthesis and as placed (taps, fill and decap aside)
-     - 29,417 and 39,063
+     - 29,417 and 39,387
    * - utilization after routing, as the command counts it
-     - 48.8%
+     - 48.9%
    * - coverage, lines and branches
      - 99.46% and 98.24%
    * - mutants caught, all and control
@@ -102,10 +100,10 @@ of the specification:
      - 62 ``VPWR`` from y 15.68 um and 61 ``VGND`` from y 29.28 um, every
        27.2 um
    * - ``clk`` tree, drivers by level
-     - root 1, then 1, 3, 6, 8, 13, 27, 60 and 180, and 10 delay buffers
+     - root 1, then 1, 3, 6, 8, 13, 27, 60 and 180, and 40 delay buffers
    * - ``aclk`` tree, drivers by level
      - root 1, then 2, 8, 36 (4 free and 32 behind the 27 clock gates) and
-       132, and 5 delay buffers besides the one at the port
+       132, and 7 delay buffers besides the one at the port
 
 Views
 -----
@@ -119,26 +117,25 @@ timing models ``ipp_ss_100C_1v60.lib``, ``ipp_ff_n40C_1v95.lib`` and
 ``ipp_<corner>_clocks.csv``, and the grade reports ``ipp_trunks.rpt`` and
 ``ipp_aging.rpt``::
 
-   trunks: 211 nets on met3, met4, pin access up to 2.72 um a piece and a pin
+   trunks: 243 nets on met3, met4, pin access up to 2.72 um a piece and a pin
    on li1, met1, met2, rule at twice the default width and spacing
-   trunks: 0 of 211 fail
+   trunks: 0 of 243 fail
    trunk report: PASS
    aging: late cell derate 1.11 and 1.16 on the SRAM, in the constraints as
    read by each run under build/signoff/ipp/timing
    aging report: PASS
 
-From the slow model, the clock pins show an insertion delay of 2.210 to
-3.063 ns on ``clk`` (mean 2.666 ns) and 2.251 to 3.079 ns on ``aclk`` (mean
-2.652 ns), and the minimum period of ``clk`` is 12.101 ns.
+From the slow model, the clock pins show an insertion delay of 2.188 to
+2.997 ns on ``clk`` (mean 2.606 ns) and 2.199 to 3.080 ns on ``aclk`` (mean
+2.591 ns), and the minimum period of ``clk`` is 12.096 ns.
 
 What was not run
 ----------------
 
 No gate-level simulation with back-annotated delays was run; the command's
-``gatesim`` runs the routed netlist without timing. The double spacing of
-the trunk rule is given to the router, but neither the trunk report nor the
-command's routing check measures the spacing achieved (the command holds
-nets with a non-default rule to the LEF's spacing). The upper half of the
+``gatesim`` runs the routed netlist without timing. The trunk report
+measures the spacing of trunk wires to other wires, but not to vias and
+pins, nor along tapered ways into pins. The upper half of the
 frame counter is not reached by any bench run (a run to the carry takes
 about 27 minutes), and one mutant in the frame unit's gap length is
 argued equivalent in the design review rather than caught. The SRAM timing,

@@ -9,4 +9,5 @@ place_c5,2026-12-22,place,1.152,0.00,,3,,2694669
 signoff_c5,2026-12-23,signoff,0.282,0.00,0.127,0,0,2734502
 closure_c1,2026-12-23,signoff,-0.050,-0.10,0.047,0,0,399533
 closure_rel1,2026-12-23,signoff,0.386,0.00,0.110,0,0,399533
-release_1_0,2026-12-23,signoff,0.407,0.00,0.137,0,0,402363
+closure_rel2,2026-12-23,signoff,0.407,0.00,0.137,0,0,402363
+release_1_0,2026-12-23,signoff,0.499,0.00,0.137,0,0,405536

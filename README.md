@@ -12,30 +12,30 @@ sign-off grade.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of run `release_1_0` at commit 04120b2,
+The picture is the routed layout of run `release_1_0` at commit 0faf44a,
 made by `make doc-picture`.
 
 ## Targets and results
 
-Figures come from the sign-off run `release_1_0` at commit 04120b2 (see
+Figures come from the sign-off run `release_1_0` at commit 0faf44a (see
 [runs/release_1_0.rst](runs/release_1_0.rst)) unless the source says
 otherwise.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.407 ns | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.461 ns and +0.137 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +12.2 ns, hold +0.137 ns | sign-off `slack` |
+| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.499 ns | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | sign-off `slack` |
 | throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
 | pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | bench run `gaps` |
-| cells as placed | about 38,000 | 39,063 (29,417 after synthesis, `C1` = 5) | sign-off `placement`, `size` |
+| cells as placed | about 38,000 | 39,387 (29,417 after synthesis, `C1` = 5) | sign-off `placement`, `size` |
 | die area | at most 5,706,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um) | sign-off `placement` |
 | starting utilization | 46% | 46.04% | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.513 ns routed, 0.526 ns at the tree stage | `make check-clocks-routed`, `make check-clocks` |
-| clock insertion delay | 3.5 ns | 3.186 ns routed, 2.917 ns at the tree stage | `make check-clocks-routed`, `make check-clocks` |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.462 ns routed | sign-off `electrical`, clock report |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.539 ns routed, 0.539 ns at the tree stage | `make check-clocks-routed`, `make check-clocks` |
+| clock insertion delay | 3.5 ns | 3.186 ns routed, 2.903 ns at the tree stage | `make check-clocks-routed`, `make check-clocks` |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns routed | sign-off `electrical`, clock report |
 | static IR drop per rail | 3% | 0.05% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing | every trunk | 0 of 211 trunk nets fail | `make check-grade` |
+| clock trunks on met3/met4 at double width and spacing | every trunk | 0 of 243 trunk nets fail, spacing measured | `make check-grade` |
 | aging derate in every timing run | every run | 6 of 6 runs | `make check-grade` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 | coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off `coverage` |
@@ -56,16 +56,18 @@ against its broken case. Nothing stands open, so there is no
 
 Known weaknesses, none of them a missed target:
 
-- the double spacing of the trunk rule is given to the router, but no
-  check measures the spacing achieved around the trunks;
+- the trunk report measures the spacing from trunk wires to other wires on
+  met3 and met4, but not to vias and pins, nor along tapered ways into
+  pins;
 - the upper half of the frame counter is reached by no bench run (a run to
   the carry takes about 27 minutes), and one mutant in the frame unit's gap
   length survives, argued equivalent in the design review;
 - SRAM timing, power and IR figures rest on the kit's typical-only macro
   view and are estimates; the IR figure assumes that the chip feeds the
   block along its met5 straps;
-- the worst clock slew, 0.462 ns at the end of the trunk from the `clk`
-  root, is within 0.04 ns of its limit.
+- the worst clock slew, 0.452 ns at the end of the trunk from the `clk`
+  root, is within 0.05 ns of its limit, and the skew over both clocks,
+  0.539 ns, is within 0.07 ns of its limit.
 
 The RTL was frozen at commit 3de6106 with `C1` = 5, and the outline with
 it (die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um, from 301,334 um2
@@ -73,7 +75,7 @@ of standard cells after synthesis).
 
 ## Release 1.0
 
-Release 1.0 is the run `release_1_0` (commit 04120b2, SIGNOFF PASS). Its
+Release 1.0 is the run `release_1_0` (commit 0faf44a, SIGNOFF PASS). Its
 views are built by `make views` from the routed database of `make signoff`
 into `build/views`, and `make check-views` compares them with the
 specification:
