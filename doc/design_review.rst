@@ -108,7 +108,7 @@ Plan review
      - A 150 um central gap in the south row takes the AXI, clock, reset
        and test pins and the clock root. The tree from that root is built
        by script at a fixed depth (eight inverter stages for ``clk``), which
-       brought the latest arrival from 4.23 ns to 2.96 ns routed
+       brought the latest arrival from 4.23 ns to 3.19 ns routed
        (``runs/clock_tree_design.rst``).
      - trial global route after placement (``flow/place.tcl``),
        ``scripts/check_floorplan.py`` (pin sides), clock report at the tree
@@ -164,10 +164,12 @@ A second reading of the plan against the requirements gave five cases.
        so a late ``aclk`` could capture half-updated counters.
      - The ports may differ by 0.25 ns either way. The SDC applies it as
        source latency in setup and hold, and the integration notes make it
-       a chip-level requirement.
+       a chip-level requirement. Both clock pins carry one ``clkbuf_16``
+       input, so the offset holds at the pins as at the chip's drivers
+       (``runs/clock_tree_design.rst``, Port loads).
      - sign-off timing in ``func`` at every corner, and the clock report's
-       skew over the sinks of both clocks from extraction (0.49 ns, routed
-       means 0.1 ns apart)
+       skew over the sinks of both clocks from extraction (0.54 ns, routed
+       means 0.01 ns apart)
 
 Specification review
 --------------------
