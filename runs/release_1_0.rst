@@ -115,7 +115,8 @@ timing models ``ipp_ss_100C_1v60.lib``, ``ipp_ff_n40C_1v95.lib`` and
 ``ipp_ss_100C_1v60.spef``, ``ipp_ff_n40C_1v95.spef`` and
 ``ipp_tt_025C_1v80.spef``, the mean clock arrivals
 ``ipp_<corner>_clocks.csv``, and the grade reports ``ipp_trunks.rpt`` and
-``ipp_aging.rpt``::
+``ipp_aging.rpt``. Both reports are kept as written by ``make views``
+(``scripts/grade_report.py``) in ``runs/release_1_0/``::
 
    trunks: 243 nets on met3, met4, pin access up to 2.72 um a piece and a pin
    on li1, met1, met2, rule at twice the default width and spacing

@@ -90,7 +90,7 @@ specification:
 | timing models | `ipp_ss_100C_1v60.lib` (setup and hold), `ipp_ff_n40C_1v95.lib` (hold), `ipp_tt_025C_1v80.lib` (reference), with the grade's derates and the block's insertion delay on the clock pins |
 | clock arrivals | `ipp_<corner>_clocks.csv` |
 | pin order | `ipp_pins.csv` |
-| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run) |
+| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run); those of the release are kept in [runs/release_1_0/](runs/release_1_0/) |
 
 [doc/integration.rst](doc/integration.rst) says what the chip must provide
 and may rely on: clock ports, offset and insertion delay, resets, stall
