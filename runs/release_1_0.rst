@@ -15,6 +15,7 @@ The command's verdict::
    PASS  slack        45 of 45 items passed, 151 s
    PASS  clocks       16 of 16 items passed, 298 s
    PASS  lvs          10 of 10 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 1305 s
    SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks, run by ``make signoff`` on the same build:
