@@ -26,6 +26,11 @@ $(SYNTH_DIR)/ipp.v: $(RTL_FILES) $(SDC) tools/synth.tcl
 .PHONY: synth
 synth: $(SYNTH_DIR)/ipp.v
 
+# the ECO's patched RTL, whose rule stands in the Makefile
+ECO_SYNTH = SYNTH_DIR=$(ECO_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(addprefix $(ECO_DIR)/src/,$(RTL_FILES))" \
+	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth_eco1.tcl
+
 # place and route
 PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
