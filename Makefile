@@ -11,6 +11,8 @@ SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2
 SRAM_LAYOUT_LEF ?= $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FINAL_DIR ?= build/final
+ECO_DIR ?= build/eco1
+ECO_LAYOUT = $(ECO_DIR)/layout
 VIEWS_DIR ?= build/views
 CHECK_DIR ?= build/checks
 GRADE_DEF ?= $(LAYOUT_DIR)/final.def
@@ -26,7 +28,7 @@ export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
 
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
-.PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff doc-picture ci ci-place check-floorplan-case clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff signoff-release doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
 
 # run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no cell can meet
@@ -53,6 +55,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	@test -s $$@
 endef
 
+# the ECO's folders take their final database from the ECO's own stages
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb))
@@ -65,6 +69,7 @@ $(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl flow/clo
 $(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage,final,$(LAYOUT_DIR)/eco.odb flow/corners.tcl $(LAYOUT_HOOKS)))
+endif
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
@@ -201,7 +206,12 @@ check-views-case: views $(PLAIN_MODELS)
 # sign-off: the command's run, then the project's own checks; the grade
 # report reads the timing runs that the command leaves
 OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-reset-random check-clocks check-clocks-routed check-own-faults
-signoff: gds
+signoff:
+	$(MAKE) signoff-release; status=$$?; \
+	  $(MAKE) eco-signoff || status=1; \
+	  exit $$status
+
+signoff-release: gds
 	signoff run signoff/ipp.toml -j $(THREADS) 2>&1 | tee build/signoff.log; \
 	  status=$$?; \
 	  $(MAKE) -k $(OWN_CHECKS) check-grade SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
@@ -353,3 +363,113 @@ check-reset-random-fault:
 	  > $(CHECK_DIR)/faults/reset_random.rpt; status=$$?; cat $(CHECK_DIR)/faults/reset_random.rpt; test $$status -eq 1
 	test $$(grep -Ec '^LAG_ALPHA +0x018 +0x00010000 +0x00001000 +OKAY +FAIL$$' $(CHECK_DIR)/faults/reset_random.rpt) -eq $(words $(RESET_SEEDS))
 	test $$(grep -c FAIL $(CHECK_DIR)/faults/reset_random.rpt) -eq $$(( $(words $(RESET_SEEDS)) * 2 + 1 ))
+
+
+# ECO 1: defect replacement beside a flagged neighbour
+# the patches go onto a copy of the frozen sources, and the patched model
+# writes that copy's vectors; the copy is made again only when the content
+# of a source or a patch changes
+ECO_SRC = $(ECO_DIR)/src
+ECO_FINAL = $(ECO_DIR)/final
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_CONFIG = signoff/ipp_eco1.toml
+ECO_SIGNOFF_DIR = build/signoff/ipp_eco1
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCES = $(RTL_FILES) tb/ipp_tb.sv $(wildcard tb/models/*.v) model/ipp_model.py model/gen_cases.py
+
+.PHONY: eco-src eco-synth eco-plan eco-layout eco-gds eco-views eco-check-views eco-bench eco-signoff eco-own-checks
+eco-src: $(ECO_SRC)/sources.sum
+
+$(ECO_SRC)/sources.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $(ECO_DIR)/sources.new
+	@if cmp -s $(ECO_DIR)/sources.new $@; then rm $(ECO_DIR)/sources.new; else \
+	  set -e; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)/tests/cases; cp -r rtl tb model $(ECO_SRC)/; \
+	  for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done; \
+	  $(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases; \
+	  mv $(ECO_DIR)/sources.new $@; echo "eco: patched sources in $(ECO_SRC)"; fi
+
+# the new cases must fail on the release RTL and pass on the patched one
+eco-bench: eco-src
+	sh eco/bench_release_rtl.sh --all
+
+# synthesis of the patched RTL, and the netlist patch from its comparison with the release
+eco-synth: $(ECO_DIR)/synth/ipp.v
+
+$(ECO_DIR)/synth/ipp.v: $(ECO_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+	@mkdir -p $(@D)
+	$(ECO_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+ECO_PLAN = $(ECO_DIR)/plan
+ECO_PLAN_LIBS = --lib $(SLOW_LIB) --lib $(SRAM_LIB)
+eco-plan: $(ECO_PLAN)/patch.tcl
+
+$(ECO_PLAN)/patch.tcl: $(NETLIST) $(ECO_DIR)/synth/ipp.v $(LAYOUT_DIR)/final.odb scripts/eco_plan.py scripts/netlist_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_plan.py --release $(NETLIST) --patched $(ECO_DIR)/synth/ipp.v --layout $(LAYOUT_DIR)/final.v \
+	  $(ECO_PLAN_LIBS) --patch $(ECO_PLAN)/patch.json --tcl $@.new --report $(ECO_PLAN)/plan.rpt
+	mv $@.new $@
+
+# layout stages on the release's routed database, each redone when the content of its inputs changes;
+# the release's own rules serve the ECO's folders below, so these stand only where the two differ
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+define eco_stage
+$(ECO_LAYOUT)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum flow/$(1).tcl $(FLOW_COMMON) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sum
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO_PLAN)/patch.tcl \
+	  $$(PNR_BATCH) flow/$(1).tcl 2>&1 | tee $(ECO_LAYOUT)/$(1).log
+	@test -s $$@
+endef
+
+ECO_FLOW = flow/eco1_common.tcl flow/corners.tcl flow/clock_tree.tcl $(SDC) $(LAYOUT_HOOKS)
+$(eval $(call eco_stage,eco1_patch,$(LAYOUT_DIR)/final.odb $(ECO_PLAN)/patch.tcl $(ECO_FLOW)))
+$(eval $(call eco_stage,eco1_repair,$(ECO_LAYOUT)/eco1_patch.odb $(ECO_FLOW)))
+
+$(ECO_LAYOUT)/eco1_final.sum: flow/eco1_final.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/eco1_repair.odb flow/corners.tcl $(LAYOUT_HOOKS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco1_final.sum
+	LAYOUT_DIR=$(ECO_LAYOUT) $(PNR_BATCH) flow/eco1_final.tcl 2>&1 | tee $(ECO_LAYOUT)/eco1_final.log
+	@test -s $@
+
+endif
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+
+# reports, GDS and views of the ECO database come from the release's own rules,
+# pointed at the ECO's folders
+ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) \
+	VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) GRADE_DEF=$(ECO_LAYOUT)/final.def \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config $(ECO_CONFIG)" \
+	CLOCK_DB=$(ECO_LAYOUT)/final.odb SCAN_NETLIST=$(ECO_LAYOUT)/final.v
+
+eco-gds: eco-layout
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+eco-check-views: eco-views
+	$(ECO_MAKE) check-views
+
+# the project's own checks of the ECO: chains of its netlist, both reset checks
+# on the patched RTL, the routed tree, and the grade reports of its sign-off run
+ECO_RESET_DESIGN = --design eco/design.json
+eco-own-checks: eco-src eco-layout
+	$(ECO_MAKE) -k check-scan check-clocks-routed check-grade \
+	  RESET_X="$(RESET_X) $(ECO_RESET_DESIGN)" RESET_RANDOM="$(RESET_RANDOM) $(ECO_RESET_DESIGN)" \
+	  check-reset-x check-reset-random
+
+eco-signoff: eco-src eco-gds
+	signoff run $(ECO_CONFIG) -j $(THREADS) 2>&1 | tee $(ECO_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) eco-own-checks || status=1; \
+	  exit $$status
