@@ -206,6 +206,12 @@ its ready stays high and words are dropped until one marked ``sof``.
 presented in the cycle after a transfer, so ``lag_out`` can move one word
 per cycle. Stall limits are in :doc:`spec`.
 
+Bit 31 of a calibration word flags its pixel as defective. How a flagged
+pixel is replaced is given in :doc:`spec` under Correction. Release 1.1
+skips flagged row neighbours, where release 1.0 took the mean of both
+whatever their flags. The ports, their timing and the word formats are the
+same in both releases.
+
 .. list-table:: Requests that meet
    :header-rows: 1
 

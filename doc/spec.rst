@@ -122,10 +122,33 @@ A calibration word holds the gain ``g`` in bits 15:0 (unsigned, 0x4000 is
    d = max(p - o, 0)
    c = min((d * g + 8192) >> 14, 65535)
 
-The corrected pixel ``cf`` is ``c`` unless the defect flag is set. A
-defective pixel at column ``x`` takes ``(c[x-1] + c[x+1] + 1) >> 1`` from
-its row neighbours' values before replacement, ``c[1]`` at column 0 and
-``c[1534]`` at column 1535.
+The corrected pixel ``cf`` is ``c`` unless the defect flag is set. The row
+neighbours of column ``x`` are columns ``l = x-1`` and ``r = x+1``, and at
+the row ends both neighbours are the inner column: column 1 for column 0
+and column 1534 for column 1535. From release 1.1 a defective pixel takes
+the value that its neighbours' flags select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbours flagged
+     - ``cf[x]``
+   * - neither
+     - ``(c[l] + c[r] + 1) >> 1``
+   * - exactly one
+     - ``c`` of the other neighbour
+   * - both
+     - ``cf[x-1]``, the left neighbour's output after its own replacement;
+       ``c[0]`` at column 0
+
+A run of three or more defects therefore repeats the output in front of
+it, and the pixel at either end of a run takes its unflagged neighbour.
+Column 0 with column 1 flagged keeps its own value, and column 1535 with
+column 1534 flagged takes ``cf[1534]``.
+
+Release 1.0 takes ``(c[l] + c[r] + 1) >> 1`` whatever the neighbours'
+flags, so two adjacent defects each take half of the other's uncorrected
+value. The rule changes no latency, throughput or port.
 
 Lag update
 ~~~~~~~~~~
