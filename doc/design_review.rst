@@ -435,3 +435,57 @@ that the reset must clear has an asynchronous reset, so the broken case
 is a copy of the reset value table with ``LAG_ALPHA`` wrong, under
 ``tests/cases/reset_random_broken``. ``make check-reset-random-fault``
 requires that the check fails on that row alone for every seed.
+
+Release 1.0 review
+------------------
+
+Release 1.0 was reviewed after sign-off, for function and for what the
+release record and the integration notes give the chip team (DR-33 to
+DR-36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-33
+     - high
+     - Two adjacent flagged pixels, the commonest cluster of a calibration
+       map, each take half of the other's uncorrected value, so both
+       outputs are wrong. Runs of three and more and a whole flagged line
+       are wrong too.
+     - Release 1.1 (ECO 1) skips a flagged neighbour: the mean of two
+       clear neighbours, the clear one of one, and the left neighbour's
+       output between two flagged ones (specification, Correction).
+     - ``defects`` with cases c7 to c9 on the patched sources,
+       ``make eco-bench`` (fails on the release RTL), the five mutations
+       of the rule in ``signoff/ipp_eco1.toml``
+   * - DR-34
+     - low
+     - The release record gave the worst slack of each check, but not the
+       paths behind it, so the chip team could not see which stage of the
+       block limits its margin.
+     - ``make worst-paths`` lists the worst setup and hold path of every
+       mode and corner of the sign-off run, with the arc or the clock skew
+       that limits it, in each release record.
+     - ``make worst-paths``, its broken case in ``make check-own-faults``
+   * - DR-35
+     - low
+     - The clock report's latest arrival at ss (3.186 ns) differs from the
+       timing model's (2.997 ns for ``clk``, 3.080 ns for ``aclk``), and
+       the notes did not say which the chip should use.
+     - The report times the tree from the constraints' driving cell on
+       each clock port. Without the driving cells it gives the models'
+       figures. The chip uses the models (integration notes, Clocks).
+     - ``make clock-arrival-at-pins``
+   * - DR-36
+     - low
+     - ``ID`` reads 0x49505001 in both releases, so software cannot tell
+       which replacement rule a block applies.
+     - None in release 1.1, whose ECO changes ``u_correct`` only. The
+       integration notes say so.
+     - none

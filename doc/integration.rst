@@ -6,6 +6,31 @@ Each block has its own memory controller streams, its own AXI4-Lite port
 and the shared clocks and resets. This page lists what the chip must
 provide so that the block works as specified.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - database
+     - defect replacement
+   * - 1.0
+     - ``make signoff``, ``build/layout/final.odb``
+     - the mean of both row neighbours, whatever their flags
+   * - 1.1
+     - ECO 1 on the routed database of 1.0, ``build/eco1/layout/final.odb``
+     - a flagged neighbour is skipped, as the specification gives under
+       Correction
+
+Release 1.1 changes only the output of a defective pixel that has a
+flagged row neighbour. The calibration word, the pixel and lag streams,
+the registers, the latency of line period plus 20 cycles, the pins, the
+outline, the supply straps and the port budgets are those of release 1.0,
+so a chip that integrates 1.0 takes 1.1 with new views and no other
+change. The ``ID`` register reads 0x49505001 in both releases, so software
+cannot tell them apart from the register file.
+
 Clocks
 ------
 
@@ -58,6 +83,17 @@ the registers and SRAM clock pins, with the grade's derates, is:
 These are the rising-edge delays of the timing models (release 1.0), from
 the pin to the registers and SRAM clock pins. The chip balances its tree to
 the mean; the block's port budgets count from it.
+
+The block's clock report gives a later arrival at ss_100C_1v60 (3.092 ns
+for ``clk`` and 3.186 ns for ``aclk`` in release 1.0) than the models
+(2.997 and 3.080 ns). The report times the tree with the sign-off
+constraints, which drive each clock port with ``sky130_fd_sc_hd__buf_4``,
+so its figures hold that driver's delay and the slower edge that it gives
+the root buffer. On the same database and parasitics without the driving
+cells, the report gives the models' 2.997 and 3.080 ns. The chip must use
+the models, which its timer extends by its own driver and wire at the pin.
+The report's figure is the block's check against its 3.5 ns insertion
+target.
 
 Resets
 ------
