@@ -214,7 +214,7 @@ signoff:
 signoff-release: gds
 	signoff run signoff/ipp.toml -j $(THREADS) 2>&1 | tee build/signoff.log; \
 	  status=$$?; \
-	  $(MAKE) -k $(OWN_CHECKS) check-grade SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	  $(MAKE) -k $(OWN_CHECKS) check-grade worst-paths clock-arrival-at-pins SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	  exit $$status
 
 $(LAYOUT_DIR)/final_%.rpt: $(LAYOUT_DIR)/final.odb flow/timing.tcl $(SDC)
@@ -298,7 +298,7 @@ CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/cloc
 	--corner ff_n40C_1v95=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(SRAM_LIB)
 GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config signoff/ipp.toml
 
-.PHONY: check-scan check-reset-x check-reset-random check-reset-random-fault check-clocks check-clocks-routed check-grade check-own-faults
+.PHONY: check-scan check-reset-x check-reset-random check-reset-random-fault check-clocks check-clocks-routed clock-arrival-at-pins check-grade check-own-faults
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
@@ -325,9 +325,24 @@ check-clocks-routed: $(SRAM_LIB)
 	  --spef ss_100C_1v60=$(LAYOUT_DIR)/final_ss_100C_1v60.spef --spef ff_n40C_1v95=$(LAYOUT_DIR)/final_ff_n40C_1v95.spef \
 	  | tee $(CHECK_DIR)/clocks_routed.rpt
 
+# the routed tree timed from the pins, without the driving cells of the
+# constraints, as the timing models see it
+clock-arrival-at-pins: $(SRAM_LIB)
+	@mkdir -p $(CHECK_DIR)/clocks_at_pins
+	sed -e '/^set_driving_cell /d' $(SDC) > $(CHECK_DIR)/clocks_at_pins/undriven.sdc
+	$(CLOCK_REPORT) --sdc $(CHECK_DIR)/clocks_at_pins/undriven.sdc --db $(LAYOUT_DIR)/final.odb \
+	  --work $(CHECK_DIR)/clocks_at_pins --spef ss_100C_1v60=$(LAYOUT_DIR)/final_ss_100C_1v60.spef \
+	  --spef ff_n40C_1v95=$(LAYOUT_DIR)/final_ff_n40C_1v95.spef | tee $(CHECK_DIR)/clocks_at_pins.rpt
+
 check-grade:
 	@mkdir -p $(CHECK_DIR)
 	$(GRADE_REPORT) --def $(GRADE_DEF) --signoff-dir $(SIGNOFF_DIR) | tee $(CHECK_DIR)/grade.rpt
+
+# worst setup and hold path of each mode and corner of the sign-off run
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/worst_paths.py --signoff-dir $(SIGNOFF_DIR) | tee $(CHECK_DIR)/worst_paths.rpt
 
 # each check must reject its broken case, and for the reason that the case holds;
 # the clock case is the placed layout, which has no tree yet
@@ -354,6 +369,10 @@ check-own-faults: $(SRAM_LIB) check-reset-random-fault
 	grep -Eq '^func +tt_025C_1v80 +1.050 .* FAIL$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^func +ff_n40C_1v95 .* 1.100 FAIL$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^shift +ff_n40C_1v95 .* FAIL \(no run' $(CHECK_DIR)/faults/grade.rpt
+	$(PYTHON) scripts/worst_paths.py --signoff-dir tests/cases/worst_paths_broken \
+	  > $(CHECK_DIR)/faults/worst_paths.rpt; status=$$?; cat $(CHECK_DIR)/faults/worst_paths.rpt; test $$status -eq 1
+	grep -Eq '^func +ss_100C_1v60 +setup +FAIL path .* has no slack line$$' $(CHECK_DIR)/faults/worst_paths.rpt
+	grep -Eq '^func +ss_100C_1v60 +hold +0\.766 ' $(CHECK_DIR)/faults/worst_paths.rpt
 	@echo "check-own-faults: every check rejected its broken case"
 
 # the random reset check must reject a reset value table with one wrong row
@@ -464,7 +483,7 @@ eco-check-views: eco-views
 # on the patched RTL, the routed tree, and the grade reports of its sign-off run
 ECO_RESET_DESIGN = --design eco/design.json
 eco-own-checks: eco-src eco-layout
-	$(ECO_MAKE) -k check-scan check-clocks-routed check-grade \
+	$(ECO_MAKE) -k check-scan check-clocks-routed clock-arrival-at-pins check-grade worst-paths \
 	  RESET_X="$(RESET_X) $(ECO_RESET_DESIGN)" RESET_RANDOM="$(RESET_RANDOM) $(ECO_RESET_DESIGN)" \
 	  check-reset-x check-reset-random
 

@@ -1,12 +1,12 @@
-run,date,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,area_um2
+run,date,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2
 place_c4,2026-12-22,place,0.766,0.00,,0,,
-cts_unbalanced,2026-12-22,cts,0.007,0.00,0.023,,,2729708
-route_heavy_adjustment,2026-12-22,route,-0.216,-1.57,0.038,883,0,2702448
-final_first,2026-12-22,final,0.149,0.00,-0.245,0,0,2696252
-final_port_hold,2026-12-22,final,0.355,0.00,0.124,0,2,2698037
-final_npc_padding,2026-12-22,final,0.163,0.00,0.139,0,0,2698978
-place_c5,2026-12-22,place,1.152,0.00,,3,,2694669
-signoff_c5,2026-12-23,signoff,0.282,0.00,0.127,0,0,2734502
+cts_unbalanced,2026-12-22,cts,0.007,0.00,0.023,,,
+route_heavy_adjustment,2026-12-22,route,-0.216,-1.57,0.038,883,0,
+final_first,2026-12-22,final,0.149,0.00,-0.245,0,0,
+final_port_hold,2026-12-22,final,0.355,0.00,0.124,0,2,
+final_npc_padding,2026-12-22,final,0.163,0.00,0.139,0,0,
+place_c5,2026-12-22,place,1.152,0.00,,3,,363368
+signoff_c5,2026-12-23,signoff,0.282,0.00,0.127,0,0,403201
 closure_c1,2026-12-23,signoff,-0.050,-0.10,0.047,0,0,399533
 closure_rel1,2026-12-23,signoff,0.386,0.00,0.110,0,0,399533
 closure_rel2,2026-12-23,signoff,0.407,0.00,0.137,0,0,402363

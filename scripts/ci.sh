@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants through the sign-off command, the layout
-# flow through global placement with its checks, equivalence of that
-# netlist, the early sign-off run on its DEF, and the project's own checks.
+# Landing checks: bench and mutants through the sign-off command, for the
+# release and for the ECO's patched sources, the ECO's new cases against the
+# release RTL, the layout flow through global placement with its checks,
+# equivalence of that netlist, the early sign-off run on its DEF, and the
+# project's own checks.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -36,11 +38,17 @@ function_checks() {
   signoff run signoff/ipp.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_function
 }
 
+eco_function_checks() {
+  make eco-src && signoff run signoff/ipp_eco1.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_eco1_function
+}
+
 early_checks() {
   signoff run signoff/ipp.toml --early build/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_early
 }
 
 step function function_checks
+step eco-function eco_function_checks
+step eco-bench make eco-bench
 step layout make ci-place
 step equivalence make equiv-place PLACED_NETLIST=build/layout/scan_stitch.v
 step early early_checks

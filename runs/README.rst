@@ -1,0 +1,33 @@
+Layout runs
+===========
+
+``runs.csv`` has a row for each layout run that decided something, and a
+record of the same name here says what it tried and found. ``signoff.csv``
+holds the sign-off command's recorded figures, written by ``signoff run
+--record``.
+
+.. list-table:: Columns of ``runs.csv``
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``run``, ``date``, ``stage``
+     - name of the run, its day, and the last stage that it reached
+   * - ``wns_ns``, ``tns_ns``
+     - worst and total setup slack at ss_100C_1v60 at that stage
+   * - ``worst_hold_ns``
+     - worst hold slack over both corners
+   * - ``overflow``, ``drc``
+     - global route overflow and detailed route violations
+   * - ``cell_area_um2``
+     - area of the standard cells, without tap cells, fill and the SRAM
+       macros, as the sign-off command's ``cell_area_um2`` gives it
+
+The runs up to ``signoff_c5`` recorded the flow's design area, which holds
+the tap cells and the eight macros as well. On the frozen floorplan these
+add 54,993 um2 of taps and 2,276,308 um2 of macros (rebuilt release
+database, where the flow's design area of 2,736,729 um2 at routing is the
+cell area of 405,429 um2 plus both), so ``place_c5`` and ``signoff_c5``
+give their design area less both. The earlier runs (``place_c4`` to
+``final_npc_padding``) had another floorplan, whose tap area was not
+recorded, so their cell area is left empty.
