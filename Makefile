@@ -287,10 +287,11 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift_tb.sv --sim "$(SCAN_SHIFT_SIM)" \
 	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model tests/scan_shift/sram_stub.v
-RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
+RESET_DESIGN ?= design.json
+RESET_X = $(PYTHON) scripts/reset_x_check.py --design $(RESET_DESIGN) --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
 	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
 RESET_SEEDS ?= 1 2 8
-RESET_RANDOM = $(PYTHON) scripts/reset_random_check.py --bench tests/reset_random/reset_random_tb.sv \
+RESET_RANDOM = $(PYTHON) scripts/reset_random_check.py --design $(RESET_DESIGN) --bench tests/reset_random/reset_random_tb.sv \
 	--sim "$(RESET_RANDOM_SIM)" --model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL) \
 	$(addprefix --seed ,$(RESET_SEEDS))
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
@@ -481,11 +482,9 @@ eco-check-views: eco-views
 
 # the project's own checks of the ECO: chains of its netlist, both reset checks
 # on the patched RTL, the routed tree, and the grade reports of its sign-off run
-ECO_RESET_DESIGN = --design eco/design.json
 eco-own-checks: eco-src eco-layout
 	$(ECO_MAKE) -k check-scan check-clocks-routed clock-arrival-at-pins check-grade worst-paths \
-	  RESET_X="$(RESET_X) $(ECO_RESET_DESIGN)" RESET_RANDOM="$(RESET_RANDOM) $(ECO_RESET_DESIGN)" \
-	  check-reset-x check-reset-random
+	  check-reset-x check-reset-random RESET_DESIGN=eco/design.json
 
 eco-signoff: eco-src eco-gds
 	signoff run $(ECO_CONFIG) -j $(THREADS) 2>&1 | tee $(ECO_DIR)/signoff.log; \
