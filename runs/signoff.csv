@@ -13,3 +13,17 @@ ipp,setup_slack_ns,0.498616
 ipp,synth_cells,29417
 ipp,timed_endpoints,23892
 ipp,wire_length_um,2.12791e+06
+ipp_eco1,bench_throughput_mpix_s,80
+ipp_eco1,cell_area_um2,406128
+ipp_eco1,core_area_um2,5.59823e+06
+ipp_eco1,die_area_um2,5.70548e+06
+ipp_eco1,excepted_endpoints,16
+ipp_eco1,exceptions,6
+ipp_eco1,hold_slack_ns,0.136723
+ipp_eco1,max_delays_ns,12.5
+ipp_eco1,period_ns,12.5
+ipp_eco1,power_mw,127.899
+ipp_eco1,setup_slack_ns,0.48072
+ipp_eco1,synth_cells,29568
+ipp_eco1,timed_endpoints,23896
+ipp_eco1,wire_length_um,2.13574e+06
