@@ -252,7 +252,7 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 	mv $@.new $@
 
 # the small picture of the routed layout that the README shows
-doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl $(SRAM_LAYOUT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 \
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
 	@test -s doc/layout.png

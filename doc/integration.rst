@@ -71,21 +71,23 @@ the registers and SRAM clock pins, with the grade's derates, is:
      - ``clk`` earliest, mean, latest
      - ``aclk`` earliest, mean, latest
    * - ss_100C_1v60
-     - 2.188, 2.606, 2.997 ns
+     - 2.204, 2.611, 2.997 ns
      - 2.199, 2.591, 3.080 ns
    * - tt_025C_1v80
-     - 1.260, 1.502, 1.730 ns
+     - 1.269, 1.505, 1.730 ns
      - 1.208, 1.403, 1.663 ns
    * - ff_n40C_1v95
-     - 0.865, 1.035, 1.186 ns
+     - 0.870, 1.036, 1.186 ns
      - 0.802, 0.930, 1.099 ns
 
-These are the rising-edge delays of the timing models (release 1.0), from
+These are the rising-edge delays of the timing models of release 1.1, from
 the pin to the registers and SRAM clock pins. The chip balances its tree to
-the mean; the block's port budgets count from it.
+the mean; the block's port budgets count from it. Release 1.0 differs only
+in the earliest and mean arrival of ``clk``: 2.188 and 2.606 ns at ss,
+1.260 and 1.502 ns at tt, 0.865 and 1.035 ns at ff.
 
 The block's clock report gives a later arrival at ss_100C_1v60 (3.092 ns
-for ``clk`` and 3.186 ns for ``aclk`` in release 1.0) than the models
+for ``clk`` and 3.186 ns for ``aclk`` in both releases) than the models
 (2.997 and 3.080 ns). The report times the tree with the sign-off
 constraints, which drive each clock port with ``sky130_fd_sc_hd__buf_4``,
 so its figures hold that driver's delay and the slower edge that it gives
@@ -244,9 +246,11 @@ on it and are estimates:
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views``
-from the released database (``build/layout/final.odb`` and its DEF) and the
-sign-off command's timing runs.
+``make views`` writes the views of release 1.0 into ``build/views`` from
+its database (``build/layout/final.odb`` and its DEF) and the sign-off
+command's timing runs, and ``make eco-views`` writes those of release 1.1
+into ``build/eco1/views`` from the ECO's database and timing runs. Both
+sets hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +329,7 @@ registers in ``ipp_<corner>_clocks.csv``. An input's setup arc plus the mean
 arrival, and an output's clock-to-output less the mean arrival, must fit in
 the period less the setup uncertainty of 0.375 ns and the port's budget.
 At the slow corner, with ``sky130_fd_sc_hd__buf_4`` driving the inputs and
-20 fF on the outputs, the models of release 1.0 give:
+20 fF on the outputs, the models of release 1.1 give:
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +340,19 @@ At the slow corner, with ``sky130_fd_sc_hd__buf_4`` driving the inputs and
      - allowed
    * - pixel in
      - ``pix_in_eof``
-     - 2.843 ns
+     - 2.831 ns
      - 7.125 ns
    * - pixel out
      - ``pix_out_valid``
-     - 4.091 ns
+     - 4.105 ns
      - 6.525 ns
    * - ``cal_in_``, ``lag_in_``, ``lag_out_ready``
      - ``lag_out_ready``
-     - 4.378 ns
+     - 4.383 ns
      - 5.325 ns
    * - ``cal_in_ready``, ``lag_in_ready``, ``lag_out_``
      - ``lag_out_data[0]``
-     - 3.116 ns
+     - 3.110 ns
      - 5.325 ns
    * - AXI4-Lite inputs
      - ``s_axi_rready``
@@ -377,5 +381,6 @@ the pins on their planned edges and layers, and the supply pins on the
 met5 straps. ``make check-views-case`` shows the comparison failing on a
 copy of the views with one fault for each of these parts.
 
-For release 1.0 every part of the comparison passes, and the trunk and
-aging reports both pass.
+For both releases every part of the comparison passes, and the trunk and
+aging reports both pass. Release 1.0's port figures differ from those
+above by 0.014 ns at most.

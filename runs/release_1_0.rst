@@ -77,6 +77,41 @@ Figures
    * - router and DRC deck markers
      - 0 and 0
 
+Worst paths
+-----------
+
+The worst setup and hold path of each mode and corner, from ``make
+worst-paths`` (``scripts/worst_paths.py``) on the timing runs of the
+command. The run is ``release_1_1`` (commit 1f828de), whose ``make
+signoff`` rebuilt this release and passed its ``record`` check against
+these figures:
+
+.. code-block:: text
+
+   mode   corner         check slack ns  start -> end (group), limiting stage
+   func   ff_n40C_1v95   setup    3.944  lag_out_ready -> u_lag.out_word[7]$_DFFE_PP0P_ (clk), input7108/X (bufbuf_8) 0.253 ns of 1.117 ns data path
+   func   ff_n40C_1v95   hold     0.137  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.211 ns against clock skew +0.203 ns
+   func   ss_100C_1v60   setup    0.499  u_regs.g_word[13].value[25]$_DFF_PP0_ -> u_layer2.product_l[1][14]$_DFFE_PP_ (clk), u_layer2._4297_/SUM (fa_2) 1.153 ns of 10.660 ns data path
+   func   ss_100C_1v60   hold     0.433  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.647 ns against clock skew +0.524 ns
+   func   tt_025C_1v80   setup    2.989  lag_out_ready -> u_lag.drain_count[2]$_DFF_PP0_ (clk), u_lag._2286_/X (o32a_2) 0.324 ns of 1.884 ns data path
+   func   tt_025C_1v80   hold     0.215  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.330 ns against clock skew +0.298 ns
+   shift  ff_n40C_1v95   setup   12.201  rst_n -> u_rst_core.stage[1]$_DFF_PN0_ (path), load_slew7342/X (clkbuf_1) 0.197 ns of 0.392 ns data path
+   shift  ff_n40C_1v95   hold     0.137  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.211 ns against clock skew +0.203 ns
+   shift  ss_100C_1v60   setup   11.735  rst_n -> u_rst_core.stage[1]$_DFF_PN0_ (path), load_slew7342/X (clkbuf_1) 0.499 ns of 1.042 ns data path
+   shift  ss_100C_1v60   hold     0.433  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.647 ns against clock skew +0.524 ns
+   shift  tt_025C_1v80   setup   12.066  rst_n -> u_rst_core.stage[1]$_DFF_PN0_ (path), load_slew7342/X (clkbuf_1) 0.287 ns of 0.580 ns data path
+   shift  tt_025C_1v80   hold     0.215  u_cal_fifo.u_cal1.addr0[5]$_DFF_P_ -> u_cal_fifo.u_cal1.u_macro (clk), data path 0.330 ns against clock skew +0.298 ns
+
+At ss the worst setup path runs from a weight register of ``u_regs``
+through the ``u_layer2`` multiplier into ``product_l``; its heaviest arc
+is one full adder's sum (1.15 ns of a 10.66 ns data path). At tt and ff
+the worst setup paths start at ``lag_out_ready``, which steers the lag
+drain in the cycle in which it arrives, 6.8 ns after the clock edge by its
+input budget. Hold in every mode and corner is limited by
+the address registers of SRAM ``u_cal1``, whose clock reaches the macro
+0.2 to 0.5 ns after their own. The shift mode's setup paths are the
+reset's recovery paths at the shift clock of 50 ns.
+
 Layout against the specification
 --------------------------------
 
