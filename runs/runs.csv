@@ -11,3 +11,9 @@ closure_c1,2026-12-23,signoff,-0.050,-0.10,0.047,0,0,399533
 closure_rel1,2026-12-23,signoff,0.386,0.00,0.110,0,0,399533
 closure_rel2,2026-12-23,signoff,0.407,0.00,0.137,0,0,402363
 release_1_0,2026-12-23,signoff,0.499,0.00,0.137,0,0,405536
+eco1_patch_bare,2026-12-23,eco1_patch,-1.357,-4.47,0.139,,0,
+eco1_patch_place,2026-12-23,eco1_patch,0.148,0.00,0.139,,0,
+eco1_patch_margin,2026-12-23,eco1_patch,0.056,0.00,0.139,,0,
+eco1_repair,2026-12-23,eco1_repair,0.221,0.00,0.139,,0,
+eco1_signoff_2,2026-12-23,signoff,0.481,0.00,0.137,0,0,406128
+release_1_1,2026-12-23,signoff,0.481,0.00,0.137,0,0,406128
