@@ -31,12 +31,6 @@ ECO_SYNTH = SYNTH_DIR=$(ECO_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(add
 	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn tools/synth_eco1.tcl
 
-# the derivative: the patched RTL, synthesized anew by the release script
-COMPACT_DIR ?= build/compact
-COMPACT_SYNTH = SYNTH_DIR=$(COMPACT_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(addprefix $(ECO_DIR)/src/,$(RTL_FILES))" \
-	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
-	gatesyn tools/synth.tcl
-
 # place and route
 PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
