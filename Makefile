@@ -24,9 +24,10 @@ include tools/tools.mk
 
 LAYOUT_HOOKS ?= tools/layout.tcl
 
-export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR
+export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR FLOW_SETTINGS
 
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
+FLOW_SETTINGS ?=
+FLOW_COMMON = flow/settings.tcl $(FLOW_SETTINGS) flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
 .PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff signoff-release doc-picture ci ci-place check-floorplan-case clean-layout FORCE
 all: place
@@ -246,8 +247,9 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	@test -s $@
 
-$(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py flow/settings.tcl
+$(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py flow/settings.tcl $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/$*.def \
+	  $(if $(FLOW_SETTINGS),--settings flow/settings.tcl --settings $(FLOW_SETTINGS)) \
 	  --report $(LAYOUT_DIR)/$*_macro_pins.rpt | tee $@.new
 	mv $@.new $@
 
@@ -491,3 +493,55 @@ eco-signoff: eco-src eco-gds
 	  status=$$?; \
 	  $(MAKE) eco-own-checks || status=1; \
 	  exit $$status
+
+
+# release 1.2: the ECO's synthesis of the patched RTL in a compact outline,
+# laid out anew by the release's stages with the derivative's settings over
+# the release's
+COMPACT_DIR = build/compact
+COMPACT_LAYOUT = $(COMPACT_DIR)/layout
+COMPACT_CONFIG = signoff/ipp_compact.toml
+COMPACT_SIGNOFF_DIR = build/signoff/ipp_compact
+COMPACT_SETTINGS = flow/compact.tcl
+
+# the release's stages, reports and checks, pointed at the derivative's folders
+COMPACT_MAKE = $(MAKE) FLOW_SETTINGS=$(COMPACT_SETTINGS) NETLIST=$(ECO_DIR)/synth/ipp.v \
+	LAYOUT_DIR=$(COMPACT_LAYOUT) FINAL_DIR=$(COMPACT_DIR)/final VIEWS_DIR=$(COMPACT_DIR)/views \
+	CHECK_DIR=$(COMPACT_DIR)/checks VIEW_WORK_DIR=$(COMPACT_DIR)/views_work SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) \
+	GRADE_DEF=$(COMPACT_LAYOUT)/final.def RESET_DESIGN=eco/design.json \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config $(COMPACT_CONFIG)"
+
+.PHONY: compact-place compact-layout compact-gds compact-views compact-check-views compact-own-checks compact-signoff compact-ci-place compact-equiv
+compact-place: eco-src eco-synth
+	$(COMPACT_MAKE) place
+
+compact-layout: eco-src eco-synth
+	$(COMPACT_MAKE) place final
+
+compact-gds: compact-layout
+	$(COMPACT_MAKE) gds
+
+compact-views: compact-gds
+	$(COMPACT_MAKE) views
+
+compact-check-views: compact-views
+	$(COMPACT_MAKE) check-views
+
+compact-own-checks: eco-src compact-layout
+	$(COMPACT_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(COMPACT_LAYOUT)/final.v
+
+compact-signoff: eco-src compact-gds
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) 2>&1 | tee $(COMPACT_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) compact-own-checks || status=1; \
+	  exit $$status
+
+# CI: the derivative through global placement and stitching with its checks,
+# and the equivalence of that netlist with the patched RTL
+compact-ci-place: eco-src eco-synth
+	$(COMPACT_MAKE) ci-place
+
+compact-equiv: eco-src eco-synth
+	$(MAKE) equiv-place PLACED_NETLIST=$(COMPACT_LAYOUT)/scan_stitch.v SYNTH_DIR=$(ECO_DIR)/synth \
+	  EQUIV_DIR=$(COMPACT_DIR)/equiv RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"

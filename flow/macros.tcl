@@ -42,13 +42,15 @@ set north_y [expr {$north_top - $macro_height}]
 set south_top [expr {ceil(($core_bottom + $south_band + $macro_height - $macro_top_offset) / $macro_pitch_y) * $macro_pitch_y + $macro_top_offset}]
 set south_y [expr {$south_top - $macro_height}]
 
-set step [expr {$macro_width + ceil($macro_spacing / $site_width) * $site_width}]
-set row_width [expr {4 * $macro_width + 3 * $macro_spacing}]
+set step [expr {$macro_width + ceil($north_spacing / $site_width) * $site_width}]
+set row_width [expr {4 * $macro_width + 3 * $north_spacing}]
 set x [snap_x [expr {$core_centre - $row_width / 2.0}]]
 foreach key $north_row {
   place_macro -macro_name [[find_macro $key] getName] -location [list $x $north_y] -orientation $north_orient -exact
   set x [expr {$x + $step}]
 }
+
+set step [expr {$macro_width + ceil($macro_spacing / $site_width) * $site_width}]
 
 set gap_left [snap_x [expr {$core_centre - $south_gap / 2.0}]]
 set gap_right [snap_x [expr {$core_centre + $south_gap / 2.0}]]

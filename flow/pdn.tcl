@@ -3,8 +3,12 @@ source [file dirname [info script]]/common.tcl
 read_stage pins
 set block [ord::get_db_block]
 
+set strip_rows {}
+if {$strip_row_min > 0} {
+  set strip_rows [list -row_min_width $strip_row_min]
+}
 tapcell -tapcell_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo {*}$strip_rows
 
 # supplies
 foreach pin $cell_power_pins {

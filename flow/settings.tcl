@@ -25,6 +25,7 @@ set north_row {u_cal0 u_cal1 u_lag0 u_lag1}
 set south_row_west {u_act0 u_act1}
 set south_row_east {u_dly0 u_dly1}
 set macro_spacing 60.0
+set north_spacing 60.0
 set south_gap 150.0
 set north_band 40.0
 set south_band 20.0
@@ -34,6 +35,8 @@ set macro_pitch_y 6.9
 set macro_top_offset 0.8
 set macro_halo 2.0
 set macro_pin_reach 10.0
+# row pieces beside macros narrower than this are removed, so that their strip carries wires only
+set strip_row_min 0.0
 
 # pins
 set pin_layer_hor met3
@@ -150,3 +153,8 @@ set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_
 set view_libs [dict create $slow_corner $slow_lib $typical_corner $typical_lib $fast_corner $fast_lib]
 # the power pins stand on met5, so the abstract obstructs only the layers below it
 set abstract_layers {li1 met1 met2 met3 met4}
+
+# a derivative's own settings, read last, take the place of these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

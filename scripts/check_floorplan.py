@@ -6,8 +6,8 @@ import re
 import sys
 
 
-def read_settings(path):
-    values = {}
+def read_settings(path, known=None):
+    values = dict(known or {})
 
     def substitute(text):
         text = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ[m.group(1)], text)
@@ -155,12 +155,18 @@ def check_utilization(check, settings, masters, floorplan, row_height):
     target = 100.0 * float(settings["target_utilization"])
     check.note("starting utilization %.2f%% (target %.0f%%)" % (utilization, target))
     check.expect(abs(utilization - target) <= 1.0, "utilization", "%.2f%% is not within a point of %.0f%%" % (utilization, target))
+    if "utilization_floor" in settings:
+        floor = 100.0 * float(settings["utilization_floor"])
+        check.expect(utilization >= floor, "utilization", "%.2f%% is under %.0f%%" % (utilization, floor))
 
 
 def check_outline(check, settings, design, core):
     die = design["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check.note("die %.2f x %.2f um, aspect %.4f" % (die[2] - die[0], die[3] - die[1], aspect))
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    check.note("die %.2f x %.2f um, aspect %.4f, area %.0f um2" % (die[2] - die[0], die[3] - die[1], aspect, area))
+    if "die_area_limit" in settings:
+        check.expect(area <= float(settings["die_area_limit"]), "outline", "die area %.0f um2 over %s" % (area, settings["die_area_limit"]))
     check.expect(abs(aspect / float(settings["die_aspect"]) - 1.0) <= 0.005, "outline", "die aspect %.4f" % aspect)
     margin = float(settings["core_margin"])
     for side, value in zip(("west", "south"), (core[0] - die[0], core[1] - die[1])):
@@ -208,6 +214,8 @@ def check_macros(check, settings, masters, design, core):
         for west, east in zip(row, row[1:]):
             gap = boxes[east][0] - boxes[west][2]
             needed = float(settings["south_gap"]) if (west, east) == (south_west[-1], south_east[0]) else spacing
+            if row is north:
+                needed = float(settings.get("north_spacing", spacing))
             check.expect(gap >= needed - 0.5, "macros", "%s to %s is %.2f um, under %.0f" % (west, east, gap, needed))
         for key in row:
             remainder = (boxes[key][3] - offset) % pitch
@@ -453,13 +461,15 @@ def check_chains(check, settings, masters, design):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks the floorplan, pins and scan chains of a placed layout against the flow settings.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings, later files over earlier ones (default flow/settings.tcl)")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written after scan stitching or placement")
     parser.add_argument("--report", help="file for the distance of each macro pin to a row")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path, settings))
     sites, masters = read_lef([settings["tech_lef"], settings["cell_lef"], settings["sram_lef"]])
     layer_order = re.findall(r"^LAYER (\S+)\s*$\s*TYPE ROUTING", open(settings["tech_lef"]).read(), re.M)
     site_height = sites[settings["site_name"]][1]

@@ -2,8 +2,9 @@
 # Landing checks: bench and mutants through the sign-off command, for the
 # release and for the ECO's patched sources, the ECO's new cases against the
 # release RTL, the layout flow through global placement with its checks,
-# equivalence of that netlist, the early sign-off run on its DEF, and the
-# project's own checks.
+# equivalence of that netlist, the early sign-off run on its DEF, the
+# project's own checks, and the same flow, equivalence and early run for the
+# compact derivative.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -46,6 +47,10 @@ early_checks() {
   signoff run signoff/ipp.toml --early build/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_early
 }
 
+compact_early_checks() {
+  signoff run signoff/ipp_compact.toml --early build/compact/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_compact_early
+}
+
 step function function_checks
 step eco-function eco_function_checks
 step eco-bench make eco-bench
@@ -55,6 +60,9 @@ step early early_checks
 step scan make check-scan SCAN_NETLIST=build/layout/scan_stitch.v
 step reset-x make check-reset-x
 step reset-random make check-reset-random
+step compact-layout make compact-ci-place
+step compact-equiv make compact-equiv
+step compact-early compact_early_checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,30 @@
+# release 1.2: the compact outline, read after the release's settings
+
+# floorplan
+# derived from the patched netlist (301,604 um2 of cells) at 58.1%, so that
+# the rounding to sites and rows keeps the start above 58%
+set target_utilization 0.581
+set utilization_floor 0.58
+set die_area_limit 4545000
+set frozen_core {2990.46 1482.40}
+
+# macros
+# the strips beside the macros keep no rows and carry only the wires to the
+# side pins and between the band and the north band, so they are sized for
+# routing, and the spare width goes to the north channels and the south gap
+set north_spacing 72.6
+set macro_spacing 40.0
+set south_gap 137.5
+set strip_row_min 100.0
+# side pins are reached along their strip from the rows above or below it,
+# at most half a macro height away
+set macro_pin_reach 210.0
+
+# clock tree
+# routed, the aclk trunks of the smaller outline gain about 0.1 ns less on the
+# clk trunks than in the release, so the tree stage leaves aclk less far ahead
+set balance_tolerance 0.15
+# routed, the leaves at the core's edges come 0.2 to 0.45 ns ahead of the
+# dense centre, so a driver 0.2 ns early on estimated wires already gets its
+# delay buffer
+set clock_balance_step 0.2
