@@ -143,7 +143,7 @@ $(VIEWS_DIR)/ipp_pins.csv: $(LAYOUT_DIR)/final.odb scripts/pin_order.py
 # verdict, and only one that stops short of its verdict line fails the target
 release-reports: $(addprefix $(VIEWS_DIR)/,$(RELEASE_REPORTS))
 
-$(VIEWS_DIR)/ipp_trunks.rpt: $(GRADE_DEF) $(TECH_LEF) scripts/grade_report.py
+$(VIEWS_DIR)/ipp_trunks.rpt: $(GRADE_DEF) $(TECH_LEF) $(SC_LEF) $(SRAM_KIT_LEF) scripts/grade_report.py
 	@mkdir -p $(@D)
 	$(GRADE_REPORT) --def $(GRADE_DEF) > $@.new; cat $@.new; grep -Eq '^trunk report: (PASS|FAIL)$$' $@.new
 	mv $@.new $@
@@ -299,7 +299,7 @@ RESET_RANDOM = $(PYTHON) scripts/reset_random_check.py --design $(RESET_DESIGN) 
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
 	--corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) \
 	--corner ff_n40C_1v95=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,$(SRAM_LIB)
-GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config signoff/ipp.toml
+GRADE_REPORT = $(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config signoff/ipp.toml
 
 .PHONY: check-scan check-reset-x check-reset-random check-reset-random-fault check-clocks check-clocks-routed clock-arrival-at-pins check-grade check-own-faults
 
@@ -369,9 +369,15 @@ check-own-faults: $(SRAM_LIB) check-reset-random-fault
 	grep -Eq '^clk_1 .* met3 spacing 0.45 um to data0$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^clk_gate .* FAIL no rule' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^aclk .* FAIL met3 width .*met5' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^aclk .* met3 spacing 0\.20 um to via of data1$$' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^aclk +met3 +0\.20 +0\.60 +\(90\.250, 5\.000\) +via of data1$$' $(CHECK_DIR)/faults/grade.rpt
+	grep -Eq '^clk_gate .* met3 spacing 0\.25 um to pin sram0/csb0 of sram_csb$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^func +tt_025C_1v80 +1.050 .* FAIL$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^func +ff_n40C_1v95 .* 1.100 FAIL$$' $(CHECK_DIR)/faults/grade.rpt
 	grep -Eq '^shift +ff_n40C_1v95 .* FAIL \(no run' $(CHECK_DIR)/faults/grade.rpt
+	$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --def tests/cases/grade_broken/route.def \
+	  > $(CHECK_DIR)/faults/grade_lef.rpt; status=$$?; cat $(CHECK_DIR)/faults/grade_lef.rpt; test $$status -eq 1
+	grep -Eq '^FAIL trunks: no cell or macro LEF given holds sky130_sram_2kbyte_1rw1r_32x512_8 \(1 placed\)$$' $(CHECK_DIR)/faults/grade_lef.rpt
 	$(PYTHON) scripts/worst_paths.py --signoff-dir tests/cases/worst_paths_broken \
 	  > $(CHECK_DIR)/faults/worst_paths.rpt; status=$$?; cat $(CHECK_DIR)/faults/worst_paths.rpt; test $$status -eq 1
 	grep -Eq '^func +ss_100C_1v60 +setup +FAIL path .* has no slack line$$' $(CHECK_DIR)/faults/worst_paths.rpt
@@ -470,7 +476,7 @@ eco-layout: $(ECO_LAYOUT)/final.odb
 # pointed at the ECO's folders
 ECO_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) \
 	VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) GRADE_DEF=$(ECO_LAYOUT)/final.def \
-	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config $(ECO_CONFIG)" \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(ECO_CONFIG)" \
 	CLOCK_DB=$(ECO_LAYOUT)/final.odb SCAN_NETLIST=$(ECO_LAYOUT)/final.v
 
 eco-gds: eco-layout
@@ -509,7 +515,7 @@ COMPACT_MAKE = $(MAKE) FLOW_SETTINGS=$(COMPACT_SETTINGS) NETLIST=$(ECO_DIR)/synt
 	LAYOUT_DIR=$(COMPACT_LAYOUT) FINAL_DIR=$(COMPACT_DIR)/final VIEWS_DIR=$(COMPACT_DIR)/views \
 	CHECK_DIR=$(COMPACT_DIR)/checks VIEW_WORK_DIR=$(COMPACT_DIR)/views_work SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) \
 	GRADE_DEF=$(COMPACT_LAYOUT)/final.def RESET_DESIGN=eco/design.json \
-	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --signoff-config $(COMPACT_CONFIG)"
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(COMPACT_CONFIG)"
 
 .PHONY: compact-place compact-layout compact-gds compact-views compact-check-views compact-own-checks compact-signoff compact-ci-place compact-equiv
 compact-place: eco-src eco-synth
