@@ -164,10 +164,13 @@ $(VIEWS_DIR)/ipp_aging.rpt: $(SIGNOFF_RUNS) signoff/ipp.toml scripts/grade_repor
 # every view must read back and agree with the specification; the models without derates
 # are the check's own, each written like its view with the derates removed
 CHECK_VIEWS_DIR = $(CHECK_DIR)/views
+VIEWS_CONFIG ?= signoff/ipp.toml
+VIEWS_SPEC ?=
 PLAIN_CORNERS = ss_100C_1v60 ff_n40C_1v95
 PLAIN_MODELS = $(foreach corner,$(PLAIN_CORNERS),$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --interface doc/interface.rst --spec doc/spec.rst \
-	--settings flow/settings.tcl --signoff-config signoff/ipp.toml \
+	--settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) $(VIEWS_SPEC) \
+	--signoff-config $(VIEWS_CONFIG) \
 	$(foreach corner,$(VIEW_CORNERS),--cell-lib $(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
 
 $(CHECK_VIEWS_DIR)/ipp_%_plain.lib: $(VIEWS_DIR)/ipp_%.spef $(VIEW_INPUTS) $(SDC)
@@ -210,6 +213,7 @@ OWN_CHECKS ?= check-floorplan-case check-scan check-reset-x check-reset-random c
 signoff:
 	$(MAKE) signoff-release; status=$$?; \
 	  $(MAKE) eco-signoff || status=1; \
+	  $(MAKE) compact-signoff || status=1; \
 	  exit $$status
 
 signoff-release: gds
@@ -515,6 +519,7 @@ COMPACT_MAKE = $(MAKE) FLOW_SETTINGS=$(COMPACT_SETTINGS) NETLIST=$(ECO_DIR)/synt
 	LAYOUT_DIR=$(COMPACT_LAYOUT) FINAL_DIR=$(COMPACT_DIR)/final VIEWS_DIR=$(COMPACT_DIR)/views \
 	CHECK_DIR=$(COMPACT_DIR)/checks VIEW_WORK_DIR=$(COMPACT_DIR)/views_work SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) \
 	GRADE_DEF=$(COMPACT_LAYOUT)/final.def RESET_DESIGN=eco/design.json \
+	VIEWS_CONFIG=$(COMPACT_CONFIG) VIEWS_SPEC="--spec-column 'release 1.2'" \
 	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(COMPACT_CONFIG)"
 
 .PHONY: compact-place compact-layout compact-gds compact-views compact-check-views compact-own-checks compact-signoff compact-ci-place compact-equiv

@@ -489,3 +489,73 @@ DR-36).
      - None in release 1.1, whose ECO changes ``u_correct`` only. The
        integration notes say so.
      - none
+
+Release 1.2 review
+------------------
+
+The plan of the compact derivative (specification, Compact derivative)
+was reviewed before layout by a reviewer who had the specification and the
+plan alone. The review worked the outline, the strips and channels, the
+pin spans, the power straps and the clock plan in numbers and found no
+fault of high severity (DR-37 to DR-40). DR-41 comes from the grade
+evidence of the trunk spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-37
+     - low
+     - The SRAM's side pins are met3 at 0.19 um off the 0.68 um track pitch
+       in the kit's view. With a top edge 0.8 um above a multiple of
+       6.9 um the north row's side pins lie 0.19 um off the tracks
+       (release 1.0: 0.17 um) and the south row's 0.03 um.
+     - None kept. Rows moved onto the tracks were routed (run
+       ``compact_tracks``) with 0 violations and 7 trunks inside the
+       rule, where the kept layout has none. Off the tracks the side pins
+       route without violations in every run, and sign-off DRC is clean.
+     - ``runs/compact.rst``, sign-off ``drc`` and ``routing``
+   * - DR-38
+     - low
+     - The plan's wire list for the north channels left out the 35
+       ``lag_out`` wires from the drain registers in the band, ``addr1[7:8]``
+       on the port 0 edge and the run of ``addr1[2:6]`` along the whole
+       strip, so the worst channel carries 87 wires, not about 50. The
+       counts of the outer strips and south channels were overstated.
+     - Specification corrected. 87 wires against about 226 free met2 and
+       met4 tracks in a 72.68 um channel, so the widths stay.
+     - global route of ``compact_step_025`` (no edge short of tracks),
+       sign-off ``routing``
+   * - DR-39
+     - low
+     - The plan set the ``aclk`` tolerance at the tree stage to 0.15 ns
+       on a claim about routed trunk gain that it did not support, and the
+       only outline effect in numbers points the other way.
+     - Both settings measured on routed layouts: at 0.25 ns ``aclk``
+       arrived 0.15 ns early in the median and the skew over both clocks
+       was 0.662 ns; at 0.15 ns it arrives 0.05 ns late and the skew is
+       0.545 ns. The specification gives the measurements.
+     - ``runs/compact.rst``, ``make compact-own-checks`` clock report
+   * - DR-40
+     - low
+     - Figures: the release's south row is 3,002.4 um, half a macro is
+       208.27 um, the rows above the north row grew from 42.14 um, and soft
+       blockages do nothing in channels without rows.
+     - Specification corrected.
+     - floorplan check of the derivative
+   * - DR-41
+     - medium
+     - The trunk report measured a trunk's wires against other wires
+       only, so the grade evidence did not show the double spacing against
+       via landings and pins of other nets on met3 and met4.
+     - The report measures via pads (signal and grid vias), cell, macro and
+       block pins on met3 and met4, and the trunk's own via pads. Releases
+       1.0 and 1.1 pass with it, each with 24 trunks at exactly the rule
+       (0.60 um); release 1.2 passes. No release failed.
+     - ``make check-grade`` on each release, the via and pin of the broken
+       case in ``make check-own-faults``

@@ -746,6 +746,190 @@ feed the rails there. The met5
 straps cross the macros and join the met4 stripes of their ``vccd1`` and
 ``vssd1`` supplies. Signals use met1 to met4. Tap cells stand every 14 um.
 
+Compact derivative (release 1.2)
+--------------------------------
+
+Release 1.2 implements the function of release 1.1 in a smaller outline.
+The netlist is the synthesis of the patched RTL that ECO 1 also takes
+(29,568 cells and 301,604 um2 before scan), laid
+out anew from the floorplan on. Ports, clocks, modes, port budgets, timing
+limits and the grade are those of release 1.0. Only the outline, the
+macro positions, the pin spans and the settings that follow from them
+change. They stand in ``flow/compact.tcl``, which the flow reads after
+``flow/settings.tcl``, so the release's settings keep their values.
+
+Outline
+~~~~~~~
+
+The die must stay within 4,545,000 um2 and start at 58% utilization or
+more. Sized at 58.1%, so that the rounding to sites and rows keeps the
+start above 58%::
+
+   core area = (8 * 284,538 + 301,604) / 0.581 = 4.437 mm2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 and 1.1
+     - release 1.2
+   * - die
+     - 3377.78 x 1689.12 um
+     - 3010.70 x 1504.16 um
+   * - die area
+     - 5,705,476 um2
+     - 4,528,575 um2
+   * - core
+     - 3357.54 x 1667.36 um
+     - 2990.46 x 1482.40 um, from (10.12, 10.88)
+   * - starting utilization
+     - 46.04%
+     - 58.15%
+   * - band between the macro rows
+     - 770.26 um
+     - 583.96 um
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The rows, orientations and the order of the macros are those of release
+1.0, because the data flow has not changed. The widths between them are
+new. The release's south row (four macros, two 60 um channels and a 150 um
+gap) takes 3,002.4 um and does not fit the 2,990.46 um core.
+
+Most SRAM pins lie on the two long edges, but some lie on the short sides.
+In the kit's view ``clk0``, ``csb0``, ``web0`` and seven bits of ``addr0``
+stand on the west side, up to 185 um from the port 0 edge. On the east side
+stand five bits of ``addr1``, 68 to 97 um from the port 0 edge, and ``csb1``,
+20 um from the port 1 edge. Every macro therefore needs a strip on its west
+side, and on its east side for port 1 (driven in the north row, tied off in
+the south row). A macro flush with the core edge leaves its side pins
+without access, which the first trial showed (side pins up to 187 um from
+the nearest row, and none reachable from the die edge).
+
+The strips beside the macros keep no rows: ``tapcell`` drops every row
+piece narrower than 100 um. A strip then carries wires only, needs no tap
+cells and no strap pair of its own, and its width is set by routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - width, um
+     - wires through it
+   * - west of each row
+     - 20.24
+     - 10 side pins of the outer macro
+   * - east of each row
+     - 19.78 (north), 20.24 (south)
+     - 6 side pins of the outer macro
+   * - south channels (``u_act0``-``u_act1``, ``u_dly0``-``u_dly1``)
+     - 40.02
+     - 16 side pins of both neighbours
+   * - north channels
+     - 72.68
+     - 16 side pins of both neighbours, ``addr1[7:8]`` of the west one (on
+       its port 0 edge), and the port 0 wiring between the band and the
+       north band: 44 lag update write bits for each lag macro and the 35
+       ``lag_out`` wires from the drain registers in the band, 87 wires in
+       the worst channel against about 226 free met2 and met4 tracks
+   * - south gap
+     - 137.54, with rows
+     - 128 south pins, the clock roots, the AXI input registers
+
+The north row spans the core from 30.36 to 2980.80 um and the south row
+from 30.36 to 2980.34 um. The north macros' bottom edges lie at 1033.26 um
+and the south macros' top edges at 449.30 um, each top edge 0.8 um above a
+multiple of 6.9 um as in the release. Rows are 43.48 um deep above the
+north row (42.14 um in the release) and 21.88 um below the south row. Side
+pins are reached along their strip from the rows of the band or of the
+north or south band, at most 188 um away. Every read port is still
+captured at the macro's pins, since the read data pins lie on the long edge
+that faces the band. The channels have no rows, so no cell is placed in
+them, and the release's soft blockages there have no effect.
+
+The side pins are met3 and their centres lie 0.19 um off the 0.68 um met3
+track pitch in the kit's view. With the rule above, the north row's side
+pins are 0.19 um off the tracks (0.17 um in the release) and the south
+row's 0.03 um. The router reaches them off the tracks, and both layouts
+route without violations. A variant with each row moved onto the met3
+tracks was routed and not kept (``runs/compact.rst``).
+
+Pins
+~~~~
+
+The pin plan of release 1.0 holds: pixel in on the west edge and pixel out
+on the east edge in the middle half of the band (y 595.3 to 887.3 um),
+``cal_in`` above ``u_cal0`` and ``u_cal1``, ``lag_in`` and ``lag_out`` above
+``u_lag0`` and ``u_lag1``. The 128 south pins (AXI, clocks, resets and
+test) stand in the south gap, 1436.58 to 1574.12 um, at two met2 tracks
+(0.92 um) at least, which takes 117 um.
+
+Clock plan
+~~~~~~~~~~
+
+The roots stay at the ports in the south gap, which lies in the middle of
+the core's width as before, and the ``clk`` trunk runs up the gap to the
+band centre at y 741 um. The depth of the tree is set by the sink count
+(4,418 registers and 16 macro clock pins of ``clk``) and the fanout each
+level may drive within the slew bound, not by the outline, so the levels of
+`Clock tree`_ stay. The longest trunk path from the root to a corner drops
+from 1,679 + 1,667 um to 1,495 + 1,482 um, about 11% shorter, so the
+insertion delay can only fall.
+
+Two balancing settings differ from the release, both set from routed
+extractions of the compact layout. Each delay buffer at the ``aclk`` port
+moves ``aclk`` by about 0.2 ns at the tree stage. At the release's
+tolerance of 0.25 ns no buffer is added (``aclk`` 0.22 ns ahead), and the
+routed median arrival of ``aclk`` came 0.15 ns before that of ``clk``. A
+tolerance of 0.15 ns adds one buffer (0.02 ns ahead at the tree stage),
+and routed the median of ``aclk`` comes 0.05 ns after that of ``clk``
+(release 1.0: 0.05 ns before). Routed, the leaves at the core's edges came
+0.2 to 0.45 ns ahead of the dense centre, so a driver that is 0.25 ns early
+on estimated wires gets a delay buffer, where the release waits for
+0.3 ns.
+
+Power grid
+~~~~~~~~~~
+
+Straps keep their widths and pitches (met4 1.6 um every 55.2 um, met5
+1.6 um every 27.2 um). The met5 offset of 4.8 um places ``VPWR`` straps at
+y = 15.68 + 27.2 k and ``VGND`` straps 13.6 um above them. Both nets then
+have a strap in every band of rows beside a macro row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - y range, um (inside the 2 um halo)
+     - ``VPWR`` straps
+     - ``VGND`` straps
+   * - below the south row
+     - 10.88 to 30.76
+     - 15.68
+     - 29.28
+   * - above the north row
+     - 1451.80 to 1493.28
+     - 1457.28, 1484.48
+     - 1470.88
+
+The south gap (1438.58 to 1572.12 um inside the halo) holds met4 straps of
+both nets at 1445.32 (``VGND``), 1472.92 (``VPWR``) and 1500.52 um onwards.
+The strips have no rows and so no rails to feed. The band and the bands
+above and below the rows span the core's width and cross a met4 strap pair
+every 55.2 um.
+
+Pixel path
+~~~~~~~~~~
+
+The pixel stream runs west to east along the band, which is 2,990 um long
+against 3,357 um in the release, and 584 um high. The pipeline keeps its
+register count, so the latency stays one line period plus 20 cycles. The
+transport registers of release 1.0 remain, and they now divide a shorter
+distance: the longest placed wire along the pixel path is bounded by the
+band's width between two registers, and the placed timing at the slow
+corner is judged before routing (within 5% of the 12.5 ns period).
+
 Unit interfaces
 ---------------
 

@@ -25,6 +25,16 @@ set macro_pin_reach 210.0
 # clk trunks than in the release, so the tree stage leaves aclk less far ahead
 set balance_tolerance 0.15
 # routed, the leaves at the core's edges come 0.2 to 0.45 ns ahead of the
-# dense centre, so a driver 0.2 ns early on estimated wires already gets its
-# delay buffer
-set clock_balance_step 0.2
+# dense centre, so a driver 0.25 ns early on estimated wires already gets its
+# delay buffer; at 0.2 ns the 98 delay buffers of clk left six trunk pairs
+# at 0.55 um where a buffer's input and output trunks meet at its pins
+set clock_balance_step 0.25
+
+# timing repair
+# the weight paths from the register file into the layers end 0.1 ns inside
+# the period at the release's margin, so repair aims further inside
+set setup_margin 0.3
+# the balancing adds a delay buffer beside many taps, and two trunks that
+# leave neighbouring drivers ran 0.55 um apart, so trunk drivers keep four
+# free sites on either side
+set trunk_padding 4

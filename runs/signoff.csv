@@ -13,6 +13,20 @@ ipp,setup_slack_ns,0.498616
 ipp,synth_cells,29417
 ipp,timed_endpoints,23892
 ipp,wire_length_um,2.12791e+06
+ipp_compact,bench_throughput_mpix_s,80
+ipp_compact,cell_area_um2,402754
+ipp_compact,core_area_um2,4.43306e+06
+ipp_compact,die_area_um2,4.52857e+06
+ipp_compact,excepted_endpoints,16
+ipp_compact,exceptions,6
+ipp_compact,hold_slack_ns,0.127429
+ipp_compact,max_delays_ns,12.5
+ipp_compact,period_ns,12.5
+ipp_compact,power_mw,128.037
+ipp_compact,setup_slack_ns,0.511023
+ipp_compact,synth_cells,29568
+ipp_compact,timed_endpoints,23896
+ipp_compact,wire_length_um,2.08276e+06
 ipp_eco1,bench_throughput_mpix_s,80
 ipp_eco1,cell_area_um2,406128
 ipp_eco1,core_area_um2,5.59823e+06

@@ -133,12 +133,20 @@ def read_interface(path):
     return ports, buses, budgets, periods, driver.group(1), float(load.group(1)) / 1000.0
 
 
-def read_spec(path):
+def read_spec(path, column="value"):
     """Die and core boxes, and each mode's clock periods and held inputs."""
     with open(path) as handle:
         text = handle.read()
     tables = list_tables(text)
-    figures = {row[0]: row[1] for row in find_table(tables, ["figure", "value"])}
+    figures = None
+    for title, rows in tables:
+        header = [cell.lower() for cell in rows[0]] if rows else []
+        if header[:1] == ["figure"] and column.lower() in header:
+            index = header.index(column.lower())
+            figures = {row[0]: row[index] for row in rows[1:] if len(row) > index}
+            break
+    if figures is None:
+        raise ViewError(f"no floorplan table with the columns figure and {column}")
     die = re.fullmatch(r"(\d+\.\d+) x (\d+\.\d+) um", figures.get("die", ""))
     core = re.fullmatch(r"(\d+\.\d+) x (\d+\.\d+) um, from \((\d+\.\d+), (\d+\.\d+)\)", figures.get("core", ""))
     if not die or not core:
@@ -158,13 +166,14 @@ def read_spec(path):
     return (float(die.group(1)), float(die.group(2))), (x0, y0, x0 + width, y0 + height), modes
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+) (.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set (\w+) (.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     missing = [key for key in SETTINGS if key not in settings]
     if missing:
         raise ViewError(f"no {', '.join(missing)}")
@@ -589,7 +598,8 @@ def main():
     parser.add_argument("--cell-lib", action="append", default=[], help="CORNER=the kit's cell library")
     parser.add_argument("--interface", required=True)
     parser.add_argument("--spec", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="flow settings, later files over earlier ones")
+    parser.add_argument("--spec-column", default="value", help="column of the floorplan table that holds this layout's figures")
     parser.add_argument("--signoff-config", required=True)
     parser.add_argument("--budget-corner", default="ss_100C_1v60")
     parser.add_argument("--top", default="ipp")
@@ -615,8 +625,8 @@ def main():
         return pairs
 
     interface = load(args.interface, read_interface, args.interface)
-    spec = load(args.spec, read_spec, args.spec)
-    settings = load(args.settings, read_settings, args.settings)
+    spec = load(args.spec, read_spec, args.spec, args.spec_column)
+    settings = load(" ".join(args.settings), read_settings, args.settings)
     unread = load(args.signoff_config, unread_inputs, args.signoff_config)
     plain_paths = corner_pairs(args.plain, "--plain")
     cell_libs = corner_pairs(args.cell_lib, "--cell-lib")
