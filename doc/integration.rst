@@ -22,6 +22,9 @@ Releases
      - ECO 1 on the routed database of 1.0, ``build/eco1/layout/final.odb``
      - a flagged neighbour is skipped, as the specification gives under
        Correction
+   * - 1.2
+     - ``make compact-layout``, ``build/compact/layout/final.odb``
+     - as 1.1
 
 Release 1.1 changes only the output of a defective pixel that has a
 flagged row neighbour. The calibration word, the pixel and lag streams,
@@ -30,6 +33,13 @@ outline, the supply straps and the port budgets are those of release 1.0,
 so a chip that integrates 1.0 takes 1.1 with new views and no other
 change. The ``ID`` register reads 0x49505001 in both releases, so software
 cannot tell them apart from the register file.
+
+Release 1.2 has the function, ports, registers, latency and port budgets
+of release 1.1 in a smaller outline, laid out anew: the die is
+3010.70 x 1504.16 um (4,528,575 um2, against 5,705,476 um2). A chip that
+moves from 1.1 to 1.2 takes new views and a new place for the block,
+because the outline, the pin positions, the number of supply straps and
+the insertion delays change. ``ID`` reads 0x49505001 in release 1.2 too.
 
 Clocks
 ------
@@ -85,6 +95,25 @@ the pin to the registers and SRAM clock pins. The chip balances its tree to
 the mean; the block's port budgets count from it. Release 1.0 differs only
 in the earliest and mean arrival of ``clk``: 2.188 and 2.606 ns at ss,
 1.260 and 1.502 ns at tt, 0.865 and 1.035 ns at ff.
+
+Release 1.2's clock pins stand in the 137.54 um gap of its south row. Its
+insertion delays, from the timing models of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest, mean, latest
+     - ``aclk`` earliest, mean, latest
+   * - ss_100C_1v60
+     - 2.121, 2.549, 2.960 ns
+     - 2.238, 2.608, 3.057 ns
+   * - tt_025C_1v80
+     - 1.214, 1.462, 1.692 ns
+     - 1.205, 1.414, 1.655 ns
+   * - ff_n40C_1v95
+     - 0.834, 1.007, 1.162 ns
+     - 0.796, 0.935, 1.094 ns
 
 The block's clock report gives a later arrival at ss_100C_1v60 (3.092 ns
 for ``clk`` and 3.186 ns for ``aclk`` in both releases) than the models
@@ -201,7 +230,8 @@ to east over the whole core: ``VPWR`` at y = 15.68 + 27.2 k um (62 straps)
 and ``VGND`` at y = 29.28 + 27.2 k um (61 straps), measured from the die's
 south edge. The chip's met5 straps must land on these, along their length.
 The static IR figure of the block (0.05% per rail against a limit of 3%)
-assumes supply fed along every strap. The chip's grid must hold its own drop
+assumes supply fed along every strap. Release 1.2 has the same pitch and
+origin over its lower die, 55 ``VPWR`` and 54 ``VGND`` straps. The chip's grid must hold its own drop
 to the straps within the rest of the chip's budget, since the two add.
 
 Routing over the block
@@ -219,8 +249,9 @@ Pins stand on the die edge by data flow: pixel in on the west edge and
 pixel out on the east edge on met3, ``cal_in`` above ``u_cal0`` and
 ``u_cal1`` and ``lag_in`` and ``lag_out`` above ``u_lag0`` and ``u_lag1`` on
 the north edge on met2, and the AXI, clock, reset and test pins in the
-150 um gap of the south edge on met2. ``ipp_pins.csv`` lists every pin in
-order along its edge with its position and layer.
+150 um gap of the south edge on met2 (in release 1.2 the 137.54 um gap
+from x 1436.58 to 1574.12 um). ``ipp_pins.csv`` lists every pin in order
+along its edge with its position and layer.
 
 Estimates
 ---------
@@ -249,8 +280,9 @@ Hand-off views
 ``make views`` writes the views of release 1.0 into ``build/views`` from
 its database (``build/layout/final.odb`` and its DEF) and the sign-off
 command's timing runs, and ``make eco-views`` writes those of release 1.1
-into ``build/eco1/views`` from the ECO's database and timing runs. Both
-sets hold the same files.
+into ``build/eco1/views`` from the ECO's database and timing runs.
+``make compact-views`` writes those of release 1.2 into
+``build/compact/views``. The three sets hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +413,8 @@ the pins on their planned edges and layers, and the supply pins on the
 met5 straps. ``make check-views-case`` shows the comparison failing on a
 copy of the views with one fault for each of these parts.
 
-For both releases every part of the comparison passes, and the trunk and
-aging reports both pass. Release 1.0's port figures differ from those
+``make compact-check-views`` compares the views of release 1.2 with the
+outline of the specification's compact derivative. For each of the three
+releases every part of the comparison passes, and the trunk and aging
+reports both pass. Release 1.0's port figures differ from those
 above by 0.014 ns at most.

@@ -31,3 +31,7 @@ cell area of 405,429 um2 plus both), so ``place_c5`` and ``signoff_c5``
 give their design area less both. The earlier runs (``place_c4`` to
 ``final_npc_padding``) had another floorplan, whose tap area was not
 recorded, so their cell area is left empty.
+
+The runs named ``compact_*`` laid out release 1.2 (``compact.rst``). Their
+overflow column is left empty where the run's global route log was not
+read before the next run overwrote it.

@@ -105,6 +105,11 @@ This is the layout of release 1.2:
    trunks: 0 of 262 fail
 
 The run gave the same DEF at 3 and at 8 threads (SHA-256 e4aaab2d).
+Global route left 20 gcell edges over the adjusted capacity by 27 tracks,
+all of them with free tracks (release 1.0: 7 edges, 7 tracks), so
+``runs.csv`` counts no overflow. The tightest gcell is at the mouth of the
+south gap, where the south pins enter the band (119%), and 1.5% of the die
+is above 100%. The wire length at global route is 2,809,887 um.
 
 Side pins on the met3 tracks
 ----------------------------

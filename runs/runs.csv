@@ -17,3 +17,11 @@ eco1_patch_margin,2026-12-23,eco1_patch,0.056,0.00,0.139,,0,
 eco1_repair,2026-12-23,eco1_repair,0.221,0.00,0.139,,0,
 eco1_signoff_2,2026-12-23,signoff,0.481,0.00,0.137,0,0,406128
 release_1_1,2026-12-23,signoff,0.481,0.00,0.137,0,0,406128
+compact_flush,2026-12-23,place,,,,,,
+compact_strips,2026-12-23,final,0.099,0.00,0.142,,0,
+compact_eco_netlist,2026-12-23,final,0.101,0.00,0.087,,,
+compact_balance_02,2026-12-23,final,0.102,0.00,0.109,,,
+compact_margin,2026-12-23,final,0.261,0.00,0.125,0,0,
+compact_padding,2026-12-23,final,0.302,0.00,0.115,,,
+compact_tracks,2026-12-23,final,0.251,0.00,0.132,0,0,
+compact_step_025,2026-12-23,final,0.302,0.00,0.134,0,0,
