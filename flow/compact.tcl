@@ -38,3 +38,10 @@ set setup_margin 0.3
 # leave neighbouring drivers ran 0.55 um apart, so trunk drivers keep four
 # free sites on either side
 set trunk_padding 4
+
+# eco
+# the sign-off extraction read 1.07 ns of slew at u_act1's addr0[4] pin,
+# where the flow's own read 0.91 ns: a single clkbuf_1 drives 160 um down
+# the strip west of the macro. Other nets differ by 5% at most. The ECO
+# stage's design repair therefore aims 20% inside the limits
+set eco_slew_margin 20

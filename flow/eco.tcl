@@ -41,7 +41,11 @@ foreach net [$block getNets] {
 
 keep_trunk_layers
 global_route -start_incremental
-repair_design
+if {$eco_slew_margin > 0} {
+  repair_design -slew_margin $eco_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -145,6 +145,9 @@ set route_setup_floor -0.6
 # eco
 set eco_hold_margin 0.05
 set antenna_rounds 3
+# design repair of the ECO stage aims this many percent inside the slew
+# limits (0: at the limits)
+set eco_slew_margin 0
 
 # views
 set view_mode func

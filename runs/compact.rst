@@ -170,3 +170,38 @@ the rows keep the release's rule.
 
 Not run: the trunk report on the first three layouts, whose databases were
 overwritten by the next run before the report was run on them.
+
+Slew at a strip pin
+-------------------
+
+The first closing run of release 1.2 (``release_1_2_a``, commit aaabc3c,
+``make signoff THREADS=8`` from a clean checkout) gave SIGNOFF PASS for
+releases 1.0 and 1.1 and SIGNOFF FAIL for the derivative, on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 186 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst u_window.u_act1.u_macro/addr0[4] 1.069 ns (at most 1)
+           fail slew/shift/ss_100C_1v60: 1 pins over; worst u_window.u_act1.u_macro/addr0[4] 1.069 ns (at most 1)
+
+The earlier sign-off runs of ``compact_step_025`` had left ``electrical``
+out. The pin is one of ``u_act1``'s west side pins. A hold buffer
+(``clkbuf_1``) just above the south row drives it through 160 um of wire
+down the strip west of the macro. On the same database the flow's
+extraction gives 0.91 ns at that pin and the sign-off extraction 1.07 ns.
+With the limit lowered to 0.8 ns for the comparison, the next pins read
+0.84 and 0.88 ns, so elsewhere the two extractions differ by 5% at most.
+The ECO stage's design repair now takes a slew margin
+(``eco_slew_margin``, 0 for the release, 20% for the derivative), set in
+``flow/compact.tcl``.
+
+Run ``compact_eco_slew`` repeated the derivative's flow with that margin.
+The ECO stage found 4 slew violations against the margin, resized 2 cells,
+inserted 6 buffers and routed 324 nets again, with 0 violations at the
+end. Sign-off ``--only slack,electrical,routing`` passed, and the worst
+slew on a macro pin is now 0.603 ns (``u_lag0`` ``addr0[1]``). The flow's
+final figures are unchanged (setup +0.302 ns at ss, hold +0.134 ns at ff),
+and so are sign-off's (+0.512 ns and +0.127 ns). The clock report
+(skew 0.545 ns, latest 3.141 ns at ss), the trunk report (0 of 262 fail,
+least gap 0.60 um on met3 and met4), the scan shift and both reset checks
+pass on it.

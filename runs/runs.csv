@@ -25,3 +25,4 @@ compact_margin,2026-12-23,final,0.261,0.00,0.125,0,0,
 compact_padding,2026-12-23,final,0.302,0.00,0.115,,,
 compact_tracks,2026-12-23,final,0.251,0.00,0.132,0,0,
 compact_step_025,2026-12-23,final,0.302,0.00,0.134,0,0,
+compact_eco_slew,2026-12-23,final,0.302,0.00,0.134,0,0,
