@@ -498,7 +498,8 @@ was reviewed before layout by a reviewer who had the specification and the
 plan alone. The review worked the outline, the strips and channels, the
 pin spans, the power straps and the clock plan in numbers and found no
 fault of high severity (DR-37 to DR-40). DR-41 comes from the grade
-evidence of the trunk spacing.
+evidence of the trunk spacing, and DR-42 from the first closing run of
+the release.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +560,15 @@ evidence of the trunk spacing.
        (0.60 um); release 1.2 passes. No release failed.
      - ``make check-grade`` on each release, the via and pin of the broken
        case in ``make check-own-faults``
+   * - DR-42
+     - medium
+     - A strip carries long wires from the band to the macros' side pins.
+       On one of them (``u_act1`` ``addr0[4]``, a ``clkbuf_1`` driving
+       160 um) the flow's extraction read 0.91 ns of slew and the sign-off
+       extraction 1.07 ns, over the 1.0 ns limit, so the first closing run
+       (``release_1_2_a``) failed ``electrical``.
+     - The ECO stage's design repair aims 20% inside the slew limit in the
+       derivative (``eco_slew_margin``); release 1.0 keeps 0, and its
+       DEF is unchanged.
+     - sign-off ``electrical`` in the closing run ``release_1_2`` (worst
+       macro pin 0.603 ns), ``runs/compact.rst``

@@ -35,3 +35,10 @@ recorded, so their cell area is left empty.
 The runs named ``compact_*`` laid out release 1.2 (``compact.rst``). Their
 overflow column is left empty where the run's global route log was not
 read before the next run overwrote it.
+
+The folders ``release_1_0/``, ``release_1_1/`` and ``release_1_2/`` hold
+the grade reports (``ipp_trunks.rpt``, ``ipp_aging.rpt``) that
+``scripts/grade_report.py`` wrote under ``make views``, ``make eco-views``
+and ``make compact-views`` in the closing run ``release_1_2``, copied
+unchanged. ``release_1_1/layout.png`` is the picture of release 1.1 that
+``make doc-picture`` made in run ``release_1_1``.

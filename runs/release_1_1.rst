@@ -190,6 +190,9 @@ reports are kept in ``runs/release_1_1/``. The slow model gives the
 the ``aclk`` pin 2.199 to 3.080 ns (mean 2.591 ns), and the comparison
 with the specification passes in every part.
 
+``release_1_1/layout.png`` is the routed layout of release 1.1 from this
+run, made by ``make doc-picture LAYOUT_DIR=build/eco1/layout``.
+
 What was not run
 ----------------
 

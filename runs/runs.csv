@@ -26,3 +26,5 @@ compact_padding,2026-12-23,final,0.302,0.00,0.115,,,
 compact_tracks,2026-12-23,final,0.251,0.00,0.132,0,0,
 compact_step_025,2026-12-23,final,0.302,0.00,0.134,0,0,
 compact_eco_slew,2026-12-23,final,0.302,0.00,0.134,0,0,
+release_1_2_a,2026-12-23,signoff,0.511,0.00,0.127,0,0,402754
+release_1_2,2026-12-23,signoff,0.512,0.00,0.127,0,0,402773

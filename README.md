@@ -12,76 +12,100 @@ sign-off grade.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1, run `release_1_1` at
-commit 1f828de, made by `make doc-picture LAYOUT_DIR=build/eco1/layout`.
+The picture is the routed layout of release 1.2, run `release_1_2` at
+commit f3284ef, made by `make doc-picture LAYOUT_DIR=build/compact/layout`.
+The picture of release 1.1 is kept in
+[runs/release_1_1/layout.png](runs/release_1_1/layout.png).
 
 ## Targets and results
 
-Release 1.1 is ECO 1 on the routed database of release 1.0. Its figures
-come from the closing run `release_1_1`: `make signoff THREADS=8` from a
-clean checkout of commit 1f828de, which rebuilds and signs off release 1.0
-and then builds and signs off the ECO (see
-[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0's figures,
-from the same run, are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.2 is the function of release 1.1 laid out anew in a smaller
+outline, and release 1.1 is ECO 1 on the routed database of release 1.0.
+The figures of all three come from the closing run `release_1_2`:
+`make signoff THREADS=8` from a clean checkout of commit f3284ef, which
+rebuilds and signs off release 1.0, then builds and signs off the ECO, then
+lays out and signs off the derivative (see
+[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst); they are the same in this
+run.
 
-| target | limit | release 1.1 | source |
-| --- | --- | --- | --- |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.481 ns (1.0: +0.499 ns) | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | sign-off `slack` |
-| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
-| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | bench run `gaps` |
-| cells as placed | about 38,000 | 39,464 (1.0: 39,387) | sign-off `placement` |
-| die area | at most 5,706,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um), as 1.0 | sign-off `placement`, `frozen` |
-| starting utilization | 46% | 46.04%, as 1.0 | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.520 ns routed (1.0: 0.539 ns) | `make eco-own-checks` clock report |
-| clock insertion delay | 3.5 ns | 3.186 ns routed, as 1.0 | `make eco-own-checks` clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns routed | sign-off `electrical`, clock report |
-| static IR drop per rail | 3% | 0.05% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing | every trunk | 0 of 243 trunk nets fail | `make eco-own-checks` trunk report |
-| aging derate in every timing run | every run | 6 of 6 runs | `make eco-own-checks` aging report |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, and 5 of 5 mutations of the new rule | sign-off `mutants`, `faults` |
-| ECO: cells added, removed, moved, resized | 200, 112, 0, 0 at most (plan) | 189, 112, 0, 0 | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | 450 at most (plan) | 398 | sign-off `frozen`, `goals` |
+| target | limit | release 1.1 | release 1.2 | source |
+| --- | --- | --- | --- | --- |
+| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.481 ns | +0.512 ns | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | +0.468 ns and +0.127 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | setup +12.1 ns, hold +0.127 ns | sign-off `slack` |
+| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
+| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.1 (same RTL) | bench run `gaps` |
+| cells as placed | about 38,000 | 39,464 | 39,449 | sign-off `placement` |
+| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2: at most 4,545,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um) | 4,528,575 um2 (3010.70 x 1504.16 um) | sign-off `placement` |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 46.04% | 58.15% | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.520 ns routed | 0.545 ns routed | own clock report |
+| clock insertion delay | 3.5 ns | 3.186 ns routed | 3.141 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns | met; worst clock pin 0.392 ns | sign-off `electrical`, clock report |
+| static IR drop per rail | 3% | 0.05% | 0.05% | sign-off `ir` |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 243 trunk nets fail | 0 of 262 trunk nets fail | own trunk report |
+| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | own aging report |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | as 1.1 | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, and 5 of 5 mutations of the new rule | 28 of 30, 20 of 20 | sign-off `mutants`, `faults` |
+| ECO: cells added, removed, moved, resized | 200, 112, 0, 0 at most (plan) | 189, 112, 0, 0 | not an ECO | sign-off `frozen`, `goals` |
+| ECO: nets rerouted | 450 at most (plan) | 398 | not an ECO | sign-off `frozen`, `goals` |
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off at the long-life grade. In the
-closing run the sign-off command gives SIGNOFF PASS for both
-configurations, `signoff/ipp.toml` (release 1.0, 30 checks) and
-`signoff/ipp_eco1.toml` (release 1.1, 32 checks, with its `[frozen]` table
-against the release database, its goals and its five mutations of the new
-rule):
+Releases 1.0, 1.1 and 1.2 are signed off at the long-life grade. In the
+closing run the sign-off command gives SIGNOFF PASS for all three
+configurations: `signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml`
+(release 1.1, with its `[frozen]` table against the release database, its
+goals and its five mutations of the new rule) and
+`signoff/ipp_compact.toml` (release 1.2, with the outline goal of
+`signoff/ipp_compact.limits.toml`):
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS ipp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the project's own passes on both layouts: scan shift
+Every check of the project's own passes on the three layouts: scan shift
 through every chain, the four-state and random-start reset checks (on the
-patched RTL for 1.1), the clock report from extraction, the trunk and
-aging reports, and, with the release, each check against its broken case. Nothing stands
-open, so there is no `signoff/pending`.
+patched RTL for 1.1 and 1.2), the clock report from extraction, the trunk
+and aging reports, the floorplan check of releases 1.0 and 1.2, each held
+to its own outline, and, with release 1.0, each check against its broken
+case. Nothing stands open, so there is no `signoff/pending`.
+
+Release 1.0's and ECO 1's final DEFs rebuild with the same SHA-256 after
+the derivative's flow changes as before them (78b1c2cc and ed86b1c0;
+[runs/release_1_2.rst](runs/release_1_2.rst)).
 
 Known weaknesses, none of them a missed target:
 
+- release 1.2's skew over both clocks, 0.545 ns at ss, is within 0.055 ns
+  of its limit; the earliest sink is a south macro's port 1 clock pin,
+  which the RTL ties to the clock although port 1 of the south macros is
+  not used;
+- in release 1.2 the SRAMs' side pins are met3 pins 0.19 um (north row)
+  and 0.03 um (south row) off the met3 track pitch, as the kit's view
+  places them; they route without violations, and a variant on the tracks
+  was routed and not kept (`runs/compact.rst`);
+- release 1.2's flow extraction read 15% less slew than sign-off's on one
+  long strip wire; the ECO stage now repairs 20% inside the slew limit
+  there, and the other nets differ by 5% at most;
 - the worst setup path of release 1.1 is the patched cone of
-  `u_correct.cf7` (+0.481 ns at ss, 0.018 ns below release 1.0's worst);
-  its operand select with a fan-out of 18 takes 1.05 ns of 11.03 ns;
-- `ID` reads the same in both releases, so software cannot tell which
-  replacement rule a block applies;
-- the trunk report measures the spacing from trunk wires to other wires on
-  met3 and met4, but not to vias and pins, nor along tapered ways into
-  pins;
+  `u_correct.cf7` (+0.481 ns at ss); in release 1.2 it is a layer 2
+  product from the register file (+0.512 ns);
+- `ID` reads the same in all three releases, so software cannot tell
+  which replacement rule or layout a block has;
+- the trunk report measures the spacing from trunk wires to other wires,
+  via pads and pins on met3 and met4, but not to cell and macro
+  obstructions, nor along tapered ways into pins; 24 trunks of releases
+  1.0 and 1.1 and 19 of release 1.2 stand at exactly the rule (0.60 um);
 - the upper half of the frame counter is reached by no bench run (a run to
   the carry takes about 27 minutes), and one mutant in the frame unit's gap
   length survives, argued equivalent in the design review;
 - SRAM timing, power and IR figures rest on the kit's typical-only macro
   view and are estimates; the IR figure assumes that the chip feeds the
   block along its met5 straps;
-- the worst clock slew, 0.452 ns at the end of the trunk from the `clk`
-  root, is within 0.05 ns of its limit;
+- release 1.1's worst clock slew, 0.452 ns at the end of the trunk from
+  the `clk` root, is within 0.05 ns of its limit (release 1.2: 0.392 ns);
 - the ECO's detailed routing took up five release nets beside the patch
   that the patch did not touch, two of them `clk` leaf nets; the tree's
   cells, places and sinks are unchanged, and the earliest `clk` arrival
@@ -89,8 +113,38 @@ Known weaknesses, none of them a missed target:
 
 The RTL was frozen at commit 3de6106 with `C1` = 5, and the outline with
 it (die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um, from 301,334 um2
-of standard cells after synthesis). Release 1.0's RTL is locked; release
-1.1 changes it only by the patch in `eco/`.
+of standard cells after synthesis). Release 1.0's RTL is locked; releases
+1.1 and 1.2 change it only by the patch in `eco/`.
+
+## Release 1.2
+
+Release 1.2 is an area recovery: the function, ports, registers, latency,
+port budgets and grade of release 1.1 in a 2:1 outline of 4,528,575 um2,
+20.6% less than the 5,705,476 um2 of releases 1.0 and 1.1. It is a new
+layout of the ECO's synthesis of the patched RTL (29,568 cells), not a
+scaled one ([doc/spec.rst](doc/spec.rst), Compact derivative):
+
+- die 3010.70 x 1504.16 um, core 2990.46 x 1482.40 um, 58.15% starting
+  utilization, derived from the netlist's cell area and the eight macros;
+- the macro rows, orientations and order of release 1.0, with row-free
+  strips of 20 um at the core edges, 40 um south channels and 72.68 um
+  north channels sized by the side pins and wires they carry, and a
+  137.54 um south gap for the 128 south pins and the clock roots;
+- the power straps at the release's pitches, with an offset that gives
+  both nets a strap in every band of rows beside a macro row;
+- its settings in `flow/compact.tcl`, which the flow reads after
+  `flow/settings.tcl`, so the release's settings and scripts keep their
+  values; the trial runs that set them are in
+  [runs/compact.rst](runs/compact.rst);
+- its plan was reviewed before layout (DR-37 to DR-41 in
+  [doc/design_review.rst](doc/design_review.rst));
+- `make compact-views` and `make compact-check-views` write its views under
+  `build/compact/views` and compare them with the specification's
+  derivative section; its grade reports are kept in
+  [runs/release_1_2/](runs/release_1_2/).
+
+A chip that moves from 1.1 to 1.2 takes new views and a new place for the
+block ([doc/integration.rst](doc/integration.rst), Releases).
 
 ## Release 1.1
 
@@ -126,8 +180,8 @@ scripted stages `flow/eco1_patch.tcl` and `flow/eco1_repair.tcl`:
 Release 1.0 is the run `release_1_0` (commit 0faf44a, SIGNOFF PASS), and
 `make signoff` rebuilds it as it was. Its views are built by `make views`
 from the routed database into `build/views`, and `make check-views`
-compares them with the specification. Release 1.1 has the same views
-under `build/eco1/views`:
+compares them with the specification. Releases 1.1 and 1.2 have the same
+views under `build/eco1/views` and `build/compact/views`:
 
 | view | files |
 | --- | --- |
@@ -139,7 +193,7 @@ under `build/eco1/views`:
 | timing models | `ipp_ss_100C_1v60.lib` (setup and hold), `ipp_ff_n40C_1v95.lib` (hold), `ipp_tt_025C_1v80.lib` (reference), with the grade's derates and the block's insertion delay on the clock pins |
 | clock arrivals | `ipp_<corner>_clocks.csv` |
 | pin order | `ipp_pins.csv` |
-| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run); those of the release are kept in [runs/release_1_0/](runs/release_1_0/) |
+| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run); those of each release are kept in [runs/release_1_0/](runs/release_1_0/), [runs/release_1_1/](runs/release_1_1/) and [runs/release_1_2/](runs/release_1_2/) |
 
 [doc/integration.rst](doc/integration.rst) says what the chip must provide
 and may rely on: clock ports, offset and insertion delay, resets, stall
@@ -150,19 +204,23 @@ are estimates.
 
 The project needs the sign-off command `signoff` and the synthesis,
 layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), with the sky130A PDK under
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step, with the sky130A PDK under
 `$PDK_ROOT`. Each step is a make target; a stage is redone only when the
 content of its inputs changes.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks |
+| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, and the same layout, equivalence and early run for the derivative |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`) and for the derivative (`make compact-signoff`) |
 | `make eco-src`, `make eco-bench` | the patched sources, and the new cases run on the release RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-plan`, `make eco-layout`, `make eco-gds` | the ECO's netlist patch from the patched synthesis, its layout stages on the release database, its GDS |
 | `make eco-views`, `make eco-check-views` | the views of release 1.1 and their comparison with the specification |
+| `make compact-place`, `make compact-layout`, `make compact-gds` | release 1.2: the ECO's synthesis laid out with `flow/compact.tcl` over the release's settings, through placement, to the final database, to GDS, under `build/compact` |
+| `make compact-own-checks`, `make compact-views`, `make compact-check-views` | release 1.2's own checks, its views, and their comparison with the specification's derivative section |
+| `make compact-ci-place`, `make compact-equiv` | the derivative through global placement and stitching with its floorplan check, and the equivalence of that netlist with the patched RTL |
 | `make worst-paths` | the worst setup and hold path of each mode and corner of the last sign-off run |
 | `make views` | after `make signoff`: the hand-off views and both grade reports under `build/views` |
 | `make check-views` | the views read back and compared with the specification, after the comparison's own fault case |
@@ -176,7 +234,7 @@ The test command is `make ci`.
 
 | document | content |
 | --- | --- |
-| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing |
+| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, and the compact derivative of release 1.2 |
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide and may rely on, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
