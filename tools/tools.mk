@@ -31,6 +31,11 @@ ECO_SYNTH = SYNTH_DIR=$(ECO_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(add
 	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn tools/synth_eco1.tcl
 
+# release 1.3: the power-patched copy of the ECO's sources, by the ECO's script
+LP_SYNTH = SYNTH_DIR=$(LP_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(addprefix $(LP_DIR)/src/,$(RTL_FILES))" \
+	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth_eco1.tcl
+
 # place and route
 PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
