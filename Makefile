@@ -169,7 +169,7 @@ VIEWS_SPEC ?=
 PLAIN_CORNERS = ss_100C_1v60 ff_n40C_1v95
 PLAIN_MODELS = $(foreach corner,$(PLAIN_CORNERS),$(CHECK_VIEWS_DIR)/ipp_$(corner)_plain.lib)
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --interface doc/interface.rst --spec doc/spec.rst \
-	--settings flow/settings.tcl $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) $(VIEWS_SPEC) \
+	--settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS)) $(VIEWS_SPEC) \
 	--signoff-config $(VIEWS_CONFIG) \
 	$(foreach corner,$(VIEW_CORNERS),--cell-lib $(corner)=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
 
@@ -253,7 +253,7 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 
 $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py flow/settings.tcl $(FLOW_SETTINGS)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan.def --placed $(LAYOUT_DIR)/$*.def \
-	  $(if $(FLOW_SETTINGS),--settings flow/settings.tcl --settings $(FLOW_SETTINGS)) \
+	  $(if $(FLOW_SETTINGS),--settings flow/settings.tcl $(addprefix --settings ,$(FLOW_SETTINGS))) \
 	  --report $(LAYOUT_DIR)/$*_macro_pins.rpt | tee $@.new
 	mv $@.new $@
 
@@ -556,3 +556,91 @@ compact-ci-place: eco-src eco-synth
 compact-equiv: eco-src eco-synth
 	$(MAKE) equiv-place PLACED_NETLIST=$(COMPACT_LAYOUT)/scan_stitch.v SYNTH_DIR=$(ECO_DIR)/synth \
 	  EQUIV_DIR=$(COMPACT_DIR)/equiv RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
+
+# release 1.3: the macro clocks gated by their port requests, on the compact
+# outline. The power patch goes onto a copy of the ECO's patched sources, so
+# that releases 1.0 to 1.2 keep their sources; the bench is the ECO's, as it
+# stands, and reads the ECO's vectors
+LP_DIR = build/lowpower
+LP_SRC = $(LP_DIR)/src
+LP_LAYOUT = $(LP_DIR)/layout
+LP_CONFIG = signoff/ipp_low_power.toml
+LP_SIGNOFF_DIR = build/signoff/ipp_low_power
+LP_SETTINGS = flow/compact.tcl flow/low_power.tcl
+LP_PATCHES = lowpower/rtl.patch
+
+.PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-assert-case lowpower-busy lowpower-place \
+	lowpower-layout lowpower-gds lowpower-views lowpower-check-views lowpower-own-checks lowpower-signoff \
+	lowpower-ci-place lowpower-equiv
+lowpower-src: $(LP_SRC)/sources.sum
+
+$(LP_SRC)/sources.sum: $(ECO_SRC)/sources.sum $(LP_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SRC)/sources.sum $(LP_PATCHES) > $(LP_DIR)/sources.new
+	@if cmp -s $(LP_DIR)/sources.new $@; then rm $(LP_DIR)/sources.new; else \
+	  set -e; rm -rf $(LP_SRC); mkdir -p $(LP_SRC); cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(LP_SRC)/; \
+	  for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch; done; \
+	  mv $(LP_DIR)/sources.new $@; echo "lowpower: patched sources in $(LP_SRC)"; fi
+
+lowpower-synth: $(LP_DIR)/synth/ipp.v
+
+$(LP_DIR)/synth/ipp.v: $(LP_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+	@mkdir -p $(@D)
+	$(LP_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# every bench run on the patched sources, and the workload's busy share of
+# each macro port
+lowpower-bench: lowpower-src
+	SRC=$(LP_SRC) OUT=$(LP_DIR)/bench sh scripts/run_bench.sh
+
+lowpower-busy: lowpower-src eco-src
+	SRC=$(ECO_SRC) OUT=$(LP_DIR)/busy_release_1_2 sh scripts/port_busy.sh
+	SRC=$(LP_SRC) OUT=$(LP_DIR)/busy sh scripts/port_busy.sh
+
+# the pointer assertions must fire on sources whose queues wrap one entry late
+lowpower-assert-case: lowpower-src
+	sh tests/power/assert_case.sh $(LP_SRC) $(LP_DIR)/assert_case
+
+# the release's stages, reports and checks, pointed at the release's folders
+LP_MAKE = $(MAKE) FLOW_SETTINGS="$(LP_SETTINGS)" NETLIST=$(LP_DIR)/synth/ipp.v \
+	LAYOUT_DIR=$(LP_LAYOUT) FINAL_DIR=$(LP_DIR)/final VIEWS_DIR=$(LP_DIR)/views \
+	CHECK_DIR=$(LP_DIR)/checks VIEW_WORK_DIR=$(LP_DIR)/views_work SIGNOFF_DIR=$(LP_SIGNOFF_DIR) \
+	GRADE_DEF=$(LP_LAYOUT)/final.def RESET_DESIGN=lowpower/design.json \
+	VIEWS_CONFIG=$(LP_CONFIG) VIEWS_SPEC="--spec-column 'release 1.3'" \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(LP_CONFIG)"
+
+lowpower-place: lowpower-synth
+	$(LP_MAKE) place
+
+lowpower-layout: lowpower-synth
+	$(LP_MAKE) place final
+
+lowpower-gds: lowpower-layout
+	$(LP_MAKE) gds
+
+lowpower-views: lowpower-gds
+	$(LP_MAKE) views
+
+lowpower-check-views: lowpower-views
+	$(LP_MAKE) check-views
+
+lowpower-own-checks: lowpower-src lowpower-layout
+	$(LP_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(LP_LAYOUT)/final.v
+
+lowpower-signoff: lowpower-src lowpower-gds
+	signoff run $(LP_CONFIG) -j $(THREADS) 2>&1 | tee $(LP_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) lowpower-own-checks || status=1; \
+	  exit $$status
+
+# CI: the release through global placement and stitching with its checks,
+# and the equivalence of that netlist with the power-patched RTL
+lowpower-ci-place: lowpower-synth
+	$(LP_MAKE) ci-place
+
+lowpower-equiv: lowpower-synth
+	$(MAKE) equiv-place PLACED_NETLIST=$(LP_LAYOUT)/scan_stitch.v SYNTH_DIR=$(LP_DIR)/synth \
+	  EQUIV_DIR=$(LP_DIR)/equiv RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_FILES))"

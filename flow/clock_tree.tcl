@@ -124,6 +124,59 @@ proc drive_groups {clock level groups master trunk} {
   return $drivers
 }
 
+# A direct gate drives its sinks itself, from their centroid, in place of a
+# tap and a leaf, and is a sink of the level above the taps: in a tree of
+# inverters its pins so keep the polarity of the clock, and its one stage
+# stands for two. Each macro pin has a gate of its own beside it; registers
+# are split into groups of at most clock_direct_gate_size within
+# clock_direct_gate_span (half perimeter), and each group beyond the first
+# gets a twin of the gate on the same enable. Returns the clock pins of the
+# gate and its twins.
+proc direct_gate {gate points} {
+  set block [ord::get_db_block]
+  set macros {}
+  set registers {}
+  foreach point $points {
+    if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+      lappend macros [list $point]
+    } else {
+      lappend registers $point
+    }
+  }
+  set groups $macros
+  if {[llength $registers] > 0} {
+    lappend groups {*}[split_points $registers $::clock_direct_gate_size $::clock_direct_gate_span]
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clock_pins {}
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_twin$index]
+      foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_twin$index]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [driver_site {*}[centroid $group] 0] x y
+    $inst setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] \
+      [expr {[dbu $y] - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend clock_pins [point_of [$inst findITerm CLK]]
+    incr index
+  }
+  return $clock_pins
+}
+
 # levels: {master size span} for each driver level from the leaves up; a
 # clock gate stands in front of level gate_level (counted from the leaves, 0
 # for the leaves), so its registers see one stage more than free registers,
@@ -153,6 +206,19 @@ proc build_clock_tree {clock levels root_master gate_level} {
     set points [lmap iterm [$gated_net getITerms] {
       expr {[$iterm isInputSignal] ? [point_of $iterm] : [continue]}
     }]
+    set macro_only 1
+    foreach point $points {
+      if {![[[[lindex $point 2] getInst] getMaster] isBlock]} {
+        set macro_only 0
+      }
+    }
+    if {$clock in $::clock_direct_gates && ($macro_only || ![info exists ::clock_gate_join($clock)])} {
+      foreach point [direct_gate $gate $points] {
+        dict lappend joining 2 $point
+      }
+      incr gate_index
+      continue
+    }
     for {set step 0} {$step < $gate_level} {incr step} {
       lassign [lindex $levels $step] master size span
       set level [expr {$depth - $step}]
@@ -171,7 +237,11 @@ proc build_clock_tree {clock levels root_master gate_level} {
       $iterm disconnect
       $iterm connect $gated_net
     }
-    dict lappend joining [expr {$gate_level + 1}] [point_of [$gate findITerm CLK]]
+    if {[info exists ::clock_gate_join($clock)]} {
+      dict lappend joining $::clock_gate_join($clock) [point_of [$gate findITerm CLK]]
+    } else {
+      dict lappend joining [expr {$gate_level + 1}] [point_of [$gate findITerm CLK]]
+    }
     incr gate_index
   }
 
@@ -346,6 +416,58 @@ proc balance_tree {clock depth tolerance step slew_limit delay_master} {
 }
 set ::clock_delays 0
 set ::clock_weakened {}
+
+# a direct gate with a light load passes its edge sooner than a tap and a
+# leaf would: while one comes more than clock_direct_gate_step ahead of the
+# leaves' target (the same rank as above), a delay buffer stands in front of
+# its clock pin, up to bound of them
+proc balance_direct_gates {clock depth delay_master bound} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $bound} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap inst [tree_drivers $clock $depth] {driver_arrival $inst}]]
+    set target [lindex $arrivals [expr {int($::clock_balance_rank * ([llength $arrivals] - 1))}]]
+    set delayed 0
+    set gates 0
+    foreach inst [$block getInsts] {
+      if {![regexp $::clock_gate_masters [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm CLK]
+      set net [$input getNet]
+      if {$net eq "NULL" || ![string match ctree_${clock}_* [$net getName]]} {
+        continue
+      }
+      # a gate in front of tree drivers is balanced with them
+      set drives_tree 0
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match ctree_* [[$iterm getInst] getName]]} {
+          set drives_tree 1
+        }
+      }
+      if {$drives_tree} {
+        continue
+      }
+      incr gates
+      set gap [expr {$target - [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]}]
+      if {$gap > $::clock_direct_gate_step} {
+        lassign [$inst getLocation] x y
+        set delay [add_driver ctree_${clock}_gatedelay_[incr ::clock_gate_delays] $delay_master 0 0 0]
+        $delay setLocation $x $y
+        [$delay findITerm [input_pin $delay]] connect $net
+        $input disconnect
+        $input connect [[$delay findITerm [output_pin $delay]] getNet]
+        incr delayed
+      }
+    }
+    puts [format "tree: %s direct gates round %d: %d gates, leaf target %.3f ns, %d delayed" \
+      $clock $round $gates $target $delayed]
+    if {$delayed == 0} {
+      return
+    }
+  }
+}
+set ::clock_gate_delays 0
 
 # trunks are the clock nets from the root to the last buffer level, so every
 # clock net that drives a buffer, an inverter or a clock gate

@@ -23,6 +23,9 @@ foreach clock $clock_ports {
   split_slow_drivers $clock [llength $clock_levels($clock)] $clock_split_slew $clock_split_rounds
   balance_tree $clock [llength $clock_levels($clock)] $clock_balance_tolerance $clock_balance_step \
     $clock_balance_slew $clock_delay_buffer
+  if {$clock in $clock_direct_gates} {
+    balance_direct_gates $clock [llength $clock_levels($clock)] $clock_delay_buffer $clock_direct_gate_rounds
+  }
 }
 
 # room beside every trunk driver keeps its pins' way up to met3 free of

@@ -112,6 +112,22 @@ set clock_levels(aclk) {
 set clock_root(aclk) sky130_fd_sc_hd__clkbuf_16
 # a clock gate stands in front of the level above the leaves
 set clock_gate_level 1
+# clocks whose gates drive their sinks directly, in place of a tap and a
+# leaf (none: every gate stands in front of clock_gate_level); such a gate
+# takes at most clock_direct_gate_size registers within clock_direct_gate_span
+# (half perimeter, um), and twins take the rest; one more than
+# clock_direct_gate_step ahead of the leaves gets a delay buffer in front, at
+# most clock_direct_gate_rounds of them
+set clock_direct_gates {}
+# clock_gate_join(CLOCK): the step (from the leaves, 0 for the register
+# pins) at which the gates of that clock that drive registers become sinks
+# of the tree, in place of one step above the level they stand in front of;
+# with direct gates it leaves macro gates direct
+array set clock_gate_join {}
+set clock_direct_gate_size 16
+set clock_direct_gate_span 120
+set clock_direct_gate_step 0.15
+set clock_direct_gate_rounds 1
 set clock_driver_keepout 8.0
 set clock_split_slew 0.25
 set clock_split_rounds 8
@@ -157,7 +173,10 @@ set view_libs [dict create $slow_corner $slow_lib $typical_corner $typical_lib $
 # the power pins stand on met5, so the abstract obstructs only the layers below it
 set abstract_layers {li1 met1 met2 met3 met4}
 
-# a derivative's own settings, read last, take the place of these
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# a derivative's own settings, read last and in their order, take the place
+# of these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }

@@ -80,6 +80,7 @@ def main():
             continue
 
         found = {}
+        tied = set()
         slew = None
         for line in lines:
             match = SUMMARY.match(line)
@@ -91,6 +92,8 @@ def main():
             elif line.startswith("clock_report: unclocked") or line.startswith("clock_report: macro pin off"):
                 print(f"FAIL clocks: {corner}: {line.split(': ', 1)[1]}")
                 failed = True
+            elif line.startswith("clock_report: macro pin tied off"):
+                tied.add(line.split("tied off ", 1)[1].strip())
         if slew is None or slew[1] == 0:
             print(f"FAIL clocks: {corner}: no slew reading of the clock pins")
             failed = True
@@ -99,6 +102,8 @@ def main():
             failed |= not passed
             slews.append((corner, slew, passed))
         macro_total = sum(int(value[1]) for value in found.values())
+        for pin in sorted(tied):
+            print(f"clocks: {corner}: macro clock pin {pin} is tied off by a tie cell, not a sink")
         if macro_total == 0:
             print(f"FAIL clocks: {corner}: no SRAM clock pin among the sinks")
             failed = True

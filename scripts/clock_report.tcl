@@ -26,7 +26,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^clk[0-9]*$} [[$iterm getMTerm] getName]]} {
-      if {[$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      # a pin held by a tie cell is a port that no clock serves, not a sink
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {__conb_} [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        puts "clock_report: macro pin tied off [$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
         lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }

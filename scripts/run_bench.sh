@@ -3,7 +3,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
-build=build/tb/bench
+# SRC: a copy of the sources with rtl/ and tb/ (default: the release's own)
+src=${SRC:-.}
+build=${OUT:-build/tb/bench}
 jobs=${JOBS:-4}
 
 runs="test=workload
@@ -20,8 +22,8 @@ test=axi
 test=resets"
 
 mkdir -p "$build/logs"
-if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module ipp_tb -Mdir "$build/obj" \
-    -o ipp_tb -Irtl rtl/*.sv tb/models/*.v tb/ipp_tb.sv > "$build/build.log" 2>&1; then
+if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" --top-module ipp_tb -Mdir "$build/obj" \
+    -o ipp_tb -I"$src/rtl" "$src"/rtl/*.sv "$src"/tb/models/*.v "$src"/tb/ipp_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed"
   exit 2
