@@ -570,7 +570,7 @@ LP_SIGNOFF_DIR = build/signoff/ipp_low_power
 LP_SETTINGS = flow/compact.tcl flow/low_power.tcl
 LP_PATCHES = lowpower/rtl.patch
 
-.PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-assert-case lowpower-busy lowpower-place \
+.PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-trace lowpower-trace-case lowpower-assert-case lowpower-busy lowpower-place \
 	lowpower-layout lowpower-gds lowpower-views lowpower-check-views lowpower-own-checks lowpower-signoff \
 	lowpower-ci-place lowpower-equiv
 lowpower-src: $(LP_SRC)/sources.sum
@@ -593,7 +593,21 @@ $(LP_DIR)/synth/ipp.v: $(LP_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_
 # every bench run on the patched sources, and the workload's busy share of
 # each macro port
 lowpower-bench: lowpower-src
-	SRC=$(LP_SRC) OUT=$(LP_DIR)/bench sh scripts/run_bench.sh
+	SRC=$(LP_SRC) OUT=$(LP_DIR)/bench EXTRA=tests/power/port_clocks.sv sh scripts/run_bench.sh
+
+# every bench run on the sources of release 1.2 and of release 1.3 gives the
+# same output ports cycle by cycle
+lowpower-trace: lowpower-src eco-src
+	sh scripts/port_trace.sh $(ECO_SRC) $(LP_SRC) $(LP_DIR)/trace
+
+# the comparison must reject sources whose read data registers load a cycle early
+lowpower-trace-case: lowpower-src eco-src
+	rm -rf $(LP_DIR)/trace_case && mkdir -p $(LP_DIR)/trace_case/src && cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_DIR)/trace_case/src/
+	sed -i 's/enable      (read0_pipe\[1\])/enable      (read0_pipe[0])/' $(LP_DIR)/trace_case/src/rtl/ipp_sram.sv
+	! cmp -s $(LP_SRC)/rtl/ipp_sram.sv $(LP_DIR)/trace_case/src/rtl/ipp_sram.sv
+	sh scripts/port_trace.sh $(ECO_SRC) $(LP_DIR)/trace_case/src $(LP_DIR)/trace_case/work > $(LP_DIR)/trace_case/result.log; \
+	  status=$$?; tail -1 $(LP_DIR)/trace_case/result.log; test $$status -eq 1
+	@echo "lowpower-trace-case: the comparison rejected the broken sources"
 
 lowpower-busy: lowpower-src eco-src
 	SRC=$(ECO_SRC) OUT=$(LP_DIR)/busy_release_1_2 sh scripts/port_busy.sh

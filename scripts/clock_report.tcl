@@ -20,6 +20,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 
 # macro clock pins that a tree must reach
 set macro_pins {}
+set tied_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -39,6 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       }
       if {$tied} {
         puts "clock_report: macro pin tied off [$inst getName]/[[$iterm getMTerm] getName]"
+        lappend tied_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       } else {
         lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       }
@@ -58,6 +60,9 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -clock $clock] {
     set edge [expr {[get_name $pin] eq "CLK_N" ? "fall" : "rise"}]
     set arrival [get_property $pin arrival_max_$edge]
+    if {[get_full_name $pin] in $tied_pins} {
+      continue
+    }
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       puts "clock_report: unclocked $name [get_full_name $pin]"
       continue

@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 # SRC: a copy of the sources with rtl/ and tb/ (default: the release's own)
 src=${SRC:-.}
+# EXTRA: checkers bound into the design, such as tests/power/port_clocks.sv
+extra=${EXTRA:-}
 build=${OUT:-build/tb/bench}
 jobs=${JOBS:-4}
 
@@ -23,7 +25,7 @@ test=resets"
 
 mkdir -p "$build/logs"
 if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" --top-module ipp_tb -Mdir "$build/obj" \
-    -o ipp_tb -I"$src/rtl" "$src"/rtl/*.sv "$src"/tb/models/*.v "$src"/tb/ipp_tb.sv > "$build/build.log" 2>&1; then
+    -o ipp_tb -I"$src/rtl" "$src"/rtl/*.sv "$src"/tb/models/*.v "$src"/tb/ipp_tb.sv $extra > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed"
   exit 2

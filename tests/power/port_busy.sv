@@ -11,15 +11,23 @@ module port_busy (
   longint cycles = 0;
   longint busy0 = 0;
   longint busy1 = 0;
+  longint ends0 = 0;
+  longint ends1 = 0;
+  logic   last0 = 1'b1;
+  logic   last1 = 1'b1;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
     if (csb0 === 1'b0) busy0 <= busy0 + 1;
     if (csb1 === 1'b0) busy1 <= busy1 + 1;
+    if (last0 === 1'b0 && csb0 === 1'b1) ends0 <= ends0 + 1;
+    if (last1 === 1'b0 && csb1 === 1'b1) ends1 <= ends1 + 1;
+    last0 <= csb0;
+    last1 <= csb1;
   end
 
   final
-    $display("PORT_BUSY %m cycles %0d port0 %0d port1 %0d", cycles, busy0, busy1);
+    $display("PORT_BUSY %m cycles %0d port0 %0d port1 %0d bursts0 %0d bursts1 %0d", cycles, busy0, busy1, ends0, ends1);
 endmodule
 
 bind ipp_sram port_busy u_port_busy (.clk(clk), .csb0(csb0), .csb1(csb1));
