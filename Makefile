@@ -214,6 +214,7 @@ signoff:
 	$(MAKE) signoff-release; status=$$?; \
 	  $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) compact-signoff || status=1; \
+	  $(MAKE) lowpower-signoff || status=1; \
 	  exit $$status
 
 signoff-release: gds
@@ -570,7 +571,7 @@ LP_SIGNOFF_DIR = build/signoff/ipp_low_power
 LP_SETTINGS = flow/compact.tcl flow/low_power.tcl
 LP_PATCHES = lowpower/rtl.patch
 
-.PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-trace lowpower-trace-case lowpower-assert-case lowpower-busy lowpower-place \
+.PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-trace lowpower-trace-case lowpower-macro-hold lowpower-assert-case lowpower-busy lowpower-place \
 	lowpower-layout lowpower-gds lowpower-views lowpower-check-views lowpower-own-checks lowpower-signoff \
 	lowpower-ci-place lowpower-equiv
 lowpower-src: $(LP_SRC)/sources.sum
@@ -642,7 +643,14 @@ lowpower-check-views: lowpower-views
 
 lowpower-own-checks: lowpower-src lowpower-layout
 	$(LP_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
-	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(LP_LAYOUT)/final.v
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(LP_LAYOUT)/final.v; status=$$?; \
+	  $(MAKE) -k lowpower-bench lowpower-assert-case lowpower-trace lowpower-trace-case lowpower-busy \
+	    lowpower-macro-hold || status=1; \
+	  exit $$status
+
+# the macro's bit cells with a port parked in its access phase, at transistor level
+lowpower-macro-hold:
+	$(PYTHON) tests/macro_hold/run.py --work $(LP_DIR)/macro_hold
 
 lowpower-signoff: lowpower-src lowpower-gds
 	signoff run $(LP_CONFIG) -j $(THREADS) 2>&1 | tee $(LP_DIR)/signoff.log; \

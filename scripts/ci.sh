@@ -3,8 +3,10 @@
 # release and for the ECO's patched sources, the ECO's new cases against the
 # release RTL, the layout flow through global placement with its checks,
 # equivalence of that netlist, the early sign-off run on its DEF, the
-# project's own checks, and the same flow, equivalence and early run for the
-# compact derivative.
+# project's own checks, the same flow, equivalence and early run for the
+# compact derivative, and for the low-power release its bench runs with the
+# macro clock check, the broken cases of its assertions, the comparison of
+# its ports with release 1.2, and its flow, equivalence and early run.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -51,6 +53,10 @@ compact_early_checks() {
   signoff run signoff/ipp_compact.toml --early build/compact/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_compact_early
 }
 
+lowpower_early_checks() {
+  signoff run signoff/ipp_low_power.toml --early build/lowpower/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_low_power_early
+}
+
 step function function_checks
 step eco-function eco_function_checks
 step eco-bench make eco-bench
@@ -63,6 +69,11 @@ step reset-random make check-reset-random
 step compact-layout make compact-ci-place
 step compact-equiv make compact-equiv
 step compact-early compact_early_checks
+step lp-bench make lowpower-bench lowpower-assert-case
+step lp-trace make lowpower-trace lowpower-trace-case
+step lp-layout make lowpower-ci-place
+step lp-equiv make lowpower-equiv
+step lp-early lowpower_early_checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
