@@ -39,6 +39,19 @@ foreach net [$block getNets] {
   }
 }
 
+# drivers mirrored in place, so that their pins' way up to the trunk layers
+# changes sides; their nets are routed again with eco_reroute_nets
+foreach name $eco_flip_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to mirror"
+  }
+  set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  lassign [$inst getLocation] x y
+  $inst setOrient $flipped
+  $inst setLocation $x $y
+}
+
 keep_trunk_layers
 global_route -start_incremental
 if {$eco_slew_margin > 0} {
@@ -84,6 +97,13 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $connected $name] || [dict get $connected $name] ne [net_terminals $net])} {
     dict set touched $name $net
   }
+}
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -21,3 +21,13 @@ set clock_direct_gate_step 0.25
 # 1.2's 58.15%, and the check holds the start to 57% only
 set utilization_floor 0.57
 
+
+# eco
+# routed, the trunk report found the input and output trunks of
+# ctree_clk_5_3 and ctree_clk_7_7 0.47 and 0.51 um apart on met3 beside
+# those drivers, and two aclk trunks 0.59 um from grid via pads (run lp_n3);
+# routing the six nets again alone kept them (lp_q1), with the two drivers
+# mirrored as well every trunk keeps its spacing (lp_q2)
+set eco_flip_cells {ctree_clk_5_3 ctree_clk_7_7}
+set eco_reroute_nets {ctree_clk_4_1_27_clock ctree_clk_5_3_clock ctree_clk_6_3_clock ctree_clk_7_7_clock
+  ctree_aclk_1_0_clock ctree_aclk_gate13_3_0_clock}

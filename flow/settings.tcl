@@ -164,6 +164,11 @@ set antenna_rounds 3
 # design repair of the ECO stage aims this many percent inside the slew
 # limits (0: at the limits)
 set eco_slew_margin 0
+# nets whose wires the ECO stage takes up and routes again, as found by the
+# trunk report on a routed layout
+set eco_reroute_nets {}
+# trunk drivers that the ECO stage mirrors in place
+set eco_flip_cells {}
 
 # views
 set view_mode func
