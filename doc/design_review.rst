@@ -572,3 +572,164 @@ the release.
        DEF is unchanged.
      - sign-off ``electrical`` in the closing run ``release_1_2`` (worst
        macro pin 0.603 ns), ``runs/compact.rst``
+
+Release 1.3 review
+------------------
+
+The plan of the low-power derivative (specification, Low-power derivative)
+was reviewed by a reviewer who had the specification and the plan alone.
+The trial patches and layouts of that section had been built and measured
+before the review (runs ``lp_gate1`` to ``lp_e``), and the review changed
+the design in three places (DR-43, DR-47, DR-51). R5-1 comes from the
+synthesis warnings of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R5-1
+     - low
+     - Synthesis warns that reads of ``update_queue`` and ``fill_buffer`` in
+       ``ipp_lag`` and of ``queue`` in ``ipp_row_delay`` can pass the end of
+       their 3- and 6-entry arrays, where the netlist may give any value.
+       The pointers wrap before the end and are reset, but nothing stated
+       it.
+     - Assertions ``fill_pointers``, ``update_pointers`` (``ipp_lag``) and
+       ``queue_pointers`` (``ipp_row_delay``) in the power patch. They
+       change no logic.
+     - the 12 bench runs of ``make lowpower-bench`` and the sign-off
+       ``bench`` check hold them; ``make lowpower-assert-case`` fires each
+       on sources whose queue wraps an entry late; sign-off ``equiv`` and
+       ``rtl``
+   * - DR-43
+     - high
+     - A port whose clock is parked low after an access keeps its latched
+       select, so its control logic (``control_logic_rw``,
+       ``control_logic_r``) holds the row's word line on with precharge off
+       until the port's next edge. After reset or scan shift a port could
+       park on whatever it sampled last, and a tied-low unused port on its
+       power-up state.
+     - The gates open while the unit is in reset, so every port samples a
+       deselected request before function and parks with its word lines
+       off, after shift too. Unused port 1 clocks are tied high, the
+       precharge phase. The held state itself was simulated at transistor
+       level (``tests/macro_hold``): the held and neighbouring cells keep
+       their data at every corner over 10 ms, and the hold draws leakage
+       only. See DR-44 for the one exposure it found.
+     - ``python3 tests/macro_hold/run.py``; the macro clock check
+       ``tests/power/port_clocks.sv`` in every bench run (edges in reset,
+       and only where expected)
+   * - DR-44
+     - high
+     - Found by the check of DR-43: with port 1 parked on row ``r`` after a
+       read, its discharged bitline loads the cell, and a port 0 write of
+       the opposite value into row ``r`` ends its 2 ns pulse with the new
+       high node at 0.49 V against a 0.66 V switching point at ss 100 C
+       (margin -0.088 V). The calibration FIFO writes the row of its last
+       read whenever it is nearly full.
+     - Port 1 also gets a deselected edge in every cycle in which port 0
+       writes the row (address bits 8:2) of port 1's last address, so its
+       word line drops at the edge at which the write starts. Port 1's gate
+       then opens in 51.4% of the cycles on ``u_cal0`` and ``u_cal1``
+       (41.5% before) and 64.2% on ``u_lag0`` and ``u_lag1`` (62.2%),
+       about 0.5 mW in all.
+     - ``tests/macro_hold`` design case ``overwrite_deselected`` (the
+       parked case stays in as the hazard that it shows), the macro clock
+       check in every bench run
+   * - DR-45
+     - medium
+     - The 98 mW estimate left 2 mW of margin on terms that were not
+       derived: the leaves that gated registers no longer load, the new
+       branches that toggle in every cycle, and the gates' own power.
+     - The estimate stands as an estimate. The release is judged on the
+       sign-off power run of its routed netlist with the workload's
+       activity, reported by group with the gates apart.
+     - sign-off ``power`` and ``scripts/power_groups.py`` in the closing
+       run (``runs/release_1_3.rst``)
+   * - DR-46
+     - medium
+     - The skew over both clocks had 25 ps of margin in the trial, and the
+       ``aclk`` root tolerance of 0.25 ns in the plan reversed release
+       1.2's 0.15 ns on a cause that the balancing rule does not support.
+     - The tolerance stays at release 1.2's 0.15 ns. The gates of
+       registers drive their registers directly, in groups of at most
+       24 registers within 150 um, like the macro gates (level 4 gates
+       gave long level 4 branches and 0.67 ns of skew on the final
+       sources, run ``lp_m1``).
+     - own clock report routed (``make lowpower-own-checks``), the runs
+       in ``runs/low_power.rst``
+   * - DR-47
+     - medium
+     - The hold of a macro gate's enable at ff rests on the clock-to-output
+       of a ``csb`` register whose clock may come early. The trial read
+       +0.196 ns, and the plan ruled out repair.
+     - Hold repair covers the gate enables like every endpoint, with the
+       flow's 0.15 ns margin. The worst enable hold of each corner is
+       reported from the sign-off timing.
+     - sign-off ``slack`` (gating hold at every corner),
+       ``scripts/gate_timing.py`` in the closing run
+   * - DR-48
+     - medium
+     - The macro model's booking check arms only after an edge with both
+       ports deselected, which a gated port 0 no longer sees, and an RTL
+       assertion on the request registers does not watch the edges that
+       reach the pins.
+     - With the gates open in reset (DR-43) every port sees deselected
+       edges in reset, so the model's check arms as in release 1.2 (the
+       broken booking case trips it). ``port_booking`` checks the requests
+       a cycle earlier on the free clock, and ``tests/power/port_clocks.sv``
+       checks in every bench run that each macro clock edge comes exactly
+       where its gate should pass one.
+     - ``make lowpower-bench``, ``make lowpower-assert-case`` (booking and
+       held-open gate cases)
+   * - DR-49
+     - medium
+     - ``test_mode`` opens every gate in capture as well as in shift, so a
+       stuck gate enable of a queue entry or wrapper register is not seen
+       by scan test.
+     - None. The modes are release 1.2's, where the register file's gates
+       had the same property. No ATPG is run in this project, so the
+       coverage loss is not measured.
+     - open, listed in the README
+   * - DR-50
+     - low
+     - A register gate clocked at level 4 came 0.8 to 1.2 ns before its
+       registers, not 0.4 to 0.7 ns, and its place was not stated.
+     - Register gates are direct (DR-46): each stands at the centroid of
+       its group and is a sink of level 6, about 0.45 ns before its
+       registers.
+     - ``scripts/gate_timing.py`` enable setup
+   * - DR-51
+     - low
+     - The read data gate's enable was ambiguous, and one reading captures
+       a cycle late.
+     - The specification names it: the read pipe's second stage
+       (``read0_pipe[1]``), the value that loads ``p0_rvalid``, so the
+       register loads at the edge that raises ``p0_rvalid``.
+     - ``make lowpower-trace``, whose broken case (a capture a cycle early)
+       is rejected by ``make lowpower-trace-case``
+   * - DR-52
+     - low
+     - Hold into the macros and the half-period path move with the launch
+       clock too, and the half-period path lost 0.384 ns in the trial.
+     - Reported with the clock arrivals from the closing run.
+     - ``scripts/gate_timing.py``, ``make worst-paths``
+   * - DR-53
+     - low
+     - Release 1.3 cannot be matched to release 1.2 register by register,
+       so its function needs a cycle-by-cycle comparison of the ports.
+     - The 12 bench runs on the sources of releases 1.2 and 1.3 give the
+       same CRC of every output port at every clock edge.
+     - ``make lowpower-trace`` and its broken case
+       ``make lowpower-trace-case``
+   * - DR-54
+     - low
+     - The twelve address gates save about 0.26 mW of register power and
+       may cost as much in gates and leaves.
+     - Kept. The sign-off power run reports the gates apart.
+     - ``scripts/power_groups.py`` in the closing run

@@ -25,6 +25,9 @@ Releases
    * - 1.2
      - ``make compact-layout``, ``build/compact/layout/final.odb``
      - as 1.1
+   * - 1.3
+     - ``make lowpower-layout``, ``build/lowpower/layout/final.odb``
+     - as 1.1
 
 Release 1.1 changes only the output of a defective pixel that has a
 flagged row neighbour. The calibration word, the pixel and lag streams,
@@ -40,6 +43,27 @@ of release 1.1 in a smaller outline, laid out anew: the die is
 moves from 1.1 to 1.2 takes new views and a new place for the block,
 because the outline, the pin positions, the number of supply straps and
 the insertion delays change. ``ID`` reads 0x49505001 in release 1.2 too.
+
+Release 1.3 is release 1.2 with the macro clocks and the clocks of the
+queue and wrapper registers gated. Its function at the ports is that of
+release 1.2 cycle by cycle in every bench run, and its outline, pins,
+supply straps, register map, latency, port budgets and modes are release
+1.2's. A chip that moves from 1.2 to 1.3 takes new views. What differs:
+
+- the power on the workload (``runs/release_1_3.rst``), which the chip's
+  supply budget and IR analysis take from the new figure;
+- the clock arrivals at the pins (``ipp_<corner>_clocks.csv``) and the
+  insertion delay, since 259 clock gates, twins included, stand in the
+  ``clk`` tree in place of taps and leaves;
+- in scan shift every gate is open, as the register file's were, so the
+  shift power is about release 1.2's, not the workload's;
+- after ``rst_n`` every macro port has sampled deselected requests, and
+  between accesses a port's clock stays low with the row of its last access
+  selected inside the macro, which the macro holds without loss (the
+  transistor-level check in ``tests/macro_hold``). The chip must not stop
+  ``clk`` during ``rst_n`` for less than its 4 cycles, as before.
+
+``ID`` reads 0x49505001 in release 1.3 too.
 
 Clocks
 ------

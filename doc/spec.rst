@@ -930,6 +930,345 @@ distance: the longest placed wire along the pixel path is bounded by the
 band's width between two registers, and the placed timing at the slow
 corner is judged before routing (within 5% of the 12.5 ns period).
 
+Low-power derivative (release 1.3)
+----------------------------------
+
+Release 1.3 is release 1.2 with the macro clocks gated. Function, ports,
+register map, pixel latency, clocks, modes, port budgets, outline, macro
+rows, pin places, power grid and the grade are those of release 1.2. The
+power on the workload must be 100 mW or less (release 1.2: 128.0 mW), with
+the same workload run and activity annotation.
+
+The change is a patch of its own, ``lowpower/rtl.patch``, which ``make
+lowpower-src`` applies over a copy of the ECO's patched sources in
+``build/lowpower/src``. The bench is the ECO's bench, unchanged. The
+layout takes ``flow/low_power.tcl`` after ``flow/compact.tcl``, so the
+settings of releases 1.0 to 1.2 keep their values. The outline is release
+1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+   * - die
+     - 3010.70 x 1504.16 um
+   * - core
+     - 2990.46 x 1482.40 um, from (10.12, 10.88)
+   * - starting utilization
+     - 57.95% (release 1.2: 58.15%), since the gated registers lose their
+       enable multiplexers
+
+Measurement of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power by group on the workload, from the sign-off power run on release
+1.2's routed netlist (run ``lp_base_power``, ``scripts/power_groups.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - macros: clock pins (Liberty view)
+     - 8
+     - 35.53
+   * - macros: the limits' fixed 6.0 mW a macro
+     -
+     - 48.00
+   * - clock tree (drivers and delay buffers of both trees)
+     - 568
+     - 11.59
+   * - clock gates (the register file's 27)
+     - 27
+     - 0.03
+   * - registers
+     - 5,402
+     - 18.20
+   * - other logic
+     -
+     - 14.70
+   * - total
+     -
+     - 128.04
+
+The macro's timing view books 13.81 pJ on each edge of ``clk0`` and
+``clk1``, whatever ``csb`` and ``web`` are, so each clock pin that toggles
+in every cycle costs 2.21 mW at 80 MHz, and the 16 pins 35.35 mW. The
+limits add 6.0 mW for each macro (48 mW), which no gating changes. Reaching
+100 mW needs 28.0 mW less.
+
+Busy share of each port on the workload (cycles in which the macro samples
+a selected request, 29,639 cycles; ``make lowpower-busy``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port 0
+     - port 1
+     - clock pin power, release 1.2 (mW)
+     - expected, gated (mW)
+     - expected saving (mW)
+   * - ``u_cal0``, ``u_cal1``
+     - 41.5%
+     - 41.5%
+     - 4.42 each
+     - 1.83 each
+     - 2.59 each
+   * - ``u_lag0``, ``u_lag1``
+     - 41.5%
+     - 62.2%
+     - 4.42 each
+     - 2.29 each
+     - 2.13 each
+   * - ``u_dly0``, ``u_dly1``
+     - 41.5%
+     - unused
+     - 4.42 each
+     - 0.92 each
+     - 3.50 each
+   * - ``u_act0``
+     - 41.5%
+     - unused
+     - 4.42
+     - 0.92
+     - 3.50
+   * - ``u_act1``
+     - 36.3%
+     - unused
+     - 4.42
+     - 0.80
+     - 3.62
+   * - total
+     -
+     -
+     - 35.35
+     - 11.79
+     - 23.56
+
+Port 0 of every macro is busy in 41.5% of the cycles (36.3% for
+``u_act1``, which is written only from the second row), because every
+word that a pixel needs takes a write and a read, two pixels or four share
+a word, and 82.9% of the workload's cycles carry a pixel. Port 1 of the lag
+macros serves three reads for each write. The gated macros alone are
+expected at 128.04 - 23.56 = 104.5 mW, so the plan gates registers too.
+
+Registers that load in a minority of cycles and hold otherwise, with the
+share of cycles in which their gate is open (``make lowpower-busy`` counts
+every gate's enable) and the part of their release 1.2 power that those
+closed cycles carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - gate open
+     - release 1.2 (mW)
+     - expected saving (mW)
+   * - prefetch and stream queue entries (``fill_buffer``, ``network_queue``,
+       ``update_queue``, ``drain_queue`` of ``ipp_lag``, ``queue`` of
+       ``ipp_row_delay`` and ``ipp_cal_fifo``, ``middle_queue`` and
+       ``top_queue`` of ``ipp_window``), one gate an entry
+     - 1,216
+     - 5.2% to 20.7% an entry
+     - 4.04
+     - 3.69
+   * - write data ``din0`` of the wrappers
+     - 256
+     - 18.1% to 41.5%
+     - 1.04
+     - 0.70
+   * - address and write flag ``addr0``, ``web0``, and ``addr1``
+     - 116
+     - 36.3% to 62.2%
+     - 0.45
+     - 0.26
+   * - read data ``p0_rdata``, ``p1_rdata``
+     - 256 in use
+     - 0% to 62.2%
+     - 0.98
+     - 0.61
+   * - total
+     - 1,844
+     -
+     - 6.51
+     - 5.25
+
+The saving counts only the registers' own power in closed cycles. The
+leaves and taps of free registers (about 1.6 uW a register, 7.2 mW for the
+leaves and taps of 4,421 ``clk`` registers) fall away for registers behind
+gates, and each gate costs about 2 uW closed. The plan therefore expects
+about 128.0 - 23.6 - 5.3 - 1.5 (leaves) + 0.5 (gates) = 98 mW, 2 mW under
+the goal, with about 2 mW of uncertainty in the leaf and gate terms. The
+port 1 rule of the next section adds about 0.5 mW. The release is judged
+by sign-off's power run on its routed netlist. The other logic (14.7 mW) and the pipeline registers that load
+with every pixel (the layer 1 pair sums load in 82.9% of the cycles) are
+left as they are.
+
+Wrappers and gates
+~~~~~~~~~~~~~~~~~~
+
+Every gate is ``ipp_clock_gate`` (``sdlclkp_4``, a latch open while the
+clock is low and an AND), as in the register file, with its test enable on
+``scan_en | test_mode``.
+
+- Macro port clocks. Each used port has a gate of its own, enabled by the
+  port's request register: ``!csb0`` (``!csb1``). ``csb`` is loaded in every
+  cycle from the unit's request, so the macro sees a rising edge exactly in
+  the cycles in which it samples a selected request. The gate's output stays
+  high until the clock's falling edge, so the macro still sees the falling
+  edge after which it gives read data.
+- Parking. A port's control logic latches its select at the rising edge and
+  holds the selected row's word line on while the clock is low, with
+  precharge off, so a port whose clock stops after an access stays in its
+  access phase until its next edge. The held cells keep their data
+  (``tests/macro_hold``). Three rules keep the parked state safe:
+
+  - every gate is also open while the unit is in reset, so each port
+    samples deselected requests in reset and parks with its word lines off,
+    after scan shift too;
+  - port 1 also gets an edge, deselected, in every cycle in which port 0
+    writes the row (address bits 8:2) of port 1's last address, because a
+    port 1 word line held on that row leaves port 0's write no margin at
+    the slow corner (-0.088 V in ``tests/macro_hold``);
+  - unused port 1 clocks are tied high, the precharge phase, in which no
+    word line is enabled.
+- Unused ports. Port 1 of ``u_dly0``, ``u_dly1``, ``u_act0`` and
+  ``u_act1`` has ``clk1`` tied high with ``csb1`` high and ``addr1`` zero. No
+  tree reaches these four pins; the clock report lists them as tied off.
+- Request registers. ``csb0`` and ``csb1`` stay on the free clock.
+  ``web0`` and ``addr0`` load only with a port 0 request, ``din0`` only
+  with a write, and ``addr1`` only with a port 1 request. In other cycles
+  they hold, where release 1.2 loaded values that the deselected macro did
+  not sample.
+- Read data registers. ``p0_rdata`` (``p1_rdata``) loads at the edge that
+  raises ``p0_rvalid`` (``p1_rvalid``): its gate is enabled by the read
+  pipe's second stage (``read0_pipe[1]``), which ``p0_rvalid`` loads. In
+  release 1.2 it loaded the macro's output in every cycle. The macro's
+  output changes only after the falling edge of a sampled read, and the
+  register loads on the edge after it, so at every cycle with ``rvalid``
+  high both hold the same word; in other cycles the register holds the last
+  valid word, where release 1.2 held the same word too unless the port had
+  been written in between, and every unit reads the data only with
+  ``rvalid``. The read data of ``u_cal0``, ``u_cal1``, ``u_lag0`` and
+  ``u_lag1`` port 0 is never read, so those gates stay closed.
+- Queue entries. Each entry of the eight prefetch and stream queues is a
+  register of its own behind a gate enabled by a write to that entry
+  (the queue's write condition and its tail pointer); the array that the
+  queue reads is made of those registers, so reads are unchanged.
+- Scan shift. ``test_mode`` and ``scan_en`` open every gate, so in shift
+  every register shifts and every macro is clocked in every cycle, as in
+  release 1.2. The request registers shift chain data, so a macro may be
+  written at any address during shift. That is acceptable as before: no
+  macro content is defined after test, and function starts from a reset,
+  after which every stream refills its FIFO or ring from ``sof`` before a
+  word is read.
+- Reset and the first cycle. No register gains or loses a reset. During
+  ``rst_n`` the units hold every request and queue write low, so each
+  ``csb`` register loads 1 on the first edge in reset, the read pipes are
+  empty after two, and the macro gates pass every edge, so each port
+  samples a deselected request from the second edge on. ``rst_n``'s 4
+  cycles cover all three. In the first cycle after release a request loads
+  ``csb`` low and, through the open request gate, its address; the macro
+  gate then passes the next edge, so the macro samples the request in the
+  same cycle as in release 1.2. Function at the ports is compared with
+  release 1.2 cycle by cycle in every bench run (``make lowpower-trace``).
+- Assertions. The macro model checks the booking rule (no write on port 0
+  and read on port 1 of one address in a cycle) on its port 0 clock, once an
+  edge with both ports deselected has armed it, which the open gates in
+  reset give. ``port_booking`` in ``ipp_sram`` checks the same rule on the
+  requests a cycle earlier on the free clock, and
+  ``tests/power/port_clocks.sv``, bound into every wrapper in the bench
+  runs, checks that each macro clock edge comes exactly where its gate
+  should pass one. Review finding R5-1 adds ``fill_pointers``,
+  ``update_pointers`` (``ipp_lag``) and ``queue_pointers``
+  (``ipp_row_delay``): each queue pointer stays inside its array, and the
+  fill buffer's head stays even, since it reads a pair. ``make
+  lowpower-assert-case`` shows each of them and the clock check firing on
+  sources broken for it.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner with a 0.25 ns input slew a ``sdlclkp_4`` takes 0.42 ns
+from ``CLK`` to ``GCLK`` at 0.02 pF and 0.49 ns at 0.04 pF, with an output
+slew of 0.14 and 0.22 ns. A tap and a leaf ``clkinv_16`` take 0.14 to
+0.3 ns each with their wires, so a gate stands in the tree for two
+inverter levels (``clock_direct_gates``):
+
+- Every gate of ``clk`` is a sink of a level 6 driver and drives its sinks
+  itself from their centroid, in place of the tap and leaf that they had.
+  In an inverter tree its sinks keep the clock's polarity.
+- A macro gate drives its one pin. A gate of registers drives at most 12
+  registers within 100 um (half perimeter), and twins of the gate on the
+  same enable take the rest of its registers. The bound keeps the slew at
+  the register pins within 150 ps at the typical corner, which sign-off
+  requires: 24 registers within 150 um gave 218 ps (run ``lp_m3``).
+- A gate with a light load is faster than a tap and a leaf, so one that
+  comes more than 0.25 ns ahead of the leaves' target on estimated wires
+  gets one ``clkbuf_16`` in front of its clock pin.
+- ``aclk`` is lengthened at its root as in release 1.2, up to a lead of
+  0.15 ns over ``clk`` on estimated wires. Each buffer there moves it by
+  0.2 ns, so the skew over both clocks depends on where the steps fall.
+  Gates of registers that join level 4 and drive a tap and leaves of their
+  own (standing for levels 5 and 6) gave long level 4 branches and a skew
+  of 0.67 ns on the final sources (run ``lp_m1``); the trials are in
+  ``runs/low_power.rst``.
+
+Budgets of the paths that the gates move, at the slow and fast corners
+under the derates (release 1.2 from run ``lp_base_slack``; the plan's
+figures are bounds that a layout must meet, and the release layout's are
+from its sign-off timing, run ``lp_n3``, by ``scripts/gate_timing.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.2, ss / ff (ns)
+     - plan
+     - release layout, ss / ff (ns)
+   * - hold into the macro inputs from the request registers (release 1.2's
+       worst: ``u_cal_fifo.u_cal1`` ``addr0[6]``, data 0.752 ns against a
+       clock skew of +0.532 ns at ss)
+     - +0.468 / +0.149
+     - the macro pins stay within the registers' arrival window, and the
+       request registers sit behind gates of the same kind, so hold moves by
+       the difference of the two arrivals; the flow's hold repair (margin
+       0.15 ns) keeps it positive
+     - +0.435 / +0.136
+   * - setup of the half-period path from the macro's read data after the
+       falling edge into the capture registers (typical-only view under
+       the slow derate)
+     - +4.278 / +5.061
+     - a later macro pin or an earlier capture clock costs this path the
+       difference; 4.2 ns of slack cover it
+     - +3.820 / +4.854
+   * - setup of a gate's enable (``csb`` register and an inverter, or the
+       core reset, for a macro gate, the unit's request or queue write for a
+       register gate), required before the gate's clock, which comes about
+       0.45 ns before the registers'
+     - +4.994 / +9.496 (register file gates)
+     - 2 ns or more
+     - +2.761 / +8.910
+   * - hold of a gate's enable (the latch closes at the gate's rising
+       edge, the enable changes after a register's clock-to-output behind
+       a later clock)
+     - +3.114 / +1.015 (register file gates)
+     - positive, with the flow's hold repair as for every endpoint
+     - +1.029 / +0.280
+   * - skew over the sinks of both clocks, macro pins behind their gates
+       included, routed at ss (own clock report)
+     - 0.545
+     - 0.6 at most
+     - 0.576
+   * - latest arrival (insertion delay)
+     - 3.141
+     - 3.5 at most
+     - 3.201
+
 Unit interfaces
 ---------------
 

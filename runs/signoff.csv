@@ -41,3 +41,17 @@ ipp_eco1,setup_slack_ns,0.48072
 ipp_eco1,synth_cells,29568
 ipp_eco1,timed_endpoints,23896
 ipp_eco1,wire_length_um,2.13574e+06
+ipp_low_power,bench_throughput_mpix_s,80
+ipp_low_power,cell_area_um2,404338
+ipp_low_power,core_area_um2,4.43306e+06
+ipp_low_power,die_area_um2,4.52857e+06
+ipp_low_power,excepted_endpoints,16
+ipp_low_power,exceptions,6
+ipp_low_power,hold_slack_ns,0.128923
+ipp_low_power,max_delays_ns,12.5
+ipp_low_power,period_ns,12.5
+ipp_low_power,power_mw,99.609
+ipp_low_power,setup_slack_ns,0.474062
+ipp_low_power,synth_cells,28370
+ipp_low_power,timed_endpoints,24422
+ipp_low_power,wire_length_um,2.07744e+06
