@@ -1221,7 +1221,8 @@ inverter levels (``clock_direct_gates``):
 Budgets of the paths that the gates move, at the slow and fast corners
 under the derates (release 1.2 from run ``lp_base_slack``; the plan's
 figures are bounds that a layout must meet, and the release layout's are
-from its sign-off timing, run ``lp_n3``, by ``scripts/gate_timing.py``):
+from the sign-off timing of the closing run ``release_1_3``, by
+``scripts/gate_timing.py``):
 
 .. list-table::
    :header-rows: 1
@@ -1238,36 +1239,36 @@ from its sign-off timing, run ``lp_n3``, by ``scripts/gate_timing.py``):
        request registers sit behind gates of the same kind, so hold moves by
        the difference of the two arrivals; the flow's hold repair (margin
        0.15 ns) keeps it positive
-     - +0.435 / +0.136
+     - +0.436 / +0.137
    * - setup of the half-period path from the macro's read data after the
        falling edge into the capture registers (typical-only view under
        the slow derate)
      - +4.278 / +5.061
      - a later macro pin or an earlier capture clock costs this path the
        difference; 4.2 ns of slack cover it
-     - +3.820 / +4.854
+     - +3.823 / +4.855
    * - setup of a gate's enable (``csb`` register and an inverter, or the
        core reset, for a macro gate, the unit's request or queue write for a
        register gate), required before the gate's clock, which comes about
        0.45 ns before the registers'
      - +4.994 / +9.496 (register file gates)
      - 2 ns or more
-     - +2.761 / +8.910
+     - +2.762 / +8.911
    * - hold of a gate's enable (the latch closes at the gate's rising
        edge, the enable changes after a register's clock-to-output behind
        a later clock)
      - +3.114 / +1.015 (register file gates)
      - positive, with the flow's hold repair as for every endpoint
-     - +1.029 / +0.280
+     - +1.032 / +0.281
    * - skew over the sinks of both clocks, macro pins behind their gates
        included, routed at ss (own clock report)
      - 0.545
      - 0.6 at most
-     - 0.576
+     - 0.578
    * - latest arrival (insertion delay)
      - 3.141
      - 3.5 at most
-     - 3.201
+     - 3.203
 
 Unit interfaces
 ---------------

@@ -182,3 +182,32 @@ is within 0.15 ns of ``clk``'s on estimated wires, so a small change of the
 run has 0.024 ns of margin. A finer step at the ``aclk`` root, which
 needs a cell faster than ``clkbuf_16`` with the same input load, was not
 tried.
+
+Trunk spacing
+-------------
+
+The full sign-off of ``lp_n3`` passed every check of the command but
+``record``, which had no figures yet, and the project's trunk report
+failed six trunk nets:
+
+.. code-block:: text
+
+   ctree_aclk_1_0_clock         ... gap 0.60 (longest off-trunk 0.34) FAIL met3 spacing 0.60 um to VGND
+   ctree_clk_4_1_27_clock       ... gap 0.47 (longest off-trunk 0.99) FAIL met3 spacing 0.47 um to ctree_clk_5_3_clock
+   ctree_clk_5_3_clock          ... gap 0.47 (longest off-trunk 1.05) FAIL met3 spacing 0.47 um to ctree_clk_4_1_27_clock
+   ctree_aclk_gate13_3_0_clock  ... gap 0.60 (longest off-trunk 0.17) FAIL met3 spacing 0.60 um to VGND
+   ctree_clk_6_3_clock          ... gap 0.51 (longest off-trunk 0.17) FAIL met3 spacing 0.51 um to ctree_clk_7_7_clock
+   ctree_clk_7_7_clock          ... gap 0.51 (longest off-trunk 0.17) FAIL met3 spacing 0.51 um to ctree_clk_6_3_clock
+
+Two pairs are the input and output trunks of one driver (``ctree_clk_5_3``
+and ``ctree_clk_7_7``), which run side by side on met3 as they leave it.
+The two ``aclk`` trunks pass a grid via pad at just under 0.60 um.
+
+Run ``lp_q1`` took up the six nets in the ECO stage and routed them again
+(``eco_reroute_nets``); the router drew the same shapes and a seventh net
+failed. Run ``lp_q2`` also mirrored the two drivers in place
+(``eco_flip_cells``), so that their pins reach the trunk layers from the
+other side: every trunk then keeps its spacing (trunk report PASS), the
+router and the antenna check report nothing, and setup and hold moved by
+less than 1 ps. The release takes ``lp_q2``'s settings; its final DEF
+(SHA-256 ed5b87f3) is the one that the closing run rebuilds.

@@ -28,3 +28,12 @@ compact_step_025,2026-12-23,final,0.302,0.00,0.134,0,0,
 compact_eco_slew,2026-12-23,final,0.302,0.00,0.134,0,0,
 release_1_2_a,2026-12-23,signoff,0.511,0.00,0.127,0,0,402754
 release_1_2,2026-12-23,signoff,0.512,0.00,0.127,0,0,402773
+lp_gate1,2026-12-23,signoff,0.358,0.00,0.109,,,
+lp_c,2026-12-23,signoff,0.618,0.00,0.123,,,
+lp_d,2026-12-23,signoff,0.318,0.00,0.110,,,
+lp_e,2026-12-23,signoff,0.503,0.00,0.123,,,
+lp_g,2026-12-23,signoff,0.443,0.00,0.117,,,
+lp_m3,2026-12-24,signoff,0.472,0.00,0.125,,,
+lp_n3,2026-12-24,signoff,0.474,0.00,0.130,0,0,404335
+lp_q2,2026-12-24,signoff,0.474,0.00,0.129,0,0,404338
+release_1_3,2026-12-24,signoff,0.474,0.00,0.129,0,0,404338

@@ -8,76 +8,107 @@ small INT8 network (a 3x3 layer over the pixel and the lag state with five
 channels, then a 1x1 layer into two residuals) and subtracts the rescaled
 residuals from the corrected pixel. It is built on sky130hd at 80 MHz with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, for the 15-year long-life
-sign-off grade.
+sign-off grade. The newest release, 1.3, gates the macro clocks and draws
+99.6 mW on the workload, against 128.0 mW in release 1.2.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2, run `release_1_2` at
-commit f3284ef, made by `make doc-picture LAYOUT_DIR=build/compact/layout`.
-The picture of release 1.1 is kept in
-[runs/release_1_1/layout.png](runs/release_1_1/layout.png).
+The picture is the routed layout of release 1.3, run `release_1_3` at
+commit ff27eed, made by `make doc-picture LAYOUT_DIR=build/lowpower/layout`.
+The pictures of releases 1.1 and 1.2 are kept in
+[runs/release_1_1/layout.png](runs/release_1_1/layout.png) and
+[runs/release_1_2/layout.png](runs/release_1_2/layout.png).
 
 ## Targets and results
 
-Release 1.2 is the function of release 1.1 laid out anew in a smaller
-outline, and release 1.1 is ECO 1 on the routed database of release 1.0.
-The figures of all three come from the closing run `release_1_2`:
-`make signoff THREADS=8` from a clean checkout of commit f3284ef, which
-rebuilds and signs off release 1.0, then builds and signs off the ECO, then
-lays out and signs off the derivative (see
-[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.0's figures are in
-[runs/release_1_0.rst](runs/release_1_0.rst); they are the same in this
-run.
+Release 1.3 is release 1.2 with its macro clocks and the clocks of its
+queue and wrapper registers gated. Release 1.2 is the function of release
+1.1 laid out anew in a smaller outline, and release 1.1 is ECO 1 on the
+routed database of release 1.0. The figures of releases 1.2 and 1.3 come
+from the closing run `release_1_3`: `make signoff THREADS=8` from a clean
+checkout of commit ff27eed, which rebuilds and signs off releases 1.0, 1.1,
+1.2 and 1.3 in turn (see [runs/release_1_3.rst](runs/release_1_3.rst)).
+Release 1.1's figures are from the closing run `release_1_2`
+([runs/release_1_2.rst](runs/release_1_2.rst)), and release 1.0's are in
+[runs/release_1_0.rst](runs/release_1_0.rst); the final DEFs of all three
+rebuild unchanged in `release_1_3`.
 
-| target | limit | release 1.1 | release 1.2 | source |
-| --- | --- | --- | --- | --- |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.481 ns | +0.512 ns | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | +0.468 ns and +0.127 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | setup +12.1 ns, hold +0.127 ns | sign-off `slack` |
-| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
-| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.1 (same RTL) | bench run `gaps` |
-| cells as placed | about 38,000 | 39,464 | 39,449 | sign-off `placement` |
-| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2: at most 4,545,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um) | 4,528,575 um2 (3010.70 x 1504.16 um) | sign-off `placement` |
-| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 46.04% | 58.15% | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.520 ns routed | 0.545 ns routed | own clock report |
-| clock insertion delay | 3.5 ns | 3.186 ns routed | 3.141 ns routed | own clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns | met; worst clock pin 0.392 ns | sign-off `electrical`, clock report |
-| static IR drop per rail | 3% | 0.05% | 0.05% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 243 trunk nets fail | 0 of 262 trunk nets fail | own trunk report |
-| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | own aging report |
-| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | as 1.1 | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, and 5 of 5 mutations of the new rule | 28 of 30, 20 of 20 | sign-off `mutants`, `faults` |
-| ECO: cells added, removed, moved, resized | 200, 112, 0, 0 at most (plan) | 189, 112, 0, 0 | not an ECO | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | 450 at most (plan) | 398 | not an ECO | sign-off `frozen`, `goals` |
+| target | limit | release 1.1 | release 1.2 | release 1.3 | source |
+| --- | --- | --- | --- | --- | --- |
+| power on the workload | 1.3: at most 100 mW | 127.9 mW | 128.0 mW | 99.6 mW | sign-off `power`, `goals` |
+| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.481 ns | +0.512 ns | +0.474 ns | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | sign-off `slack` |
+| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
+| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.1 (same RTL) | as 1.2, every output port the same cycle by cycle | bench run `gaps`, `make lowpower-trace` |
+| cells as placed | about 38,000 | 39,464 | 39,449 | 38,354 | sign-off `placement` |
+| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 and 1.3: at most 4,545,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um) | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | sign-off `placement` |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 46.04% | 58.15% | 57.95% (outline of 1.2) | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.520 ns routed | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | own clock report |
+| clock insertion delay | 3.5 ns | 3.186 ns routed | 3.141 ns routed | 3.203 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | sign-off `electrical`, clock report |
+| static IR drop per rail | 3% | 0.05% | 0.05% | 0.04% | sign-off `ir` |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 243 trunk nets fail | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | own trunk report |
+| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
+| DRC and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | as 1.1 | 99.5% and 98.2% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, and 5 of 5 mutations of the new rule | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants`, `faults` |
+| ECO: cells added, removed, moved, resized | 200, 112, 0, 0 at most (plan) | 189, 112, 0, 0 | not an ECO | not an ECO | sign-off `frozen`, `goals` |
+| ECO: nets rerouted | 450 at most (plan) | 398 | not an ECO | not an ECO | sign-off `frozen`, `goals` |
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off at the long-life grade. In the
-closing run the sign-off command gives SIGNOFF PASS for all three
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off at the long-life grade. In
+the closing run the sign-off command gives SIGNOFF PASS for all four
 configurations: `signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml`
 (release 1.1, with its `[frozen]` table against the release database, its
-goals and its five mutations of the new rule) and
-`signoff/ipp_compact.toml` (release 1.2, with the outline goal of
-`signoff/ipp_compact.limits.toml`):
+goals and its five mutations of the new rule), `signoff/ipp_compact.toml`
+(release 1.2, with the outline goal of `signoff/ipp_compact.limits.toml`)
+and `signoff/ipp_low_power.toml` (release 1.3, with the outline and power
+goals of `signoff/ipp_low_power.limits.toml`):
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS ipp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the project's own passes on the three layouts: scan shift
+Every check of the project's own passes on the four layouts: scan shift
 through every chain, the four-state and random-start reset checks (on the
-patched RTL for 1.1 and 1.2), the clock report from extraction, the trunk
-and aging reports, the floorplan check of releases 1.0 and 1.2, each held
-to its own outline, and, with release 1.0, each check against its broken
-case. Nothing stands open, so there is no `signoff/pending`.
+patched RTL for 1.1 and 1.2, on the power-patched RTL for 1.3), the clock
+report from extraction, the trunk and aging reports, the floorplan check of
+releases 1.0, 1.2 and 1.3, each held to its own outline, and, with release
+1.0, each check against its broken case. Release 1.3 adds its bench runs
+with the macro clock check, its assertions on broken sources, the
+cycle-by-cycle comparison of its ports with release 1.2 and its broken
+case, and the transistor-level check of a parked macro port. Nothing stands
+open, so there is no `signoff/pending`.
 
-Release 1.0's and ECO 1's final DEFs rebuild with the same SHA-256 after
-the derivative's flow changes as before them (78b1c2cc and ed86b1c0;
-[runs/release_1_2.rst](runs/release_1_2.rst)).
+The final DEFs of releases 1.0, 1.1 and 1.2 rebuild with the same SHA-256
+after release 1.3's flow changes as before them (78b1c2cc, ed86b1c0 and
+18630bea; [runs/release_1_3.rst](runs/release_1_3.rst)).
 
 Known weaknesses, none of them a missed target:
 
+- release 1.3's skew over both clocks, 0.578 ns at ss, is 0.022 ns under
+  its limit, and its power on the workload, 99.61 mW, 0.39 mW under its
+  goal; the `aclk` root is lengthened in steps of about 0.2 ns, and the
+  trial layouts of the final sources spread from 0.51 to 0.70 ns of skew
+  ([runs/low_power.rst](runs/low_power.rst));
+- release 1.3's ECO stage mirrors two `clk` trunk drivers and routes six
+  trunk nets again by name (`flow/low_power.tcl`), as the trunk report
+  found them on this layout; a change of the sources or settings needs the
+  report read again and the list renewed;
+- between accesses a release 1.3 macro port keeps its last row selected
+  inside the macro; the transistor-level check that shows the cells keep
+  their data (`tests/macro_hold`) is a reduced deck with ideal control
+  timing, and the macro clock check of the bench ran on the RTL only, not
+  on the netlist;
+- in release 1.3 `test_mode` opens every clock gate in capture as well as
+  in shift, so a stuck enable of a queue or wrapper gate is not seen by
+  scan test; no ATPG is run (DR-49);
+- release 1.3's plan and expected savings were written after its trial
+  patches had been measured, and its review then changed the design
+  (design review, Release 1.3 review);
 - release 1.2's skew over both clocks, 0.545 ns at ss, is within 0.055 ns
   of its limit; the earliest sink is a south macro's port 1 clock pin,
   which the RTL ties to the clock although port 1 of the south macros is
@@ -114,7 +145,47 @@ Known weaknesses, none of them a missed target:
 The RTL was frozen at commit 3de6106 with `C1` = 5, and the outline with
 it (die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um, from 301,334 um2
 of standard cells after synthesis). Release 1.0's RTL is locked; releases
-1.1 and 1.2 change it only by the patch in `eco/`.
+1.1 and 1.2 change it only by the patch in `eco/`, and release 1.3 by
+`lowpower/rtl.patch` on top of it.
+
+## Release 1.3
+
+Release 1.3 is a power recovery: release 1.2 with its macro clocks and the
+clocks of its queue and wrapper registers gated, in release 1.2's outline,
+pins and grid, with the same function at the ports cycle by cycle, the
+same register map, latency, modes, port budgets and grade. On the workload
+it draws 99.61 mW against 128.04 mW
+([doc/spec.rst](doc/spec.rst), Low-power derivative):
+
+- each used macro port has a clock gate enabled by its request register,
+  so the macro sees an edge only in the cycles in which it samples a
+  selected request; port 1 of the four south macros, which is unused, has
+  its clock tied high;
+- a port parks with its last row selected inside the macro; the gates open
+  in reset, and port 1 gets a deselected edge when port 0 writes the row
+  on which port 1 parked, because a transistor-level check of the macro
+  (`tests/macro_hold`) found that write without margin at ss 100 C;
+- the request, write data and read data registers of each wrapper, and
+  each entry of the eight prefetch and stream queues, load behind clock
+  gates of their own (1,844 bits);
+- the source change is `lowpower/rtl.patch` over the ECO's sources
+  ([lowpower/README.rst](lowpower/README.rst)), with the assertions of
+  review finding R5-1; the bench is the ECO's, unchanged, with checkers
+  bound in for the macro clock edges and a cycle-by-cycle comparison of the
+  output ports with release 1.2;
+- the layout's settings are in `flow/low_power.tcl`, read after
+  `flow/compact.tcl`: every gate of `clk` drives its sinks directly in place
+  of a tap and a leaf, at most 12 registers within 100 um a gate; the trial
+  runs that set this are in [runs/low_power.rst](runs/low_power.rst);
+- its plan was reviewed (R5-1 and DR-43 to DR-54 in
+  [doc/design_review.rst](doc/design_review.rst)); three findings changed
+  the design;
+- `make lowpower-views` and `make lowpower-check-views` write and check its
+  views under `build/lowpower/views`, and its grade reports are kept in
+  [runs/release_1_3/](runs/release_1_3/).
+
+A chip that moves from 1.2 to 1.3 takes new views; the pins and outline
+stay ([doc/integration.rst](doc/integration.rst), Releases).
 
 ## Release 1.2
 
@@ -180,8 +251,9 @@ scripted stages `flow/eco1_patch.tcl` and `flow/eco1_repair.tcl`:
 Release 1.0 is the run `release_1_0` (commit 0faf44a, SIGNOFF PASS), and
 `make signoff` rebuilds it as it was. Its views are built by `make views`
 from the routed database into `build/views`, and `make check-views`
-compares them with the specification. Releases 1.1 and 1.2 have the same
-views under `build/eco1/views` and `build/compact/views`:
+compares them with the specification. Releases 1.1, 1.2 and 1.3 have the
+same views under `build/eco1/views`, `build/compact/views` and
+`build/lowpower/views`:
 
 | view | files |
 | --- | --- |
@@ -193,7 +265,7 @@ views under `build/eco1/views` and `build/compact/views`:
 | timing models | `ipp_ss_100C_1v60.lib` (setup and hold), `ipp_ff_n40C_1v95.lib` (hold), `ipp_tt_025C_1v80.lib` (reference), with the grade's derates and the block's insertion delay on the clock pins |
 | clock arrivals | `ipp_<corner>_clocks.csv` |
 | pin order | `ipp_pins.csv` |
-| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run); those of each release are kept in [runs/release_1_0/](runs/release_1_0/), [runs/release_1_1/](runs/release_1_1/) and [runs/release_1_2/](runs/release_1_2/) |
+| grade reports | `ipp_trunks.rpt` (clock trunks), `ipp_aging.rpt` (aging derate in every timing run); those of each release are kept in [runs/release_1_0/](runs/release_1_0/), [runs/release_1_1/](runs/release_1_1/), [runs/release_1_2/](runs/release_1_2/) and [runs/release_1_3/](runs/release_1_3/) |
 
 [doc/integration.rst](doc/integration.rst) says what the chip must provide
 and may rely on: clock ports, offset and insertion delay, resets, stall
@@ -211,16 +283,21 @@ content of its inputs changes.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, and the same layout, equivalence and early run for the derivative |
+| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, and for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`) and for the derivative (`make compact-signoff`) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`) and the low-power release (`make lowpower-signoff`) |
 | `make eco-src`, `make eco-bench` | the patched sources, and the new cases run on the release RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-plan`, `make eco-layout`, `make eco-gds` | the ECO's netlist patch from the patched synthesis, its layout stages on the release database, its GDS |
 | `make eco-views`, `make eco-check-views` | the views of release 1.1 and their comparison with the specification |
 | `make compact-place`, `make compact-layout`, `make compact-gds` | release 1.2: the ECO's synthesis laid out with `flow/compact.tcl` over the release's settings, through placement, to the final database, to GDS, under `build/compact` |
 | `make compact-own-checks`, `make compact-views`, `make compact-check-views` | release 1.2's own checks, its views, and their comparison with the specification's derivative section |
 | `make compact-ci-place`, `make compact-equiv` | the derivative through global placement and stitching with its floorplan check, and the equivalence of that netlist with the patched RTL |
+| `make lowpower-src`, `make lowpower-synth` | release 1.3: the power patch over the ECO's sources under `build/lowpower/src`, and its synthesis |
+| `make lowpower-layout`, `make lowpower-gds`, `make lowpower-signoff` | release 1.3 laid out with `flow/low_power.tcl` after `flow/compact.tcl`, to the final database, to GDS, and signed off with its own checks |
+| `make lowpower-bench`, `make lowpower-assert-case`, `make lowpower-trace`, `make lowpower-trace-case`, `make lowpower-busy`, `make lowpower-macro-hold` | release 1.3's bench runs with the macro clock check, its assertions on broken sources, the port comparison with release 1.2 and its broken case, the busy shares and gate duties, and the macro's parked state at transistor level |
+| `make lowpower-own-checks`, `make lowpower-views`, `make lowpower-check-views` | release 1.3's own checks, its views, and their comparison with the specification's low-power section |
+| `make lowpower-ci-place`, `make lowpower-equiv` | release 1.3 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its patched RTL |
 | `make worst-paths` | the worst setup and hold path of each mode and corner of the last sign-off run |
 | `make views` | after `make signoff`: the hand-off views and both grade reports under `build/views` |
 | `make check-views` | the views read back and compared with the specification, after the comparison's own fault case |
@@ -234,7 +311,7 @@ The test command is `make ci`.
 
 | document | content |
 | --- | --- |
-| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, and the compact derivative of release 1.2 |
+| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2 and the low-power derivative of release 1.3 |
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide and may rely on, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
