@@ -259,10 +259,11 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 	mv $@.new $@
 
 # the small picture of the routed layout that the README shows
+DOC_PICTURE ?= doc/layout.png
 doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl $(SRAM_LAYOUT_LEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=900 \
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
-	@test -s doc/layout.png
+	@test -s $(DOC_PICTURE)
 
 # landing checks
 ci:
@@ -523,7 +524,7 @@ COMPACT_MAKE = $(MAKE) FLOW_SETTINGS=$(COMPACT_SETTINGS) NETLIST=$(ECO_DIR)/synt
 	VIEWS_CONFIG=$(COMPACT_CONFIG) VIEWS_SPEC="--spec-column 'release 1.2'" \
 	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(COMPACT_CONFIG)"
 
-.PHONY: compact-place compact-layout compact-gds compact-views compact-check-views compact-own-checks compact-signoff compact-ci-place compact-equiv
+.PHONY: compact-picture compact-place compact-layout compact-gds compact-views compact-check-views compact-own-checks compact-signoff compact-ci-place compact-equiv
 compact-place: eco-src eco-synth
 	$(COMPACT_MAKE) place
 
@@ -538,6 +539,10 @@ compact-views: compact-gds
 
 compact-check-views: compact-views
 	$(COMPACT_MAKE) check-views
+
+# the small picture of the derivative's routed layout, with its own netlist and settings
+compact-picture: eco-src eco-synth
+	$(COMPACT_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE)
 
 compact-own-checks: eco-src compact-layout
 	$(COMPACT_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
@@ -573,7 +578,7 @@ LP_PATCHES = lowpower/rtl.patch
 
 .PHONY: lowpower-src lowpower-synth lowpower-bench lowpower-trace lowpower-trace-case lowpower-macro-hold lowpower-assert-case lowpower-busy lowpower-place \
 	lowpower-layout lowpower-gds lowpower-views lowpower-check-views lowpower-own-checks lowpower-signoff \
-	lowpower-ci-place lowpower-equiv
+	lowpower-ci-place lowpower-equiv lowpower-picture
 lowpower-src: $(LP_SRC)/sources.sum
 
 $(LP_SRC)/sources.sum: $(ECO_SRC)/sources.sum $(LP_PATCHES) FORCE
@@ -640,6 +645,9 @@ lowpower-views: lowpower-gds
 
 lowpower-check-views: lowpower-views
 	$(LP_MAKE) check-views
+
+lowpower-picture: lowpower-synth
+	$(LP_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE)
 
 lowpower-own-checks: lowpower-src lowpower-layout
 	$(LP_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \

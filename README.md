@@ -13,11 +13,18 @@ sign-off grade. The newest release, 1.3, gates the macro clocks and draws
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3, run `release_1_3` at
-commit ff27eed, made by `make doc-picture LAYOUT_DIR=build/lowpower/layout`.
-The pictures of releases 1.1 and 1.2 are kept in
+The picture is the routed layout of release 1.3, made by `make
+lowpower-picture` from its final DEF (SHA-256 ed5b87f3, the one that the
+closing run `release_1_3` at commit ff27eed rebuilt). The pictures of
+releases 1.1 and 1.2 are kept in
 [runs/release_1_1/layout.png](runs/release_1_1/layout.png) and
-[runs/release_1_2/layout.png](runs/release_1_2/layout.png).
+[runs/release_1_2/layout.png](runs/release_1_2/layout.png); the latter is
+made by `make compact-picture DOC_PICTURE=runs/release_1_2/layout.png` from
+release 1.2's final DEF (18630bea). The picture shown for release 1.2 until
+now had been drawn by `make doc-picture LAYOUT_DIR=build/compact/layout`,
+which lays the folder out again from the release netlist and settings, so
+it showed release 1.0's floorplan; the two targets above take each
+release's own netlist and settings.
 
 ## Targets and results
 
