@@ -36,6 +36,18 @@ LP_SYNTH = SYNTH_DIR=$(LP_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(addpr
 	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn tools/synth_eco1.tcl
 
+# release 1.4: the power-patched sources with the revision field, by the
+# ECO's script; the field's tie cells are instantiated in the RTL and kept
+TO_SYNTH = SYNTH_DIR=$(TO_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(TO_RTL_FILES)" \
+	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth_eco1.tcl
+
+# the metal-only trial on release 1.4: its changed RTL, synthesized alone for
+# the sign-off comparison with the changed netlist
+TT_SYNTH = SYNTH_DIR=$(TT_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(TT_RTL_FILES)" \
+	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth_eco1.tcl
+
 # place and route
 PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
