@@ -733,3 +733,206 @@ synthesis warnings of the release.
        may cost as much in gates and leaves.
      - Kept. The sign-off power run reports the gates apart.
      - ``scripts/power_groups.py`` in the closing run
+
+Release 1.4 review
+------------------
+
+The plan of the tape-out base (specification, Tape-out base) was reviewed
+by a reviewer who had the specification and the plan alone, with seven
+failing cases to work through: a spare that a later stage removes or
+resizes, a tie net that repair buffers, a spare register that the scan
+stitching or the tree picks up, equivalence with open spares, reach
+against the size of a patch, a revision step under ``[frozen]``, and the
+power and skew budgets. The first placement and two trial layouts (runs
+``to_a`` and ``to_b``) had been built to size the islands before the
+review. The review changed the spare register, the coding of the field,
+the routing of a metal change, its checks and the trunk repair (DR-55 to
+DR-69). R6-1 to R6-3 are findings on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-55
+     - high
+     - The revision ties were marked ``dont_touch`` only from the scan
+       stitching on. A tie repair before that would put a new tie beside
+       each load under another name, and a later revision step would find
+       no cell.
+     - The four cells and their nets are marked at the start of the place
+       stage, ahead of the layout's first repair (no stage before it adds
+       or removes cells). The spare check reads the four named cells in the
+       final layout and requires the value of the release's RTL.
+     - ``make tapeout-spares`` (revision lines), and its broken case in
+       ``make tapeout-spares-case`` (the release's ties read against
+       revision 1)
+   * - DR-56
+     - medium
+     - The database refuses to connect or disconnect a pin of a
+       ``dont_touch`` cell or net, and to remove such a net, so a metal
+       change on the kept spares and ties would stop at its first edit.
+     - Each edit of the change stage lifts the mark of the cell and net it
+       changes and sets it again.
+     - the metal trial (``runs/metal_trial.rst``); the marks after a
+       change are not checked, since the DEF does not carry them (open)
+   * - DR-57
+     - medium
+     - The plan did not say how the comparisons read ``conb_1`` and the
+       open spares; a tie taken as a black box gives false or hidden
+       mismatches.
+     - Sign-off reads kit cells from their Liberty function in RTL and
+       netlists, so ``HI`` is 1 and ``LO`` is 0 on both sides; an open
+       spare drives nothing.
+     - sign-off ``equiv`` and ``rtl`` on release 1.4 and on the metal
+       trial (bit 0 on ``HI``); a tie on the wrong pin is caught by the
+       revision check of ``scripts/spares.py``, whose broken case fails
+   * - DR-58
+     - medium
+     - A claimed spare register keeps its spare name, so the comparisons
+       cannot pair it with the register of the changed RTL by name.
+     - The specification requires a change that claims a register to give
+       sign-off the RTL register that it stands for.
+     - open: the trial claims no register; release 1.5 must try it
+   * - DR-59
+     - high
+     - One ``xor2_2``, ``mux2_2`` and register an island support fewer
+       large patches than the plan said, and a 400 um wire from a drive-2
+       gate costs about 0.4 ns, not 0.15 ns, against about 0.3 to 0.5 ns
+       of slack on the pixel path.
+     - The specification gives the islands that a patch needs by its size
+       and the wire delay at drive 2, and keeps a pixel-path patch to the
+       nearest island and one or two gates in series.
+     - ``scripts/spares.py`` reach on the release; no trial patch of gates
+       was run (open)
+   * - DR-60
+     - high
+     - ``[frozen]`` compares the DEF, not the masks, and would pass a
+       change that moved other nets or a clock trunk, since
+       ``nets_rerouted`` is only a figure.
+     - ``scripts/base_layers.py`` compares the GDS of the change with
+       release 1.4's: the same placements and the same top-level shapes
+       below ``mcon``. ``scripts/metal_diff.py`` fails on any component,
+       pin, supply net or net that the change did not edit or release.
+     - ``make tapeout-trial-checks``, with both checks' broken cases (a
+       mirrored register in the GDS; release 1.4's routed DEF before its
+       ECO stage as the changed layout)
+   * - DR-61
+     - high
+     - Incremental global routing started after the edits records
+       nothing, the detailed router moves neighbours, and an antenna fault
+       cannot take a diode, which is a cell.
+     - The change routes in a session of its own in which every other net
+       is special and keeps its wiring near the change as fixed shapes;
+       nets with ``li1`` or ``met1`` wiring over a cell whose pin the change
+       joins are released and routed again, and listed. Antenna faults and
+       router markers fail the stage.
+     - the metal trial: the first try with incremental routing moved four
+       other nets, one of them an ``aclk`` trunk; the final method held
+       every net but the edited one and the released ones
+       (``runs/metal_trial.rst``)
+   * - DR-62
+     - medium
+     - Spares are claimed gate by gate, so the result depends on the order
+       of the edits and a cone can split over islands.
+     - Claims of a cone are written together, nearest first, and their map
+       is printed before any edit.
+     - open: no claim of a cone by the fewest islands; the trial claims no
+       spare
+   * - DR-63
+     - high
+     - The skew aim left 0.025 ns over ``clk``'s own spread, and rested on
+       one measured routing shift of ``aclk``.
+     - The ECO stage balances on the routed arrivals (drivers more than
+       0.5 ns ahead of the latest sink get a fitted buffer), and the
+       ``aclk`` root takes the master that leaves it nearest the target.
+     - runs ``to_b`` (0.632 ns) and ``to_e`` (0.509 ns), and the routed
+       clock report of the closing run
+   * - DR-64
+     - medium
+     - A register pin added behind a ``sdlclkp_4`` gate costs about
+       0.04 ns, so two exceed the margin, and may break the gate group's
+       slew limit.
+     - A claimed register joins a ``clkinv`` leaf's net, not a gate's
+       group.
+     - the specification's rule; no headroom report by leaf (open)
+   * - DR-65
+     - medium
+     - Expecting release 1.4 within 0.05 mW of release 1.3 was unfounded
+       for a new layout, and a patch on the pixel path costs 0.1 to 0.2 mW.
+     - Release 1.4 is judged by its own power run; the tree's delay
+       buffers are ``clkbuf_4`` (1.5 mW of ``clkbuf_16`` delay buffers in
+       run ``to_b``).
+     - power by group in runs ``to_b`` and ``to_e`` and in the closing run
+   * - DR-66
+     - medium
+     - A claimed ``dfrtp_1`` stays outside the scan chains against the
+       block's scan rule and becomes an unknown state for test patterns.
+     - The spare register is ``sdfrtp_1``, with every input on the tie net;
+       a change can put it into a chain of its clock by two wires. The
+       scan checks pass over a scan register whose clock a tie cell drives
+       and report their count.
+     - ``make check-scan`` and the floorplan check on release 1.4 (62
+       such registers), with their broken cases unchanged
+   * - DR-67
+     - medium
+     - Mirroring a ``clkinv_16`` in place leaves its pins within 15 nm of
+       where they were, so the trunk repair by mirroring was only another
+       routing pass.
+     - The query path routes the failing trunks and the signal nets inside
+       their rule again, up to three rounds; a fault left after them fails
+       the trunk report.
+     - ECO stage logs of runs ``to_b`` to ``to_e`` and the trunk report
+       of the closing run
+   * - DR-68
+     - low
+     - 62 unclocked spare registers and tie nets of 27 loads could fail
+       sign-off's timing or fanout checks, or be waived as a whole.
+     - No entry: the clock report takes clocked registers only, and the
+       sign-off run shows how the command treats them.
+     - the closing run's ``slack``, ``electrical`` and ``clocks`` checks
+   * - DR-69
+     - low
+     - With binary coding one step can move four nets, and nothing checked
+       that a change stepped the field.
+     - The metal revision is Gray coded, and ``scripts/spares.py
+       --revision`` reads the value from the ties.
+     - ``make tapeout-trial-checks`` (value 1 after the trial) and the
+       broken case of ``make tapeout-spares-case``
+   * - R6-1
+     - medium
+     - Release 1.3's ECO stage mirrors two drivers and routes six trunks
+       again from a list of one layout's names, which neither carries
+       over nor shows the cause.
+     - Cause: a ``clkinv_16``'s input and output pins span the cell side
+       by side, and the router applies the trunk rule only past the
+       tapered way into the pins. Release 1.4's ECO stage finds the
+       failing trunks by the trunk report on the routed layout and routes
+       them again (DR-67); its settings name no cell or net. Release 1.3
+       keeps its list.
+     - trunk report of the closing run; release 1.3's DEF unchanged
+   * - R6-2
+     - medium
+     - The ``aclk`` root moves in steps of 0.2 ns, coarser than the skew
+       margin, and trial layouts of the same sources spread from 0.51 to
+       0.70 ns.
+     - The root takes the master of eight whose delay leaves the gap
+       nearest the target, and the ECO stage balances every driver on
+       routed arrivals (DR-63).
+     - the skew of every trial layout in ``runs/release_1_4.rst``
+   * - R6-3
+     - low
+     - The macro clock edge check and the port comparison ran on the RTL
+       only.
+     - Not run at gate level: the check models each gate from its
+       wrapper's signals (the unit's reset, the test enable, the requests
+       and the parked row), which the flat netlist holds under other
+       names, and a gate-level run of the bench in the simulator was not
+       set up. Sign-off's gate-level runs of all 12 bench runs on the
+       final netlist pass and catch a missing or extra edge only through
+       the data.
+     - open, listed in the README

@@ -1270,6 +1270,325 @@ from the sign-off timing of the closing run ``release_1_3``, by
      - 3.5 at most
      - 3.203
 
+Tape-out base (release 1.4)
+---------------------------
+
+Release 1.4 is release 1.3 with a revision field in ``ID`` that a change
+of the metal layers alone can step, and with spare cells for such a change,
+laid out anew by the flow. Function, ports, the register map (apart from
+the value of ``ID``), pixel latency, clocks, modes, port budgets, grade,
+outline, macro rows and orientations, pin places, power grid and clock
+gating are release 1.3's, and so is every limit: the locked limits of the
+low-power derivative (die at most 4,545,000 um2, power on the workload at
+most 100 mW) are release 1.4's.
+
+The change is two patches of its own over a copy of release 1.3's patched
+sources, which ``make tapeout-src`` applies in ``build/tapeout/src``:
+``tapeout/rtl.patch`` (the field, and the tie cell's simulation model
+beside the clock gate's in ``tb/models``) and ``tapeout/tb.patch`` (the
+bench's expected ``ID``, and nothing else). The layout reads
+``flow/tapeout.tcl`` after ``flow/compact.tcl`` and ``flow/low_power.tcl``.
+The spare stage, the fine ``aclk`` root, the routed clock balance and the
+trunk query of the ECO stage are off unless those settings turn them on,
+so releases 1.0 to 1.3 rebuild as before.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` is coded in three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+     - set by
+   * - 31:8
+     - product code 0x495050 (``IPP``)
+     - the RTL
+   * - 7:4
+     - layout base: 1 for release 1.4, and one more for each later
+       release that the flow lays out anew
+     - the RTL (a new synthesis and layout)
+   * - 3:0
+     - metal revision in Gray code: 0 on each new layout base, the next
+       Gray value for each metal-only change on it
+     - four tie cells, one a bit, each bit's net on the cell's ``HI`` or
+       ``LO`` pin
+
+The metal revision is Gray coded so that each step moves exactly one net.
+Values by release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - base, metal revision (bits 3:0)
+   * - 1.0 to 1.3
+     - 0x49505001
+     - no field (the value reads as base 0 under this coding)
+   * - 1.4
+     - 0x49505010
+     - 1, 0 (0000)
+   * - the first metal-only change on 1.4 (release 1.5)
+     - 0x49505011
+     - 1, 1 (0001)
+   * - the second and third
+     - 0x49505013, 0x49505012
+     - 1, 2 (0011) and 3 (0010)
+
+No value of 1.4 or later equals 0x49505001, since the base is 1 or more.
+The field is ``ipp_revision`` inside ``ipp_regs`` (instance
+``u_regs.u_revision``). Each bit is one ``sky130_fd_sc_hd__conb_1``
+(``g_bit[i].u_tie``), which carries both levels on its own pins, and the
+bit's net joins ``HI`` for a 1 and ``LO`` for a 0. Synthesis keeps a cell
+that the RTL instantiates, and does not fold the level into the read
+multiplexer, since a cell's output is no constant to it; each bit's net
+reaches one gate input of the read decode. The four cells and their nets
+are marked ``dont_touch`` at the start of the place stage, ahead of the
+layout's first repair (``revision_cells``), so no later stage buffers,
+resizes or removes them. ``scripts/spares.py`` reads the four cells' used
+pins from the final layout and requires the value that the release's RTL
+gives.
+
+A metal change steps the field by moving the changed bit's net from one
+pin of its cell to the other, which lies beside it in the same cell (about
+0.7 um centre to centre on ``li1``): the net's wiring is taken up and
+routed again to the other pin, and no cell moves. The metal revision counts
+16 values on one base; a 17th change needs a new base.
+
+Spare cells
+~~~~~~~~~~~
+
+What a metal-only change on this block needs: the changes of the past
+releases, put as metal changes, were one rule in ``ipp_correct`` (the ECO
+of release 1.1: 187 gates and one register, far beyond a metal change) and
+enable or select fixes of a few gates. A metal change is sized at a few
+gates to a few tens of gates and up to a few registers, in any unit, the
+pixel path included. It is mostly inversions, two-input functions, and-or
+terms and selections, one compare or parity, a buffer to drive a longer
+wire or to delay a hold path, and a register to hold a flag.
+
+Mix of one island (12 spares and one tie cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - count
+     - why it is there
+   * - ``inv_2``
+     - 2
+     - polarity of an enable or select, and with a NAND or NOR any
+       function
+   * - ``buf_4``
+     - 1
+     - a long new wire, or a delay on a hold path
+   * - ``nand2_2``
+     - 2
+     - two-input AND-type terms; any logic from NANDs
+   * - ``nor2_2``
+     - 2
+     - two-input OR-type terms, gating to 0
+   * - ``a21oi_2``
+     - 1
+     - an and-or term in one cell (``!(a & b | c)``), the usual form of a
+       changed enable
+   * - ``o21ai_2``
+     - 1
+     - the or-and term (``!((a | b) & c)``)
+   * - ``xor2_2``
+     - 1
+     - a compare or parity bit, a conditional inversion
+   * - ``mux2_2``
+     - 1
+     - a bypass or a select between two values
+   * - ``sdfrtp_1``
+     - 1
+     - a flag or a pipeline bit, with the asynchronous reset that most of
+       the block's registers have (held inactive by a wire where unneeded);
+       a scan register, so that a change can also put it into a chain of
+       its clock by two more wires
+   * - ``conb_1`` (tie)
+     - 1
+     - holds every input of the island's spares at 0
+
+Drive 2 keeps the spares' input load and leakage small. Two of each
+two-input gate and inverter let one island take a small cone of three or
+four gates alone. A larger patch takes cells from several islands: a patch
+of 25 gates and three registers takes the four to six islands nearest its
+cone, and a compare of eight bits needs eight islands for its ``xor2_2``
+cells, which lie within about 400 um on the dense logic.
+
+Count and places. In the place stage, after the first legalization, the
+core is cut into squares of 200 um (``spare_pitch``). Each square that
+holds 20 logic cells or more (``spare_min_cells``) gets one island at the
+centre of its logic cells. While a logic cell lies farther than 270 um
+(``spare_cover``) from every island, one more island goes to the centre of
+such cells in the square that holds most of them. Detailed placement then
+legalizes the islands' cells next to that point. The release has 62
+islands (run ``to_e``), 744 spares and 62 tie cells, 2.1% of the placed
+cells, within the aim of 1% to 3%.
+
+Reach. Every logic cell of the synthesized netlist has each spare master
+within 300 um (``spare_reach``, Manhattan, centre to centre), measured on
+the final layout by ``scripts/spares.py``: 241 um at most and 83 um on
+average in run ``to_e``. Cells that the layout adds (port and repair
+buffers, tie cells of macro pins, the tree) are measured for information
+only; the farthest, at the south and east edges, lie 388 um from an
+island.
+
+Wire delay. A drive-2 gate adds about 3 ns/pF at the slow corner, and
+met3 carries about 0.15 pF/mm, so a new wire of 100 um to an island and
+back costs about 0.1 ns, and one of 400 um about 0.4 ns. The pixel path
+has 0.27 to 0.47 ns of setup slack at the slow corner, so a patch on it
+takes its spares from the nearest island and keeps to one or two gates in
+series; a patch in the register file or the control logic (25 ns and
+12.5 ns paths with nanoseconds to spare) may reach farther islands.
+
+Ties and inputs. Every input of a spare, clock, reset, scan data and scan
+enable pins included, is on the island's tie net, ``spare_<n>_lo``, which
+the tie cell's ``LO`` drives. Outputs stay open. A spare register's clock
+pin is therefore no clock sink: the spares are made after the scan
+stitching, and the clock tree is built from the clock nets, which do not
+reach them. The scan checks (``scripts/check_floorplan.py`` and
+``scripts/scan_shift.py``) pass over a scan register whose clock a tie cell
+drives, and report their count. A spare register stays out of the chains
+and the tree until a change uses it. A claimed register joins a leaf net
+of a ``clkinv`` leaf (one pin and 50 um of wire cost about 0.01 ns there),
+not a clock gate's group, where a pin costs about 0.04 ns and the
+group's slew limit binds.
+
+Keeping them. The spares, the tie cells and the tie nets are marked
+``dont_touch`` when they are made, and the mark is stored with the
+database, so timing and design repair, the tree, hold repair and the ECO
+stage neither buffer, resize nor remove them; legalization only moves them
+to free sites. ``scripts/spares.py`` checks the final layout: each island's
+mix, each input on its tie net, no output driving a net, and the reach.
+
+Power. Each spare sits still with its inputs at 0, so it draws leakage
+alone; sign-off's power run includes every cell of the netlist. The 806
+cells add about 2,300 um2 of cell area and less than 0.01 mW.
+
+Names: ``spare_<island>_<master>_<copy>`` (``spare_12_nand2_2_1``),
+``spare_<island>_tie``, net ``spare_<island>_lo``. The views hold the list
+(``ipp_spares.csv``: name, master, place, island).
+
+Margins for the next release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change adds loads to nets, and possibly one clock pin (a claimed
+spare register on a leaf net), with every cell held in place, so neither
+the tree nor power can be mended then. Release 1.4 aims at:
+
+- Skew over the sinks of both clocks at most 0.55 ns, routed at the slow
+  corner (release 1.3: 0.578 ns against the limit of 0.6 ns). Two claimed
+  registers on one leaf cost about 0.02 ns, and the rest of the 0.05 ns
+  covers the extraction of a changed neighbourhood. The margin comes from
+  balancing on routed wires (R6-2). On estimated wires the tree stage
+  foretold the routed arrivals of the gates and leaves to within -0.09 to
+  +0.55 ns (run ``to_b``: 0.632 ns of skew routed), so estimated balancing
+  alone cannot reach 0.55 ns. The ECO stage therefore reads the routed
+  arrivals: every driver of clock sinks (a leaf, a gate, a macro's gate)
+  whose earliest sink comes more than 0.5 ns ahead of the latest sink of
+  both clocks gets one buffer in front of its clock input, of the master
+  among ``clkbuf_1``, ``clkbuf_2``, ``buf_2`` and ``clkbuf_4`` whose delay
+  (0.20 to 0.40 ns) brings that sink nearest 0.3 ns ahead of the latest,
+  without moving its own latest sink past it (``eco_clock_window``). The
+  ``aclk`` root keeps its own finer step: buffer by buffer it takes the
+  master of eight whose delay leaves ``aclk``'s mean arrival nearest
+  0.2 ns ahead of ``clk``'s on estimated wires, and drops a buffer that
+  leaves it farther away (``balance_fine_masters``). Run ``to_e`` gave
+  0.509 ns.
+- Power on the workload at most 99.7 mW, judged by the release's own power
+  run. The delay buffers of the tree are ``clkbuf_4`` in place of
+  ``clkbuf_16`` (``clock_delay_buffer``): the 90 ``clkbuf_16`` delay
+  buffers of run ``to_b`` drew 1.54 mW of a tree of 10.84 mW. Run ``to_e``
+  gave 99.36 mW (tree 9.83 mW), 0.64 mW inside the goal. A patch of a few
+  tens of gates on the ungated pixel path, at 30 to 80 fF a net, takes 0.1
+  to 0.2 mW. A release layout between 99.7 and 100 mW meets the goal but
+  leaves that patch no room, and the record says so.
+
+Metal-only change method
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is a file of edits by query (``tapeout/trial/metal.tcl`` is the
+trial's) and runs on release 1.4's routed database in three sessions:
+
+1. ``flow/metal_eco.tcl`` reads ``final.odb`` and sources the change file.
+   ``revision_bit BIT LEVEL`` finds the bit's tie cell and moves its net to
+   the other pin. ``claim_spare MASTER PINS`` returns the nearest free
+   spare of a master to the centre of the cells of the given pins (free:
+   every input on its island's tie net, no output on a net); the claims of
+   a cone are written together in the file, nearest first, and their map
+   is printed before any edit. ``cut_pin`` and ``join_pin`` disconnect and
+   connect pins by instance, pin and net. The database refuses edits of
+   ``dont_touch`` cells and nets, so each edit lifts the mark of the cell
+   and net that it changes and sets it again. The wiring of every edited
+   net is taken up, the stage checks that every cell stands where it
+   stood, with its master and orientation, and writes the patched DEF and
+   the lists of edited, removed and joined names.
+2. ``flow/metal_route.tcl`` reads the patched DEF. Every other net becomes
+   special, and those with wiring within 400 um of the edited nets' cells
+   keep it as fixed shapes, so the router routes the edited nets and moves
+   no other wire. A net with ``li1`` or ``met1`` wiring over a cell whose
+   pin a change joins may shut that pin in, so such a net is released and
+   routed again with the edited ones (clock nets are never released), and
+   the stage lists it. Antenna faults and router markers fail the stage: a
+   diode is a cell.
+3. ``scripts/metal_splice.py`` puts the routes of the edited and released
+   nets into the patched DEF, and ``flow/metal_final.tcl`` writes the
+   final database, netlist and parasitics from it.
+
+Fill stays, so the base layers are untouched. ``scripts/metal_diff.py``
+compares the final DEF with the start: every component, pin and supply
+net, and every net that the change neither edited nor released, must be
+as it stood. ``scripts/base_layers.py`` compares the GDS of both with the
+same cells under the same transformations and the same top-level shapes
+below ``mcon`` (sky130 GDS layers up to 67, but 67/44), which are the
+masks that the change reuses; the change masks are ``mcon`` to ``met4``.
+``scripts/spares.py --revision`` reads the new value from the ties.
+
+Sign-off judges the change with ``[frozen]`` against release 1.4's final
+DEF, keeping ``base_layers`` (the same cells in the same places, fill too),
+``pins`` and ``outline``, and reports the figures ``cells_added``,
+``cells_removed``, ``cells_moved``, ``cells_resized`` (all 0) and
+``nets_rerouted``. ``equiv`` compares the changed netlist with a new
+synthesis of the changed RTL, ``rtl`` with the RTL, and ``bench`` runs the
+bench with its expected values changed with the RTL; ``routing``,
+``slack``, ``drc`` and ``lvs`` follow as for any layout. Open spares are
+cells whose outputs drive nothing; a claimed spare is logic of the netlist
+like any other. A claimed register keeps its spare name, so a change that
+claims one must give sign-off's comparisons the register of the RTL that
+it stands for; this is untried, since the trial claims none.
+
+A revision step alone: the RTL patch changes ``ID_METAL`` to the next Gray
+value, the bench patch its expected ``ID``, and the change file moves the
+one bit that differs. The trial of this stage on release 1.4 (0x49505010
+to 0x49505011, run record ``runs/metal_trial.rst``) is no release and not
+part of ``make signoff``.
+
+Trunk spacing (R6-1)
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the trunk report found the input and output trunks of two
+``clkinv_16`` drivers 0.47 and 0.51 um apart on met3 where both leave the
+driver, and two ``aclk`` trunks 0.59 um from grid via pads. A
+``clkinv_16``'s ``A`` and ``Y`` pins run across its whole width side by
+side (0.34 to 10.71 um and 0.57 to 10.48 um), so both trunks reach met3
+within one cell's width of each other, and the router spaces them by the
+trunk rule only once they leave the tapered way into the pins. Mirroring
+such a cell in place leaves its pins within 15 nm of where they were, so
+which drivers meet the fault depends on where the router's pin access
+falls, which neither the tree nor the routing stage controls. Release 1.4
+therefore names no cell or net in its settings: the ECO stage runs the
+project's trunk report on the routed layout, routes the failing trunks and
+the signal nets inside their rule again, and repeats this up to three
+rounds while the report finds faults (``eco_trunk_rounds``); a fault left
+after them fails the trunk report of the closing run. Release 1.3 keeps
+its list, so its DEF is unchanged.
+
 Unit interfaces
 ---------------
 
