@@ -45,14 +45,77 @@ detailed_placement
 # lengthened at the root until its registers see the mean latency of clk
 set ::clock_tree_built 1
 estimate_parasitics -placement
-for {set step 0} {$step < $balance_steps} {incr step} {
-  set gap [expr {[mean_clock_arrival clk $slow_corner] - [mean_clock_arrival aclk $slow_corner]}]
-  puts [format "tree: aclk %.3f ns ahead of clk at %s" $gap $slow_corner]
-  if {$gap < $balance_tolerance} {
-    break
+proc aclk_gap {} {
+  expr {[mean_clock_arrival clk $::slow_corner] - [mean_clock_arrival aclk $::slow_corner]}
+}
+if {[llength $balance_fine_masters] == 0} {
+  for {set step 0} {$step < $balance_steps} {incr step} {
+    set gap [aclk_gap]
+    puts [format "tree: aclk %.3f ns ahead of clk at %s" $gap $slow_corner]
+    if {$gap < $balance_tolerance} {
+      break
+    }
+    insert_buffer -net aclk -buffer_cell $balance_buffer -buffer_name aclk_delay -net_name aclk_delay
+    estimate_parasitics -placement
   }
-  insert_buffer -net aclk -buffer_cell $balance_buffer -buffer_name aclk_delay -net_name aclk_delay
-  estimate_parasitics -placement
+} else {
+  # each buffer at the root takes, of balance_fine_masters, the master whose
+  # delay leaves the gap nearest balance_target, so the last step is as fine
+  # as the masters' delays lie apart, not a whole buffer's delay
+  for {set step 0} {$step < $balance_steps} {incr step} {
+    set gap [aclk_gap]
+    puts [format "tree: aclk %.3f ns ahead of clk at %s, target %.3f ns" $gap $slow_corner $balance_target]
+    if {$gap <= $balance_target + $balance_fine_tolerance} {
+      break
+    }
+    insert_buffer -net aclk -buffer_cell $balance_buffer -buffer_name aclk_delay -net_name aclk_delay
+    set root_net [[$block findBTerm aclk] getNet]
+    set loads [lmap iterm [$root_net getITerms] {$iterm getInst}]
+    if {[llength $loads] != 1} {
+      error "tree: the aclk port drives [llength $loads] cells after a root buffer"
+    }
+    set buffer [lindex $loads 0]
+    set gaps {}
+    foreach name $balance_fine_masters {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "tree: no master $name"
+      }
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set trial [aclk_gap]
+      puts [format "tree: root buffer %s %s leaves aclk %.3f ns ahead" [$buffer getName] $name $trial]
+      lappend gaps [list $name $trial]
+    }
+    # nearest the target if a master reaches it, else the longest delay; a
+    # buffer that leaves the gap farther from the target than it was goes
+    set chosen [lindex [lsort -real -index 1 $gaps] 0]
+    if {[lindex $chosen 1] <= $balance_target + $balance_fine_tolerance} {
+      foreach entry $gaps {
+        if {abs([lindex $entry 1] - $balance_target) < abs([lindex $chosen 1] - $balance_target)} {
+          set chosen $entry
+        }
+      }
+      if {abs($gap - $balance_target) <= abs([lindex $chosen 1] - $balance_target)} {
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm X] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        puts "tree: root buffer [$buffer getName] taken out, the gap was nearer the target without it"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        estimate_parasitics -placement
+        break
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $chosen 0]]
+    estimate_parasitics -placement
+    puts [format "tree: root buffer %s takes %s" [$buffer getName] [lindex $chosen 0]]
+  }
 }
 
 # port budgets follow the tree from here on

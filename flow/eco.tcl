@@ -20,6 +20,45 @@ set block [ord::get_db_block]
 report_corners routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# trunks that break their rule, found by the project's trunk report on a
+# routed DEF: returns the failing trunks and the signal nets inside their
+# rule, to be routed again (a clkinv_16's pins span its width, so mirroring
+# it in place leaves its pin access where it was)
+set ::flow_dir [file dirname [info script]]
+proc trunk_faults {def_file} {
+  set command [list python3 $::flow_dir/../scripts/grade_report.py --def $def_file \
+    --tech-lef $::tech_lef --lef $::cell_lef --lef $::sram_lef]
+  catch {exec {*}$command 2>@1} output
+  if {![regexp -line {^trunk report: (PASS|FAIL)$} $output -> verdict]} {
+    error "eco: the trunk report on $def_file gave no verdict:\n$output"
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach line [split $output "\n"] {
+    if {[regexp {^(\S+)\s+\d+\s+\d+\s+\S+\s+.*\sFAIL (.*)$} $line -> name problems]} {
+      puts "eco: trunk $name fails: $problems"
+      dict set nets $name 1
+    } elseif {[regexp {^(\S+)\s+(met\d)\s+([\d.]+)\s+([\d.]+)\s+\(([-\d.]+), ([-\d.]+)\)\s+(.*)$} $line \
+                 -> name layer gap rule x y neighbour]} {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco: the trunk report names net $name, which the layout lacks"
+      }
+      dict set nets $name 1
+      set other [$block findNet $neighbour]
+      if {$other ne "NULL" && ![$other isSpecial]} {
+        dict set nets $neighbour 1
+      }
+    }
+  }
+  puts "eco: trunk report $verdict on $def_file: [dict size $nets] nets to route again"
+  return [dict keys $nets]
+}
+
+set reroute_nets $eco_reroute_nets
+if {$eco_trunk_rounds > 0} {
+  lappend reroute_nets {*}[trunk_faults $layout_dir/route.def]
+}
+
 proc net_terminals {net} {
   set terminals [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   lappend terminals {*}[lmap bterm [$net getBTerms] {$bterm getName}]
@@ -52,8 +91,102 @@ foreach name $eco_flip_cells {
   $inst setLocation $x $y
 }
 
+# clock balance on the routed arrivals: every driver of clock sinks (a
+# leaf, a gate or a macro's gate) whose earliest sink comes more than
+# eco_clock_window ahead of the latest sink of both clocks at the slow
+# corner gets one buffer in front of its clock input, of the master of
+# eco_clock_masters that brings that sink nearest eco_clock_aim ahead of
+# the latest without moving its own latest sink past it
+proc balance_routed_clocks {} {
+  set block [ord::get_db_block]
+  # arrivals from the clock ports, without the source latency of aclk
+  foreach clock [all_clocks] {
+    set_clock_latency -source 0 $clock
+  }
+  set groups [dict create]
+  set latest -Inf
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival in {INF -INF}} {
+        continue
+      }
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        continue
+      }
+      dict lappend groups [get_full_name [get_cells -of_objects $drivers]] $arrival
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set floor [expr {$latest - $::eco_clock_window}]
+  set aim [expr {$latest - $::eco_clock_aim}]
+  set added 0
+  dict for {name arrivals} [lsort -stride 2 -index 0 $groups] {
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    if {$early >= $floor} {
+      continue
+    }
+    set driver [$block findInst $name]
+    set master_name [[$driver getMaster] getName]
+    if {[regexp $::clock_gate_masters $master_name]} {
+      set input [$driver findITerm CLK]
+    } elseif {[regexp {__(clk)?(buf|inv)[a-z]*_} $master_name]} {
+      set input [$driver findITerm [input_pin $driver]]
+    } else {
+      continue
+    }
+    set upstream [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::eco_clock_masters 0]] \
+      ctree_balance_[incr ::clock_balance_buffers]]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [$buffer getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    set best {}
+    foreach master $::eco_clock_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set edge [get_timing_edges -from [get_pins [$buffer getName]/A] -to [get_pins [$buffer getName]/X]]
+      set delay [get_property $edge delay_max_rise]
+      if {$late + $delay > $latest - $::eco_clock_guard} {
+        continue
+      }
+      set miss [expr {abs($early + $delay - $aim)}]
+      if {$best eq {} || $miss < [lindex $best 1]} {
+        set best [list $master $miss $delay]
+      }
+    }
+    if {$best eq {}} {
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      puts [format "eco: clock driver %s %.3f ns early, no buffer fits under its latest sink" $name [expr {$latest - $early}]]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    assign_ndr -ndr $::trunk_rule -net [$net getName]
+    puts [format "eco: clock driver %s %.3f ns early gets %s (%.3f ns)" $name [expr {$latest - $early}] \
+      [lindex $best 0] [lindex $best 2]]
+    incr added
+  }
+  puts [format "eco: latest clock sink %.3f ns, %d balance buffers" $latest $added]
+  read_flow_sdc
+}
+set ::clock_balance_buffers 0
+
 keep_trunk_layers
 global_route -start_incremental
+if {$eco_clock_window > 0} {
+  balance_routed_clocks
+  keep_trunk_layers
+}
 if {$eco_slew_margin > 0} {
   repair_design -slew_margin $eco_slew_margin
 } else {
@@ -98,7 +231,7 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach name $eco_reroute_nets {
+foreach name $reroute_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: no net $name to route again"
@@ -117,6 +250,25 @@ global_route -end_incremental
 detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+}
+
+# further rounds while the trunk report finds faults on the routed result
+for {set round 1} {$round < $eco_trunk_rounds} {incr round} {
+  write_def $layout_dir/eco_trunks_$round.def
+  set round_nets [trunk_faults $layout_dir/eco_trunks_$round.def]
+  if {[llength $round_nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $round_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: trunk round $round: [llength $round_nets] nets routed again"
+  global_route -end_incremental
   detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
 }
 

@@ -6,12 +6,25 @@ source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# spare cells and the revision field's tie cells (flow/spares.tcl); the
+# ties are kept before any repair
+source [file dirname [info script]]/spares.tcl
+if {$revision_bits > 0} {
+  keep_revision_ties
+}
+
 estimate_parasitics -placement
 repair_design
 
 # conb_1 next to some cells breaks npc.2, so it gets a site of room on either side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 detailed_placement
+
+# spare islands over the legalized logic, where a release's settings ask
+# for them
+if {$spare_pitch > 0} {
+  insert_spares
+}
 
 estimate_parasitics -placement
 repair_timing -setup

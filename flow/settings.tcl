@@ -144,6 +144,13 @@ set balance_buffer sky130_fd_sc_hd__clkbuf_16
 # are routed up to met3 and met4, so the tree stage leaves aclk that far ahead
 set balance_tolerance 0.25
 set balance_steps 20
+# masters that the aclk root may take, one buffer at a time, each for the
+# gap that it leaves against balance_target (within balance_fine_tolerance);
+# empty: every root buffer is balance_buffer, until the gap is under
+# balance_tolerance
+set balance_fine_masters {}
+set balance_target 0.0
+set balance_fine_tolerance 0.02
 set trunk_rule clock_trunk
 set trunk_padding 2
 set hold_margin 0.15
@@ -169,6 +176,39 @@ set eco_slew_margin 0
 set eco_reroute_nets {}
 # trunk drivers that the ECO stage mirrors in place
 set eco_flip_cells {}
+# rounds in which the ECO stage runs the trunk report on the routed layout
+# and routes the failing trunks and the signal nets inside their rule again
+# (0: none, and only the two lists above are used)
+set eco_trunk_rounds 0
+# clock balance of the ECO stage on routed arrivals (0: none): drivers
+# whose earliest sink comes more than eco_clock_window ahead of the latest
+# sink get a buffer that brings it nearest eco_clock_aim ahead, keeping
+# their own sinks eco_clock_guard inside the latest
+set eco_clock_window 0
+set eco_clock_aim 0.3
+set eco_clock_guard 0.02
+set eco_clock_masters {}
+
+# spare cells and the revision field's tie cells (flow/spares.tcl), added
+# and kept after the scan chains are stitched; off unless a release's
+# settings ask for them: spare_pitch 0 places no island, revision_bits 0
+# keeps no tie cell
+set spare_pitch 0
+set spare_min_cells 1
+set spare_cover 0
+set spare_mix {}
+set spare_tie sky130_fd_sc_hd__conb_1
+set revision_cells {}
+set revision_bits 0
+
+# metal-only changes (flow/metal_route.tcl): the edited nets route within
+# this many um of their cells, where the other nets' wires are held as
+# fixed shapes
+set metal_window 400
+# nets with wiring on li1 or met1 within this many um of a cell whose pin a
+# change joins to a net are routed again with the edited nets, since they
+# may shut in that pin (clock nets stay held)
+set metal_access 1.0
 
 # views
 set view_mode func
