@@ -65,10 +65,10 @@ $(eval $(call stage,pdn,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call stage,scan_replace,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_replace.odb $(SDC)))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
-$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC)))
+$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb $(SDC) flow/spares.tcl))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb $(SDC) flow/corners.tcl flow/clock_tree.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
-$(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb $(SDC) flow/corners.tcl $(LAYOUT_HOOKS) scripts/grade_report.py))
 $(eval $(call stage,final,$(LAYOUT_DIR)/eco.odb flow/corners.tcl $(LAYOUT_HOOKS)))
 endif
 
@@ -296,11 +296,13 @@ SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift/scan_shift_tb.sv --sim "$(SCAN_SHIFT_SIM)" \
 	$(addprefix --cell-model ,$(CELL_MODELS)) --macro-model tests/scan_shift/sram_stub.v
 RESET_DESIGN ?= design.json
+RESET_MODELS ?= tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(SRAM_MODEL)
+RESET_VALUES ?= tests/reset_random/reset_values.csv
 RESET_X = $(PYTHON) scripts/reset_x_check.py --design $(RESET_DESIGN) --bench tests/reset_x/reset_x_tb.sv --sim "$(RESET_X_SIM)" \
-	--model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL)
+	$(addprefix --model ,$(RESET_MODELS))
 RESET_SEEDS ?= 1 2 8
 RESET_RANDOM = $(PYTHON) scripts/reset_random_check.py --design $(RESET_DESIGN) --bench tests/reset_random/reset_random_tb.sv \
-	--sim "$(RESET_RANDOM_SIM)" --model tb/models/sky130_fd_sc_hd__sdlclkp_4.v --model $(SRAM_MODEL) \
+	--sim "$(RESET_RANDOM_SIM)" $(addprefix --model ,$(RESET_MODELS)) \
 	$(addprefix --seed ,$(RESET_SEEDS))
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --sdc $(SDC) --tcl scripts/clock_report.tcl --pnr "$(PNR_BATCH)" \
 	--corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) \
@@ -320,7 +322,7 @@ check-reset-x:
 # both resets at their minimum lengths from drawn start states, one run a seed
 check-reset-random:
 	@mkdir -p $(CHECK_DIR)
-	$(RESET_RANDOM) --values tests/reset_random/reset_values.csv --work $(CHECK_DIR)/reset_random \
+	$(RESET_RANDOM) --values $(RESET_VALUES) --work $(CHECK_DIR)/reset_random \
 	  | tee $(CHECK_DIR)/reset_random.rpt
 
 # the tree as built, on estimated wires, and the routed tree from extraction
@@ -674,3 +676,224 @@ lowpower-ci-place: lowpower-synth
 lowpower-equiv: lowpower-synth
 	$(MAKE) equiv-place PLACED_NETLIST=$(LP_LAYOUT)/scan_stitch.v SYNTH_DIR=$(LP_DIR)/synth \
 	  EQUIV_DIR=$(LP_DIR)/equiv RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_FILES))"
+
+
+# release 1.4: the tape-out base, release 1.3 with a metal revision field in
+# ID and spare cells. The field is a patch of its own over a copy of release
+# 1.3's patched sources, and the bench's expected ID a patch of its own; the
+# layout reads flow/tapeout.tcl after release 1.3's settings
+TO_DIR = build/tapeout
+TO_SRC = $(TO_DIR)/src
+TO_LAYOUT = $(TO_DIR)/layout
+TO_CONFIG = signoff/ipp_tapeout.toml
+TO_SIGNOFF_DIR = build/signoff/ipp_tapeout
+TO_SETTINGS = flow/compact.tcl flow/low_power.tcl flow/tapeout.tcl
+TO_PATCHES = tapeout/rtl.patch tapeout/tb.patch
+TO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("tapeout/design.json"))["files"])')
+TO_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(TO_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
+
+.PHONY: tapeout-src tapeout-synth tapeout-bench tapeout-bench-case tapeout-trace tapeout-place tapeout-layout \
+	tapeout-gds tapeout-views tapeout-check-views tapeout-own-checks tapeout-signoff tapeout-ci-place \
+	tapeout-equiv tapeout-picture tapeout-spares tapeout-spares-case tapeout-reset-values
+tapeout-src: $(TO_SRC)/sources.sum
+
+$(TO_SRC)/sources.sum: $(LP_SRC)/sources.sum $(TO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LP_SRC)/sources.sum $(TO_PATCHES) > $(TO_DIR)/sources.new
+	@if cmp -s $(TO_DIR)/sources.new $@; then rm $(TO_DIR)/sources.new; else \
+	  set -e; rm -rf $(TO_SRC); mkdir -p $(TO_SRC); cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(TO_SRC)/; \
+	  for patch in $(TO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(TO_SRC) < $$patch; done; \
+	  mv $(TO_DIR)/sources.new $@; echo "tapeout: patched sources in $(TO_SRC)"; fi
+
+tapeout-synth: $(TO_DIR)/synth/ipp.v
+
+$(TO_DIR)/synth/ipp.v: $(TO_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+	@mkdir -p $(@D)
+	$(TO_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# every bench run on the release's sources, with the macro clock check
+tapeout-bench: tapeout-src
+	SRC=$(TO_SRC) OUT=$(TO_DIR)/bench EXTRA=tests/power/port_clocks.sv sh scripts/run_bench.sh
+
+# the bench with its ID patch must fail on release 1.3's sources, and only
+# where it reads ID
+tapeout-bench-case: lowpower-src
+	rm -rf $(TO_DIR)/bench_case && mkdir -p $(TO_DIR)/bench_case/src
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(TO_DIR)/bench_case/src/
+	patch -p1 --no-backup-if-mismatch -d $(TO_DIR)/bench_case/src < tapeout/tb.patch
+	SRC=$(TO_DIR)/bench_case/src OUT=$(TO_DIR)/bench_case/work sh scripts/run_bench.sh \
+	  > $(TO_DIR)/bench_case/result.log; status=$$?; cat $(TO_DIR)/bench_case/result.log; test $$status -eq 1
+	$(PYTHON) scripts/id_only.py --logs $(TO_DIR)/bench_case/work/logs --expect 0x49505010 --read 0x49505001
+
+# output ports of every bench run against release 1.2: with ID set back to
+# release 1.2's value the ports agree cycle by cycle, and as released they
+# differ only in runs that read ID
+tapeout-trace: tapeout-src eco-src
+	rm -rf $(TO_DIR)/trace_id && mkdir -p $(TO_DIR)/trace_id/src && cp -r $(TO_SRC)/rtl $(TO_SRC)/tb $(TO_DIR)/trace_id/src/
+	sed -i -e "s/ID_BASE = 4'h1;/ID_BASE = 4'h0;/" -e "s/ID_METAL = 4'h0;/ID_METAL = 4'h1;/" $(TO_DIR)/trace_id/src/rtl/ipp_regs.sv
+	test $$(grep -c "ID_BASE = 4'h0;\|ID_METAL = 4'h1;" $(TO_DIR)/trace_id/src/rtl/ipp_regs.sv) -eq 2
+	sh scripts/port_trace.sh $(ECO_SRC) $(TO_DIR)/trace_id/src $(TO_DIR)/trace_id/work | tee $(TO_DIR)/trace_id.log
+	sh scripts/port_trace.sh $(ECO_SRC) $(TO_SRC) $(TO_DIR)/trace > $(TO_DIR)/trace.log; cat $(TO_DIR)/trace.log
+
+# the release's stages, reports and checks, pointed at the release's folders
+TO_MAKE = $(MAKE) FLOW_SETTINGS="$(TO_SETTINGS)" NETLIST=$(TO_DIR)/synth/ipp.v \
+	LAYOUT_DIR=$(TO_LAYOUT) FINAL_DIR=$(TO_DIR)/final VIEWS_DIR=$(TO_DIR)/views \
+	CHECK_DIR=$(TO_DIR)/checks VIEW_WORK_DIR=$(TO_DIR)/views_work SIGNOFF_DIR=$(TO_SIGNOFF_DIR) \
+	GRADE_DEF=$(TO_LAYOUT)/final.def RESET_DESIGN=tapeout/design.json RESET_MODELS="$(TO_MODELS)" \
+	RESET_VALUES=$(TO_DIR)/reset_values.csv \
+	VIEWS_CONFIG=$(TO_CONFIG) VIEWS_SPEC="--spec-column 'release 1.4'" \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(TO_CONFIG)"
+
+tapeout-place: tapeout-synth
+	$(TO_MAKE) place
+
+tapeout-layout: tapeout-synth
+	$(TO_MAKE) place final
+
+tapeout-gds: tapeout-layout
+	$(TO_MAKE) gds
+
+tapeout-views: tapeout-gds tapeout-spares
+	$(TO_MAKE) views
+	cp $(TO_DIR)/checks/spares.csv $(TO_DIR)/views/ipp_spares.csv
+
+tapeout-check-views: tapeout-views
+	$(TO_MAKE) check-views
+
+tapeout-picture: tapeout-synth
+	$(TO_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1
+
+# the reset values of release 1.4: release 1.2's table with the new ID
+tapeout-reset-values: $(TO_DIR)/reset_values.csv
+
+$(TO_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
+	@mkdir -p $(@D)
+	sed -e 's/^ID,0x000,0x49505001$$/ID,0x000,0x49505010/' $< > $@
+	grep -q '^ID,0x000,0x49505010$$' $@
+
+# spare cells of the routed layout: list, mix by island and the reach from
+# every logic cell, against the specification's figures
+SPARE_CHECK = $(PYTHON) scripts/spares.py --lef $(SC_LEF) --mix-settings flow/tapeout.tcl --netlist $(TO_DIR)/synth/ipp.v
+tapeout-spares:
+	@mkdir -p $(TO_DIR)/checks
+	$(SPARE_CHECK) --def $(TO_LAYOUT)/final.def --revision 0 --list $(TO_DIR)/checks/spares.csv \
+	  | tee $(TO_DIR)/checks/spares.rpt
+
+# the spare check must reject a layout with one island taken out and one
+# spare's input left open, and the release's ties where another revision is
+# asked for
+tapeout-spares-case:
+	@mkdir -p $(TO_DIR)/checks/spares_case
+	$(PYTHON) tests/spares_broken/make_case.py --def $(TO_LAYOUT)/final.def --out $(TO_DIR)/checks/spares_case/final.def
+	$(SPARE_CHECK) --def $(TO_DIR)/checks/spares_case/final.def --revision 1 > $(TO_DIR)/checks/spares_case/result.rpt; \
+	  status=$$?; cat $(TO_DIR)/checks/spares_case/result.rpt; test $$status -eq 1
+	grep -Eq '^FAIL reach ' $(TO_DIR)/checks/spares_case/result.rpt
+	grep -Eq '^FAIL tie .* open input' $(TO_DIR)/checks/spares_case/result.rpt
+	grep -Eq '^FAIL revision: the ties give 0x0, 0x1 expected$$' $(TO_DIR)/checks/spares_case/result.rpt
+	@echo "tapeout-spares-case: the spare check rejected the broken layout"
+
+tapeout-own-checks: tapeout-src tapeout-layout tapeout-reset-values
+	$(TO_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(TO_LAYOUT)/final.v; status=$$?; \
+	  $(MAKE) -k tapeout-spares tapeout-spares-case tapeout-bench tapeout-bench-case tapeout-trace \
+	    lowpower-assert-case || status=1; \
+	  exit $$status
+
+tapeout-signoff: tapeout-src tapeout-gds
+	signoff run $(TO_CONFIG) -j $(THREADS) 2>&1 | tee $(TO_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) tapeout-own-checks || status=1; \
+	  exit $$status
+
+# CI: the release through global placement and stitching with its checks,
+# and the equivalence of that netlist with the release's RTL
+tapeout-ci-place: tapeout-synth
+	$(TO_MAKE) ci-place
+
+tapeout-equiv: tapeout-synth
+	$(MAKE) equiv-place PLACED_NETLIST=$(TO_LAYOUT)/scan_stitch.v SYNTH_DIR=$(TO_DIR)/synth \
+	  EQUIV_DIR=$(TO_DIR)/equiv RTL_FILES="$(TO_RTL_FILES)"
+
+# the metal-only trial on release 1.4's routed database: a revision step
+# alone (0x49505010 to 0x49505011), its RTL and bench as patches over the
+# release's sources, the netlist changed in metal by flow/metal_eco.tcl;
+# no release, and not part of make signoff
+TT_DIR = build/tapeout_trial
+TT_SRC = $(TT_DIR)/src
+TT_LAYOUT = $(TT_DIR)/layout
+TT_CONFIG = signoff/ipp_tapeout_trial.toml
+TT_PATCHES = tapeout/trial/rtl.patch tapeout/trial/tb.patch
+TT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("tapeout/trial/design.json"))["files"])')
+TT_CHECKS = frozen,equiv,rtl,bench,routing,slack,drc,lvs
+
+.PHONY: tapeout-trial-src tapeout-trial-synth tapeout-trial-layout tapeout-trial-gds tapeout-trial-signoff
+tapeout-trial-src: $(TT_SRC)/sources.sum
+
+$(TT_SRC)/sources.sum: $(TO_SRC)/sources.sum $(TT_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TO_SRC)/sources.sum $(TT_PATCHES) > $(TT_DIR)/sources.new
+	@if cmp -s $(TT_DIR)/sources.new $@; then rm $(TT_DIR)/sources.new; else \
+	  set -e; rm -rf $(TT_SRC); mkdir -p $(TT_SRC); cp -r $(TO_SRC)/rtl $(TO_SRC)/tb $(TT_SRC)/; \
+	  for patch in $(TT_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(TT_SRC) < $$patch; done; \
+	  mv $(TT_DIR)/sources.new $@; echo "trial: patched sources in $(TT_SRC)"; fi
+
+tapeout-trial-synth: $(TT_DIR)/synth/ipp.v
+
+$(TT_DIR)/synth/ipp.v: $(TT_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+	@mkdir -p $(@D)
+	$(TT_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+tapeout-trial-layout: $(TT_LAYOUT)/final.odb
+
+# the change by query, its nets routed with every other net held, the routes
+# spliced into the patched layout, and the final database from that
+METAL_FLOW = flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl flow/corners.tcl flow/common.tcl \
+	flow/settings.tcl $(TO_SETTINGS) $(LAYOUT_HOOKS) scripts/metal_splice.py $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
+TT_ENV = LAYOUT_DIR=$(TT_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_START_DB=$(TO_LAYOUT)/final.odb \
+	METAL_CHANGES=tapeout/trial/metal.tcl
+$(TT_LAYOUT)/final.odb: $(TO_LAYOUT)/final.odb tapeout/trial/metal.tcl $(METAL_FLOW)
+	@mkdir -p $(@D)
+	$(TT_ENV) $(PNR_BATCH) flow/metal_eco.tcl 2>&1 | tee $(TT_LAYOUT)/metal_eco.log
+	$(TT_ENV) $(PNR_BATCH) flow/metal_route.tcl 2>&1 | tee $(TT_LAYOUT)/metal_route.log
+	cat $(TT_LAYOUT)/metal_nets.txt $(TT_LAYOUT)/metal_released.txt > $(TT_LAYOUT)/metal_splice_nets.txt
+	$(PYTHON) scripts/metal_splice.py --patched $(TT_LAYOUT)/metal_patched.def --routed $(TT_LAYOUT)/metal_routed.def \
+	  --nets $(TT_LAYOUT)/metal_splice_nets.txt --out $(TT_LAYOUT)/metal_spliced.def
+	$(TT_ENV) $(PNR_BATCH) flow/metal_final.tcl 2>&1 | tee $(TT_LAYOUT)/metal_final.log
+	@test -s $@
+
+tapeout-trial-gds: $(TT_DIR)/final/ipp.gds
+
+$(TT_DIR)/final/ipp.gds: $(TT_LAYOUT)/final.odb flow/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(TT_LAYOUT)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LAYOUT_LEF) \
+	  --gds $(KIT_CELL_GDS) --gds $(SRAM_KIT_GDS) --lyt $(LAYER_MAP) --top ipp --out $@ 2>&1 | tee $(TT_DIR)/final/gds.log
+	@test -s $@
+
+# the trial's own checks: every cell and every net but the changed ones as
+# they stood, the same base layers in the GDS, the ties giving the new
+# revision, and each check's broken case
+METAL_DIFF = $(PYTHON) scripts/metal_diff.py --start $(TO_LAYOUT)/final.def --nets $(TT_LAYOUT)/metal_nets.txt \
+	--nets $(TT_LAYOUT)/metal_released.txt --nets $(TT_LAYOUT)/metal_removed.txt
+.PHONY: tapeout-trial-checks
+tapeout-trial-checks: tapeout-trial-gds tapeout-trial-synth
+	@mkdir -p $(TT_DIR)/checks
+	$(METAL_DIFF) --changed $(TT_LAYOUT)/final.def | tee $(TT_DIR)/checks/metal_diff.rpt
+	$(METAL_DIFF) --changed $(TO_LAYOUT)/route.def > $(TT_DIR)/checks/metal_diff_case.rpt; \
+	  status=$$?; tail -3 $(TT_DIR)/checks/metal_diff_case.rpt; test $$status -eq 1
+	grep -Eq '^FAIL components ' $(TT_DIR)/checks/metal_diff_case.rpt
+	grep -Eq '^FAIL net .* differs, but the change did not edit or release it$$' $(TT_DIR)/checks/metal_diff_case.rpt
+	$(PYTHON) scripts/base_layers.py --start $(TO_DIR)/final/ipp.gds --changed $(TT_DIR)/final/ipp.gds \
+	  | tee $(TT_DIR)/checks/base_layers.rpt
+	$(PYTHON) tests/base_layers_broken/make_case.py --gds $(TT_DIR)/final/ipp.gds --out $(TT_DIR)/checks/base_layers_case.gds
+	$(PYTHON) scripts/base_layers.py --start $(TO_DIR)/final/ipp.gds --changed $(TT_DIR)/checks/base_layers_case.gds \
+	  > $(TT_DIR)/checks/base_layers_case.rpt; status=$$?; cat $(TT_DIR)/checks/base_layers_case.rpt; test $$status -eq 1
+	grep -Eq '^FAIL placement .*sdfrtp' $(TT_DIR)/checks/base_layers_case.rpt
+	$(SPARE_CHECK) --def $(TT_LAYOUT)/final.def --revision 1 | tee $(TT_DIR)/checks/spares.rpt
+
+tapeout-trial-signoff: tapeout-trial-src tapeout-trial-synth tapeout-trial-gds
+	signoff run $(TT_CONFIG) --only $(TT_CHECKS) -j $(THREADS) --out build/signoff/ipp_tapeout_trial 2>&1 \
+	  | tee $(TT_DIR)/signoff.log; status=$$?; \
+	  $(MAKE) tapeout-trial-checks || status=1; \
+	  exit $$status

@@ -1282,6 +1282,19 @@ gating are release 1.3's, and so is every limit: the locked limits of the
 low-power derivative (die at most 4,545,000 um2, power on the workload at
 most 100 mW) are release 1.4's.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+   * - die
+     - 3010.70 x 1504.16 um
+   * - core
+     - 2990.46 x 1482.40 um, from (10.12, 10.88)
+   * - starting utilization
+     - 57.93% (release 1.3: 57.95%), from the netlist of the release's
+       synthesis; the spares are placed later and are not in this figure
+
 The change is two patches of its own over a copy of release 1.3's patched
 sources, which ``make tapeout-src`` applies in ``build/tapeout/src``:
 ``tapeout/rtl.patch`` (the field, and the tie cell's simulation model

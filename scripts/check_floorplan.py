@@ -418,6 +418,15 @@ def check_chains(check, settings, masters, design):
         return "none"
 
     flops = {name for name, c in design["components"].items() if "SCD" in masters[c["master"]]["pins"]}
+    # a spare register waits with its clock on a tie cell, outside the chains
+    # until a metal change claims it
+    def parked(inst):
+        found = driver(pins_of.get(inst, {}).get("CLK"))
+        return found is not None and found[0] != "PIN" and bool(re.search(r"__conb_", master_of(found[0])))
+    spares = {flop for flop in flops if parked(flop)}
+    flops -= spares
+    if spares:
+        check.note("%d spare registers with a tied clock stay off the chains" % len(spares))
     domain = {}
     for flop in flops:
         clock_pin = "CLK" if "CLK" in pins_of.get(flop, {}) else "CLK_N"

@@ -177,10 +177,19 @@ def main():
         chains[index] = (members, inversion, ",".join(sorted(clocks)))
         on_chains.update(instance for instance, _ in members)
 
-    scan_flops = [name for name in netlist.cells if netlist.kind(name) == "scan_flop"]
+    # a spare register waits with its clock on a tie cell, outside the chains
+    # until a metal change claims it
+    def parked(name):
+        clock = netlist.pins[name].get("CLK")
+        driver = netlist.driver.get(clock) if clock is not None else None
+        return driver is not None and "__conb_" in netlist.cells[driver[0]]
+
+    scan_flops = [name for name in netlist.cells if netlist.kind(name) == "scan_flop" and not parked(name)]
+    spares = [name for name in netlist.cells if netlist.kind(name) == "scan_flop" and parked(name)]
     plain_flops = [name for name in netlist.cells if netlist.kind(name) == "flop"]
     off_chains = [name for name in scan_flops if name not in on_chains]
-    print(f"scan flops {len(scan_flops)}, on chains {len(on_chains)}, without scan {len(plain_flops)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(on_chains)}, without scan {len(plain_flops)}, "
+          f"spare registers with a tied clock {len(spares)}")
     for name in off_chains[:5]:
         print(f"FAIL off every chain: {name}")
     for name in plain_flops[:5]:
