@@ -215,6 +215,7 @@ signoff:
 	  $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) compact-signoff || status=1; \
 	  $(MAKE) lowpower-signoff || status=1; \
+	  $(MAKE) tapeout-signoff || status=1; \
 	  exit $$status
 
 signoff-release: gds
@@ -260,8 +261,10 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 
 # the small picture of the routed layout that the README shows
 DOC_PICTURE ?= doc/layout.png
+PICTURE_SPARES ?= 0
 doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl $(SRAM_LAYOUT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=900 \
+	  PICTURE_SPARES=$(PICTURE_SPARES) \
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
 	@test -s $(DOC_PICTURE)
 
@@ -419,12 +422,12 @@ eco-src: $(ECO_SRC)/sources.sum
 
 $(ECO_SRC)/sources.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $(ECO_DIR)/sources.new
-	@if cmp -s $(ECO_DIR)/sources.new $@; then rm $(ECO_DIR)/sources.new; else \
+	@new=$(ECO_DIR)/sources.new.$$$$; sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else \
 	  set -e; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)/tests/cases; cp -r rtl tb model $(ECO_SRC)/; \
 	  for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done; \
 	  $(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases; \
-	  mv $(ECO_DIR)/sources.new $@; echo "eco: patched sources in $(ECO_SRC)"; fi
+	  mv $$new $@; echo "eco: patched sources in $(ECO_SRC)"; fi
 
 # the new cases must fail on the release RTL and pass on the patched one
 eco-bench: eco-src
@@ -585,11 +588,11 @@ lowpower-src: $(LP_SRC)/sources.sum
 
 $(LP_SRC)/sources.sum: $(ECO_SRC)/sources.sum $(LP_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SRC)/sources.sum $(LP_PATCHES) > $(LP_DIR)/sources.new
-	@if cmp -s $(LP_DIR)/sources.new $@; then rm $(LP_DIR)/sources.new; else \
+	@new=$(LP_DIR)/sources.new.$$$$; sha256sum $(ECO_SRC)/sources.sum $(LP_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else \
 	  set -e; rm -rf $(LP_SRC); mkdir -p $(LP_SRC); cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(LP_SRC)/; \
 	  for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch; done; \
-	  mv $(LP_DIR)/sources.new $@; echo "lowpower: patched sources in $(LP_SRC)"; fi
+	  mv $$new $@; echo "lowpower: patched sources in $(LP_SRC)"; fi
 
 lowpower-synth: $(LP_DIR)/synth/ipp.v
 
@@ -699,11 +702,11 @@ tapeout-src: $(TO_SRC)/sources.sum
 
 $(TO_SRC)/sources.sum: $(LP_SRC)/sources.sum $(TO_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LP_SRC)/sources.sum $(TO_PATCHES) > $(TO_DIR)/sources.new
-	@if cmp -s $(TO_DIR)/sources.new $@; then rm $(TO_DIR)/sources.new; else \
+	@new=$(TO_DIR)/sources.new.$$$$; sha256sum $(LP_SRC)/sources.sum $(TO_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else \
 	  set -e; rm -rf $(TO_SRC); mkdir -p $(TO_SRC); cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(TO_SRC)/; \
 	  for patch in $(TO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(TO_SRC) < $$patch; done; \
-	  mv $(TO_DIR)/sources.new $@; echo "tapeout: patched sources in $(TO_SRC)"; fi
+	  mv $$new $@; echo "tapeout: patched sources in $(TO_SRC)"; fi
 
 tapeout-synth: $(TO_DIR)/synth/ipp.v
 
@@ -832,11 +835,11 @@ tapeout-trial-src: $(TT_SRC)/sources.sum
 
 $(TT_SRC)/sources.sum: $(TO_SRC)/sources.sum $(TT_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(TO_SRC)/sources.sum $(TT_PATCHES) > $(TT_DIR)/sources.new
-	@if cmp -s $(TT_DIR)/sources.new $@; then rm $(TT_DIR)/sources.new; else \
+	@new=$(TT_DIR)/sources.new.$$$$; sha256sum $(TO_SRC)/sources.sum $(TT_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else \
 	  set -e; rm -rf $(TT_SRC); mkdir -p $(TT_SRC); cp -r $(TO_SRC)/rtl $(TO_SRC)/tb $(TT_SRC)/; \
 	  for patch in $(TT_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(TT_SRC) < $$patch; done; \
-	  mv $(TT_DIR)/sources.new $@; echo "trial: patched sources in $(TT_SRC)"; fi
+	  mv $$new $@; echo "trial: patched sources in $(TT_SRC)"; fi
 
 tapeout-trial-synth: $(TT_DIR)/synth/ipp.v
 

@@ -5,6 +5,24 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
+# spare islands, where asked, as squares of 40 um on met5 drawn as an
+# analog net, which the picture shows beside the signal wiring
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+  set block [ord::get_db_block]
+  set marks [odb::dbNet_create $block spare_island_marks]
+  $marks setSpecial
+  $marks setSigType ANALOG
+  set swire [odb::dbSWire_create $marks ROUTED]
+  set layer [[[ord::get_db] getTech] findLayer met5]
+  set half [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_tie [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] NONE
+    }
+  }
+}
+
 set width 2400
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)

@@ -6,15 +6,16 @@
 # project's own checks, the same flow, equivalence and early run for the
 # compact derivative, and for the low-power release its bench runs with the
 # macro clock check, the broken cases of its assertions, the comparison of
-# its ports with release 1.2, and its flow, equivalence and early run.
+# its ports with release 1.2, and its flow, equivalence and early run, and
+# release 1.4's flow, equivalence and early run beside them.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 jobs=${CI_JOBS:-4}
-passed=0
-failed=0
-failures=()
+
+results=build/ci/results.txt
+rm -f "$results"
 
 step() {
   local name=$1
@@ -22,11 +23,10 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name pass" >> "$results"
     printf '%-14s pass  %5d s\n' "$name" $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAIL" >> "$results"
     printf '%-14s FAIL  %5d s  (see %s)\n' "$name" $((SECONDS - start)) "$log"
     tail -5 "$log" | sed 's/^/    /'
   fi
@@ -57,6 +57,22 @@ lowpower_early_checks() {
   signoff run signoff/ipp_low_power.toml --early build/lowpower/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_low_power_early
 }
 
+tapeout_early_checks() {
+  signoff run signoff/ipp_tapeout.toml --early build/tapeout/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_tapeout_early
+}
+
+# release 1.4 through global placement, its equivalence and early run, beside
+# the other steps
+tapeout_steps() {
+  step tp-layout make tapeout-ci-place THREADS="$jobs"
+  step tp-equiv make tapeout-equiv THREADS="$jobs"
+  step tp-early tapeout_early_checks
+}
+
+make tapeout-src > build/ci/tapeout_src.log 2>&1
+tapeout_steps > build/ci/tapeout_steps.txt &
+tapeout_pid=$!
+
 step function function_checks
 step eco-function eco_function_checks
 step eco-bench make eco-bench
@@ -75,5 +91,9 @@ step lp-layout make lowpower-ci-place
 step lp-equiv make lowpower-equiv
 step lp-early lowpower_early_checks
 
+wait "$tapeout_pid"
+cat build/ci/tapeout_steps.txt
+passed=$(grep -c ' pass$' "$results")
+failed=$(grep -c ' FAIL$' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
