@@ -727,17 +727,24 @@ tapeout-bench-case: lowpower-src
 	patch -p1 --no-backup-if-mismatch -d $(TO_DIR)/bench_case/src < tapeout/tb.patch
 	SRC=$(TO_DIR)/bench_case/src OUT=$(TO_DIR)/bench_case/work sh scripts/run_bench.sh \
 	  > $(TO_DIR)/bench_case/result.log; status=$$?; cat $(TO_DIR)/bench_case/result.log; test $$status -eq 1
-	$(PYTHON) scripts/id_only.py --logs $(TO_DIR)/bench_case/work/logs --expect 0x49505010 --read 0x49505001
+	$(PYTHON) scripts/id_only.py --logs $(TO_DIR)/bench_case/work/logs --expect 0x49505010 --read 0x49505001 \
+	  | tee $(TO_DIR)/bench_case/id.rpt
 
 # output ports of every bench run against release 1.2: with ID set back to
-# release 1.2's value the ports agree cycle by cycle, and as released they
-# differ only in runs that read ID
-tapeout-trace: tapeout-src eco-src
+# release 1.2's value (and release 1.3's bench) the ports agree cycle by
+# cycle, and as released they differ only in the runs that read ID
+tapeout-trace: tapeout-src eco-src tapeout-bench-case
 	rm -rf $(TO_DIR)/trace_id && mkdir -p $(TO_DIR)/trace_id/src && cp -r $(TO_SRC)/rtl $(TO_SRC)/tb $(TO_DIR)/trace_id/src/
+	cp $(LP_SRC)/tb/ipp_tb.sv $(TO_DIR)/trace_id/src/tb/ipp_tb.sv
 	sed -i -e "s/ID_BASE = 4'h1;/ID_BASE = 4'h0;/" -e "s/ID_METAL = 4'h0;/ID_METAL = 4'h1;/" $(TO_DIR)/trace_id/src/rtl/ipp_regs.sv
 	test $$(grep -c "ID_BASE = 4'h0;\|ID_METAL = 4'h1;" $(TO_DIR)/trace_id/src/rtl/ipp_regs.sv) -eq 2
 	sh scripts/port_trace.sh $(ECO_SRC) $(TO_DIR)/trace_id/src $(TO_DIR)/trace_id/work | tee $(TO_DIR)/trace_id.log
 	sh scripts/port_trace.sh $(ECO_SRC) $(TO_SRC) $(TO_DIR)/trace > $(TO_DIR)/trace.log; cat $(TO_DIR)/trace.log
+	grep '^port_trace: .* differs or failed' $(TO_DIR)/trace.log | sed 's/^port_trace: \(.*\) differs or failed.*/\1/' \
+	  | tr '= ' '__' | sort > $(TO_DIR)/trace_differ.txt
+	grep 'fails on ID alone' $(TO_DIR)/bench_case/id.rpt | awk '{print $$1}' | sort > $(TO_DIR)/trace_id_runs.txt
+	test -s $(TO_DIR)/trace_differ.txt && cmp $(TO_DIR)/trace_differ.txt $(TO_DIR)/trace_id_runs.txt
+	@echo "tapeout-trace: the ports differ from release 1.2 only in the runs that read ID: $$(cat $(TO_DIR)/trace_differ.txt)"
 
 # the release's stages, reports and checks, pointed at the release's folders
 TO_MAKE = $(MAKE) FLOW_SETTINGS="$(TO_SETTINGS)" NETLIST=$(TO_DIR)/synth/ipp.v \
@@ -796,8 +803,10 @@ tapeout-spares-case:
 	grep -Eq '^FAIL revision: the ties give 0x0, 0x1 expected$$' $(TO_DIR)/checks/spares_case/result.rpt
 	@echo "tapeout-spares-case: the spare check rejected the broken layout"
 
+# the clock report is taken routed only: the tree stage's estimate is no
+# criterion of this release, whose ECO stage balances on routed arrivals
 tapeout-own-checks: tapeout-src tapeout-layout tapeout-reset-values
-	$(TO_MAKE) -k check-scan check-reset-x check-reset-random check-clocks check-clocks-routed \
+	$(TO_MAKE) -k check-scan check-reset-x check-reset-random check-clocks-routed \
 	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(TO_LAYOUT)/final.v; status=$$?; \
 	  $(MAKE) -k tapeout-spares tapeout-spares-case tapeout-bench tapeout-bench-case tapeout-trace \
 	    lowpower-assert-case || status=1; \

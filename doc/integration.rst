@@ -28,6 +28,9 @@ Releases
    * - 1.3
      - ``make lowpower-layout``, ``build/lowpower/layout/final.odb``
      - as 1.1
+   * - 1.4
+     - ``make tapeout-layout``, ``build/tapeout/layout/final.odb``
+     - as 1.1
 
 Release 1.1 changes only the output of a defective pixel that has a
 flagged row neighbour. The calibration word, the pixel and lag streams,
@@ -64,6 +67,42 @@ supply straps, register map, latency, port budgets and modes are release
   ``clk`` during ``rst_n`` for less than its 4 cycles, as before.
 
 ``ID`` reads 0x49505001 in release 1.3 too.
+
+Release 1.4 is release 1.3 with a revision field in ``ID`` and 806 spare
+and tie cells for a later change in metal alone, laid out anew on the same
+outline. Its function, pins, supply straps, register map, latency, port
+budgets, modes and clock gating are release 1.3's, and its output ports
+agree with release 1.2's cycle by cycle in every bench run but where
+``ID`` is read. A chip that moves from 1.3 to 1.4 takes new views. What it
+sees differ:
+
+- ``ID`` reads 0x49505010. Software tells the parts apart by it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - bits
+       - field
+       - values
+     * - 31:8
+       - product
+       - 0x495050
+     * - 7:4
+       - layout base, one more for each release laid out anew
+       - 0 in releases 1.0 to 1.3 (which have no field), 1 from 1.4
+     * - 3:0
+       - metal revision in Gray code, stepped by each metal-only change of
+         one base
+       - 0 in 1.4; 1, 3, 2, ... for the changes on it
+
+- the clock arrivals at the pins and the insertion delay
+  (``ipp_<corner>_clocks.csv``), since the tree was built again and
+  balanced on routed wires;
+- the power on the workload (``runs/release_1_4.rst``);
+- the views carry the spare cell list (``ipp_spares.csv``). The spares
+  draw leakage alone, and a later metal-only change keeps the outline,
+  the pins, every cell and the base layers, so it takes new views of the
+  metal layers only.
 
 Clocks
 ------

@@ -1454,11 +1454,12 @@ island.
 
 Wire delay. A drive-2 gate adds about 3 ns/pF at the slow corner, and
 met3 carries about 0.15 pF/mm, so a new wire of 100 um to an island and
-back costs about 0.1 ns, and one of 400 um about 0.4 ns. The pixel path
-has 0.27 to 0.47 ns of setup slack at the slow corner, so a patch on it
-takes its spares from the nearest island and keeps to one or two gates in
-series; a patch in the register file or the control logic (25 ns and
-12.5 ns paths with nanoseconds to spare) may reach farther islands.
+back costs about 0.1 ns, and one of 400 um about 0.4 ns. The worst setup
+slack at the slow corner is about 0.5 ns (+0.497 ns in run ``to_f``, from
+the register file into the second layer's products), so a patch on the
+pixel path takes its spares from the nearest island and keeps to one or
+two gates in series; a patch in the register file's own logic or the
+control logic, with nanoseconds to spare, may reach farther islands.
 
 Ties and inputs. Every input of a spare, clock, reset, scan data and scan
 enable pins included, is on the island's tie net, ``spare_<n>_lo``, which

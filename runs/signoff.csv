@@ -55,3 +55,17 @@ ipp_low_power,setup_slack_ns,0.474062
 ipp_low_power,synth_cells,28370
 ipp_low_power,timed_endpoints,24422
 ipp_low_power,wire_length_um,2.07744e+06
+ipp_tapeout,bench_throughput_mpix_s,80
+ipp_tapeout,cell_area_um2,407197
+ipp_tapeout,core_area_um2,4.43306e+06
+ipp_tapeout,die_area_um2,4.52857e+06
+ipp_tapeout,excepted_endpoints,16
+ipp_tapeout,exceptions,6
+ipp_tapeout,hold_slack_ns,0.120529
+ipp_tapeout,max_delays_ns,12.5
+ipp_tapeout,period_ns,12.5
+ipp_tapeout,power_mw,99.363
+ipp_tapeout,setup_slack_ns,0.497336
+ipp_tapeout,synth_cells,28235
+ipp_tapeout,timed_endpoints,24414
+ipp_tapeout,wire_length_um,2.09186e+06
