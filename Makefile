@@ -784,23 +784,27 @@ $(TO_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
 
 # spare cells of the routed layout: list, mix by island and the reach from
 # every logic cell, against the specification's figures
-SPARE_CHECK = $(PYTHON) scripts/spares.py --lef $(SC_LEF) --mix-settings flow/tapeout.tcl --netlist $(TO_DIR)/synth/ipp.v
+SPARE_CHECK = $(PYTHON) scripts/spares.py --lef $(SC_LEF) --mix-settings flow/tapeout.tcl --spec doc/spec.rst \
+	--netlist $(TO_DIR)/synth/ipp.v
 tapeout-spares:
 	@mkdir -p $(TO_DIR)/checks
 	$(SPARE_CHECK) --def $(TO_LAYOUT)/final.def --revision 0 --list $(TO_DIR)/checks/spares.csv \
 	  | tee $(TO_DIR)/checks/spares.rpt
 
-# the spare check must reject a layout with one island taken out and one
-# spare's input left open, and the release's ties where another revision is
-# asked for
+# the spare check must reject a layout with islands taken out and one
+# spare's input left open, the release's ties where another revision is
+# asked for, and a specification whose island mix differs from the settings
 tapeout-spares-case:
 	@mkdir -p $(TO_DIR)/checks/spares_case
-	$(PYTHON) tests/spares_broken/make_case.py --def $(TO_LAYOUT)/final.def --out $(TO_DIR)/checks/spares_case/final.def
-	$(SPARE_CHECK) --def $(TO_DIR)/checks/spares_case/final.def --revision 1 > $(TO_DIR)/checks/spares_case/result.rpt; \
+	$(PYTHON) tests/spares_broken/make_case.py --def $(TO_LAYOUT)/final.def --out $(TO_DIR)/checks/spares_case/final.def \
+	  --spec doc/spec.rst --spec-out $(TO_DIR)/checks/spares_case/spec.rst
+	$(SPARE_CHECK) --def $(TO_DIR)/checks/spares_case/final.def --revision 1 --spec $(TO_DIR)/checks/spares_case/spec.rst \
+	  > $(TO_DIR)/checks/spares_case/result.rpt; \
 	  status=$$?; cat $(TO_DIR)/checks/spares_case/result.rpt; test $$status -eq 1
 	grep -Eq '^FAIL reach ' $(TO_DIR)/checks/spares_case/result.rpt
 	grep -Eq '^FAIL tie .* open input' $(TO_DIR)/checks/spares_case/result.rpt
 	grep -Eq '^FAIL revision: the ties give 0x0, 0x1 expected$$' $(TO_DIR)/checks/spares_case/result.rpt
+	grep -Eq "^FAIL spec: the specification's island mix" $(TO_DIR)/checks/spares_case/result.rpt
 	@echo "tapeout-spares-case: the spare check rejected the broken layout"
 
 # the clock report is taken routed only: the tree stage's estimate is no

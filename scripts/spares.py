@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, whose cells are the logic")
     parser.add_argument("--list")
     parser.add_argument("--claimed", action="append", default=[], help="spares that a metal change has used")
+    parser.add_argument("--spec", help="the specification, whose island mix and reach the settings must give")
     parser.add_argument("--revision", required=True, help="the metal revision bits that the ties must give")
     parser.add_argument("--revision-bits", type=int, default=4)
     args = parser.parse_args()
@@ -148,6 +149,24 @@ def main():
         print(f"FAIL read: {error}")
         print("spare check: FAIL")
         return 1
+
+    if args.spec:
+        try:
+            text = open(args.spec).read()
+            section = text[text.index("Mix of one island"):]
+            rows = re.findall(r"\* - ``(\w+)``(?: \(tie\))?\n\s+- (\d+)\n", section[:section.index("Drive 2")])
+            spec_mix = {f"sky130_fd_sc_hd__{name}": int(count) for name, count in rows if name != "conb_1"}
+            reach = re.search(r"within (\d+) um\s+\(``spare_reach``", text)
+        except (OSError, ValueError) as error:
+            print(f"FAIL read: {error}")
+            print("spare check: FAIL")
+            return 1
+        if spec_mix != mix:
+            failures.append(f"spec: the specification's island mix {spec_mix} is not the settings' {mix}")
+        if not reach or float(reach.group(1)) != reach_limit:
+            failures.append(f"spec: the specification's reach is not the settings' {reach_limit:.0f} um")
+        print(f"spec: island mix of {len(spec_mix)} masters and reach "
+              f"{reach.group(1) if reach else 'none'} um read from {args.spec}")
 
     spares = {}
     ties = {}

@@ -2,7 +2,8 @@
 """A copy of a routed DEF with spare islands 0 to 19 taken out (their cells
 and tie nets), which leaves the west of the core beyond the reach, and one
 input of island 20's first spare taken off its tie net, for the spare
-check's failing case."""
+check's failing case; with --spec, a copy of the specification whose
+island mix holds three inverters."""
 import argparse
 import re
 
@@ -11,6 +12,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spec")
+    parser.add_argument("--spec-out")
     args = parser.parse_args()
     text = open(args.def_file).read()
     head, rest = text.split("\nCOMPONENTS ", 1)
@@ -33,6 +36,12 @@ def main():
     broken = tie.group(0).replace(f"( {spare[0]} {spare[1]} )", "", 1)
     text = text.replace(tie.group(0), broken, 1)
     open(args.out, "w").write(text)
+    if args.spec:
+        spec = open(args.spec).read()
+        start = spec.index("Mix of one island")
+        row = spec.index("   * - ``inv_2``\n     - 2", start)
+        spec = spec[:row] + "   * - ``inv_2``\n     - 3" + spec[row + len("   * - ``inv_2``\n     - 2"):]
+        open(args.spec_out, "w").write(spec)
     print(f"spares case: islands 0 to 19 removed ({removed} cells), {spare[0]}/{spare[1]} taken off spare_20_lo")
 
 
