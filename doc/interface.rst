@@ -288,8 +288,10 @@ ignore writes. Protected registers are marked P.
    * - 0x000
      - ``ID``
      - RO
-     - 0x49505001
-     - block identification
+     - 0x49505001 (releases 1.0 to 1.3), 0x49505010 (release 1.4)
+     - block identification; from release 1.4, bits 7:4 the layout base
+       and bits 3:0 the metal revision in Gray code (specification,
+       Tape-out base)
    * - 0x004
      - ``CTRL``
      - RW

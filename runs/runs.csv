@@ -37,3 +37,10 @@ lp_m3,2026-12-24,signoff,0.472,0.00,0.125,,,
 lp_n3,2026-12-24,signoff,0.474,0.00,0.130,0,0,404335
 lp_q2,2026-12-24,signoff,0.474,0.00,0.129,0,0,404338
 release_1_3,2026-12-24,signoff,0.474,0.00,0.129,0,0,404338
+to_a,2026-12-24,place,,,,2,,
+to_b,2026-12-24,final,0.312,0.00,0.138,0,0,
+to_e,2026-12-24,final,0.274,0.00,0.125,0,0,
+to_f,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197
+trial_a,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197
+trial_b,2026-12-24,signoff,0.496,0.00,0.121,0,0,407197
+release_1_4,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197

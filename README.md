@@ -8,94 +8,132 @@ small INT8 network (a 3x3 layer over the pixel and the lag state with five
 channels, then a 1x1 layer into two residuals) and subtracts the rescaled
 residuals from the corrected pixel. It is built on sky130hd at 80 MHz with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, for the 15-year long-life
-sign-off grade. The newest release, 1.3, gates the macro clocks and draws
-99.6 mW on the workload, against 128.0 mW in release 1.2.
+sign-off grade. The newest release, 1.4, is the tape-out base: release
+1.3 (macro clocks gated, 99.6 mW on the workload against 128.0 mW in
+release 1.2) laid out anew with a metal revision field in `ID` and 806
+spare and tie cells for a later change in metal alone.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3, made by `make
-lowpower-picture` from its final DEF (SHA-256 ed5b87f3, the one that the
-closing run `release_1_3` at commit ff27eed rebuilt). The pictures of
-releases 1.1 and 1.2 are kept in
-[runs/release_1_1/layout.png](runs/release_1_1/layout.png) and
-[runs/release_1_2/layout.png](runs/release_1_2/layout.png); the latter is
-made by `make compact-picture DOC_PICTURE=runs/release_1_2/layout.png` from
-release 1.2's final DEF (18630bea). The picture shown for release 1.2 until
-now had been drawn by `make doc-picture LAYOUT_DIR=build/compact/layout`,
-which lays the folder out again from the release netlist and settings, so
-it showed release 1.0's floorplan; the two targets above take each
-release's own netlist and settings.
+The picture is the routed layout of release 1.4, made by `make
+tapeout-picture` from its final DEF (SHA-256 b28c48d1, the one that the
+closing run `release_1_4` at commit 6ac8772 rebuilt); the cyan squares
+mark the 62 spare islands. The pictures of releases 1.1, 1.2 and 1.3 are
+kept in [runs/release_1_1/layout.png](runs/release_1_1/layout.png),
+[runs/release_1_2/layout.png](runs/release_1_2/layout.png) (`make
+compact-picture`) and [runs/release_1_3/layout.png](runs/release_1_3/layout.png)
+(`make lowpower-picture`), each drawn from its release's own final DEF.
 
 ## Targets and results
 
-Release 1.3 is release 1.2 with its macro clocks and the clocks of its
-queue and wrapper registers gated. Release 1.2 is the function of release
-1.1 laid out anew in a smaller outline, and release 1.1 is ECO 1 on the
-routed database of release 1.0. The figures of releases 1.2 and 1.3 come
-from the closing run `release_1_3`: `make signoff THREADS=8` from a clean
-checkout of commit ff27eed, which rebuilds and signs off releases 1.0, 1.1,
-1.2 and 1.3 in turn (see [runs/release_1_3.rst](runs/release_1_3.rst)).
-Release 1.1's figures are from the closing run `release_1_2`
-([runs/release_1_2.rst](runs/release_1_2.rst)), and release 1.0's are in
-[runs/release_1_0.rst](runs/release_1_0.rst); the final DEFs of all three
-rebuild unchanged in `release_1_3`.
+Release 1.4 is release 1.3 with a metal revision field and spare cells,
+laid out anew. Release 1.3 is release 1.2 with its macro clocks and the
+clocks of its queue and wrapper registers gated. Release 1.2 is the
+function of release 1.1 laid out anew in a smaller outline, and release 1.1
+is ECO 1 on the routed database of release 1.0. The figures of release 1.4
+come from the closing run `release_1_4`: `make signoff THREADS=8` from a
+clean checkout of commit 6ac8772, which rebuilds and signs off releases
+1.0 to 1.4 in turn (see [runs/release_1_4.rst](runs/release_1_4.rst));
+later commits change only documents, records and, in 4317712, the spare
+check, which the closing checkout ran again at that commit.
+Releases 1.2 and 1.3's figures are from the closing run `release_1_3`
+([runs/release_1_3.rst](runs/release_1_3.rst)), release 1.1's from
+`release_1_2` and release 1.0's are in
+[runs/release_1_0.rst](runs/release_1_0.rst); the final DEFs of releases
+1.0 to 1.3 rebuild unchanged in `release_1_4`. Release 1.1's column is
+kept in [runs/release_1_1.rst](runs/release_1_1.rst).
 
-| target | limit | release 1.1 | release 1.2 | release 1.3 | source |
+| target | limit | release 1.2 | release 1.3 | release 1.4 | source |
 | --- | --- | --- | --- | --- | --- |
-| power on the workload | 1.3: at most 100 mW | 127.9 mW | 128.0 mW | 99.6 mW | sign-off `power`, `goals` |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.481 ns | +0.512 ns | +0.474 ns | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.433 ns and +0.137 ns | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +11.7 ns, hold +0.137 ns | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | sign-off `slack` |
+| power on the workload | 1.3 and 1.4: at most 100 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | sign-off `power`, `goals` |
+| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | sign-off `slack` |
 | throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
-| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.1 (same RTL) | as 1.2, every output port the same cycle by cycle | bench run `gaps`, `make lowpower-trace` |
-| cells as placed | about 38,000 | 39,464 | 39,449 | 38,354 | sign-off `placement` |
-| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 and 1.3: at most 4,545,000 um2 | 5,705,476 um2 (3377.78 x 1689.12 um) | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | sign-off `placement` |
-| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 46.04% | 58.15% | 57.95% (outline of 1.2) | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.520 ns routed | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | own clock report |
-| clock insertion delay | 3.5 ns | 3.186 ns routed | 3.141 ns routed | 3.203 ns routed | own clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.452 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | sign-off `electrical`, clock report |
-| static IR drop per rail | 3% | 0.05% | 0.05% | 0.04% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 243 trunk nets fail | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | own trunk report |
+| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
+| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | sign-off `placement` |
+| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.4: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | sign-off `placement` |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | own clock report |
+| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | sign-off `electrical`, clock report |
+| static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | sign-off `ir` |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | own trunk report |
 | aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
 | DRC and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | as 1.1 | 99.5% and 98.2% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, and 5 of 5 mutations of the new rule | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants`, `faults` |
-| ECO: cells added, removed, moved, resized | 200, 112, 0, 0 at most (plan) | 189, 112, 0, 0 | not an ECO | not an ECO | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | 450 at most (plan) | 398 | not an ECO | not an ECO | sign-off `frozen`, `goals` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants`, `faults` |
+| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | own spare check |
+| `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | bench run `axi`, own spare check |
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off at the long-life grade. In
-the closing run the sign-off command gives SIGNOFF PASS for all four
-configurations: `signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml`
-(release 1.1, with its `[frozen]` table against the release database, its
-goals and its five mutations of the new rule), `signoff/ipp_compact.toml`
-(release 1.2, with the outline goal of `signoff/ipp_compact.limits.toml`)
-and `signoff/ipp_low_power.toml` (release 1.3, with the outline and power
-goals of `signoff/ipp_low_power.limits.toml`):
+Releases 1.0 to 1.4 are signed off at the long-life grade. In the closing
+run the sign-off command gives SIGNOFF PASS for all five configurations:
+`signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml` (release 1.1,
+with its `[frozen]` table against the release database, its goals and its
+five mutations of the new rule), `signoff/ipp_compact.toml` (release 1.2,
+with the outline goal of `signoff/ipp_compact.limits.toml`),
+`signoff/ipp_low_power.toml` (release 1.3, with the outline and power goals
+of `signoff/ipp_low_power.limits.toml`) and `signoff/ipp_tapeout.toml`
+(release 1.4, under the same locked limits as 1.3):
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS ipp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_tapeout: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the project's own passes on the four layouts: scan shift
+Every check of the project's own passes on the five layouts: scan shift
 through every chain, the four-state and random-start reset checks (on the
-patched RTL for 1.1 and 1.2, on the power-patched RTL for 1.3), the clock
-report from extraction, the trunk and aging reports, the floorplan check of
-releases 1.0, 1.2 and 1.3, each held to its own outline, and, with release
-1.0, each check against its broken case. Release 1.3 adds its bench runs
-with the macro clock check, its assertions on broken sources, the
-cycle-by-cycle comparison of its ports with release 1.2 and its broken
-case, and the transistor-level check of a parked macro port. Nothing stands
-open, so there is no `signoff/pending`.
+patched RTL of each release), the clock report from extraction, the trunk
+and aging reports, the floorplan check of releases 1.0, 1.2, 1.3 and 1.4,
+each held to its own outline, and, with release 1.0, each check against
+its broken case. Release 1.3 adds its bench runs with the macro clock
+check, its assertions on broken sources, the cycle-by-cycle comparison of
+its ports with release 1.2 and the transistor-level check of a parked
+macro port. Release 1.4 adds its bench runs with the macro clock check, the
+patched bench failing on release 1.3's sources by `ID` alone, the port
+comparison with release 1.2 (the same in every run with `ID` set back, and
+as released differing only in the run that reads `ID`), and the spare
+check (mix, ties, revision value and reach) with its broken case. Nothing
+stands open, so there is no `signoff/pending`.
 
-The final DEFs of releases 1.0, 1.1 and 1.2 rebuild with the same SHA-256
-after release 1.3's flow changes as before them (78b1c2cc, ed86b1c0 and
-18630bea; [runs/release_1_3.rst](runs/release_1_3.rst)).
+The metal-only trial on release 1.4 (a revision step to 0x49505011, no
+release) passes sign-off's `frozen`, `equiv`, `rtl`, `bench`, `routing`,
+`slack`, `drc` and `lvs` and the project's checks of held nets, base-layer
+masks and the revision value ([runs/metal_trial.rst](runs/metal_trial.rst)).
+
+The final DEFs of releases 1.0 to 1.3 rebuild with the same SHA-256 after
+release 1.4's flow changes as before them (78b1c2cc, ed86b1c0, 18630bea
+and ed5b87f3; [runs/release_1_4.rst](runs/release_1_4.rst)).
 
 Known weaknesses, none of them a missed target:
 
+- release 1.4 is balanced on routed wires in its ECO stage; the clock
+  report at its tree stage, on estimated wires, reads 0.635 ns of skew and
+  is no check of the release (the routed report reads 0.509 ns);
+- release 1.4's clock slew at the register pins at the typical corner,
+  145.7 ps, is within 5 ps of sign-off's limit of 150 ps;
+- release 1.4's power, 99.36 mW, leaves 0.64 mW under the goal, within
+  the 0.1 to 0.2 mW that a patch of a few tens of gates on the pixel path
+  may take;
+- a metal change routes again, with its own nets, every net with `li1` or
+  `met1` wiring within 1 um of a cell whose pin it joins (8 in the trial),
+  since the rows over such a cell shut the pin in when all nets are held;
+- claiming spares is untried: the trial claims none, so the comparison of
+  a claimed register with the RTL (DR-58), claims by cone (DR-62) and a
+  claimed register's clock pin (DR-64) are open; the `dont_touch` marks
+  after a change are not checked, since the DEF does not carry them;
+- the spare reach is measured from the cells of the synthesized netlist;
+  cells that the layout adds at the edges (macro pin ties, port and repair
+  buffers) lie up to 388 um from an island;
+- the macro clock edge check and the port comparison of releases 1.3 and
+  1.4 ran on the RTL only, not in a gate-level run of the bench (R6-3);
+- release 1.4's plan was written after its first trial layouts (`to_a`,
+  `to_b`), and its review then changed the spare register, the coding of
+  the field, the change method and the trunk repair (design review,
+  Release 1.4 review);
 - release 1.3's skew over both clocks, 0.578 ns at ss, is 0.022 ns under
   its limit, and its power on the workload, 99.61 mW, 0.39 mW under its
   goal; the `aclk` root is lengthened in steps of about 0.2 ns, and the
@@ -130,8 +168,9 @@ Known weaknesses, none of them a missed target:
 - the worst setup path of release 1.1 is the patched cone of
   `u_correct.cf7` (+0.481 ns at ss); in release 1.2 it is a layer 2
   product from the register file (+0.512 ns);
-- `ID` reads the same in all three releases, so software cannot tell
-  which replacement rule or layout a block has;
+- `ID` reads the same in releases 1.0 to 1.3, so software cannot tell
+  which replacement rule or layout such a block has (release 1.4 reads
+  0x49505010);
 - the trunk report measures the spacing from trunk wires to other wires,
   via pads and pins on met3 and met4, but not to cell and macro
   obstructions, nor along tapered ways into pins; 24 trunks of releases
@@ -152,8 +191,54 @@ Known weaknesses, none of them a missed target:
 The RTL was frozen at commit 3de6106 with `C1` = 5, and the outline with
 it (die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um, from 301,334 um2
 of standard cells after synthesis). Release 1.0's RTL is locked; releases
-1.1 and 1.2 change it only by the patch in `eco/`, and release 1.3 by
-`lowpower/rtl.patch` on top of it.
+1.1 and 1.2 change it only by the patch in `eco/`, release 1.3 by
+`lowpower/rtl.patch` on top of it, and release 1.4 by `tapeout/rtl.patch`
+on top of that.
+
+## Release 1.4
+
+Release 1.4 is the tape-out base: release 1.3 laid out anew by the flow,
+with a revision field in `ID` and spare cells, so that a late fix can be
+made in the metal layers alone and software can tell the parts apart
+([doc/spec.rst](doc/spec.rst), Tape-out base):
+
+- `ID` reads 0x49505010: product 0x495050, layout base 1 in bits 7:4, and
+  a metal revision in bits 3:0, Gray coded, from four `conb_1` tie cells,
+  one a bit, whose net sits on `HI` or `LO`; a metal change moves one net
+  from one pin of its cell to the other. The source change is
+  `tapeout/rtl.patch` over release 1.3's sources, and the bench's expected
+  `ID` is `tapeout/tb.patch` alone ([tapeout/README.rst](tapeout/README.rst));
+- 62 spare islands of two `inv_2`, a `buf_4`, two `nand2_2`, two `nor2_2`,
+  an `a21oi_2`, an `o21ai_2`, an `xor2_2`, a `mux2_2` and a scan register
+  `sdfrtp_1`, with a tie cell holding every input: 744 spares and 62 ties,
+  2.1% of the placed cells, placed by querying where the logic stands
+  after the first legalization, every master within 241 um of every logic
+  cell (300 um specified); they are `dont_touch`, off the scan chains and
+  the clock tree, and listed in the views (`ipp_spares.csv`);
+- the settings are in `flow/tapeout.tcl`, read after `flow/low_power.tcl`;
+  every new step is off by default, and releases 1.0 to 1.3 rebuild
+  unchanged;
+- margins for the next change: skew over both clocks 0.509 ns (aim 0.55 ns,
+  release 1.3: 0.578 ns) from a balance on routed arrivals in the ECO stage
+  and a finer `aclk` root, and power 99.36 mW (aim 99.7 mW, release 1.3:
+  99.61 mW) with `clkbuf_4` delay buffers in the tree; the six trial
+  layouts are in [runs/tapeout.rst](runs/tapeout.rst);
+- the ECO stage finds failing clock trunks by the trunk report on the
+  routed layout and routes them again, with no list of one layout's names
+  (R6-1);
+- the metal-only change stage (`flow/metal_eco.tcl`,
+  `flow/metal_route.tcl`, `flow/metal_final.tcl`) edits by query, routes
+  the edited nets with every other net held, and was tried once with a
+  revision step alone ([runs/metal_trial.rst](runs/metal_trial.rst));
+- its plan was reviewed (DR-55 to DR-69, with R6-1 to R6-3 on release 1.3,
+  in [doc/design_review.rst](doc/design_review.rst));
+- `make tapeout-views` and `make tapeout-check-views` write and check its
+  views under `build/tapeout/views`, and its grade reports are kept in
+  [runs/release_1_4/](runs/release_1_4/).
+
+A chip that moves from 1.3 to 1.4 takes new views and a new `ID`; the pins,
+outline and supply straps stay ([doc/integration.rst](doc/integration.rst),
+Releases).
 
 ## Release 1.3
 
@@ -290,10 +375,10 @@ content of its inputs changes.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, and for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run |
+| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run, and for release 1.4 its layout through placement, equivalence and early run |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`) and the low-power release (`make lowpower-signoff`) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`), the low-power release (`make lowpower-signoff`) and the tape-out base (`make tapeout-signoff`) |
 | `make eco-src`, `make eco-bench` | the patched sources, and the new cases run on the release RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-plan`, `make eco-layout`, `make eco-gds` | the ECO's netlist patch from the patched synthesis, its layout stages on the release database, its GDS |
 | `make eco-views`, `make eco-check-views` | the views of release 1.1 and their comparison with the specification |
@@ -305,6 +390,12 @@ content of its inputs changes.
 | `make lowpower-bench`, `make lowpower-assert-case`, `make lowpower-trace`, `make lowpower-trace-case`, `make lowpower-busy`, `make lowpower-macro-hold` | release 1.3's bench runs with the macro clock check, its assertions on broken sources, the port comparison with release 1.2 and its broken case, the busy shares and gate duties, and the macro's parked state at transistor level |
 | `make lowpower-own-checks`, `make lowpower-views`, `make lowpower-check-views` | release 1.3's own checks, its views, and their comparison with the specification's low-power section |
 | `make lowpower-ci-place`, `make lowpower-equiv` | release 1.3 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its patched RTL |
+| `make tapeout-src`, `make tapeout-synth` | release 1.4: the revision patch and the bench's `ID` patch over release 1.3's sources under `build/tapeout/src`, and their synthesis |
+| `make tapeout-layout`, `make tapeout-gds`, `make tapeout-signoff` | release 1.4 laid out with `flow/tapeout.tcl` after release 1.3's settings, to the final database, to GDS, and signed off with its own checks |
+| `make tapeout-bench`, `make tapeout-bench-case`, `make tapeout-trace`, `make tapeout-spares`, `make tapeout-spares-case` | release 1.4's bench runs with the macro clock check, the patched bench on release 1.3's sources (fails on `ID` alone), the port comparison with release 1.2, and the spare check with its broken case |
+| `make tapeout-own-checks`, `make tapeout-views`, `make tapeout-check-views`, `make tapeout-picture` | release 1.4's own checks, its views with the spare list, their comparison with the specification, and the layout picture with the islands marked |
+| `make tapeout-ci-place`, `make tapeout-equiv` | release 1.4 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its patched RTL |
+| `make tapeout-trial-signoff` | the metal-only trial: the revision step on release 1.4's routed database, its sign-off run (`frozen`, `equiv`, `rtl`, `bench`, `routing`, `slack`, `drc`, `lvs`) and its own checks; no release |
 | `make worst-paths` | the worst setup and hold path of each mode and corner of the last sign-off run |
 | `make views` | after `make signoff`: the hand-off views and both grade reports under `build/views` |
 | `make check-views` | the views read back and compared with the specification, after the comparison's own fault case |
@@ -318,7 +409,7 @@ The test command is `make ci`.
 
 | document | content |
 | --- | --- |
-| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2 and the low-power derivative of release 1.3 |
+| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2, the low-power derivative of release 1.3 and the tape-out base of release 1.4 |
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide and may rely on, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
