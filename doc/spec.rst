@@ -514,6 +514,13 @@ pin plan asks, and the insertion delay counts from the ``clk`` port. The
 latency to the far corners is therefore set by the number of stages and the
 load of each, not by the root's place.
 
+Each tree is built from its sinks upward. The loads of a level are split by
+recursive bisection into groups of bounded count and span, or into a given
+number of regions, and each group gets one driver at its centroid. The
+drivers of that level are then split in the same way for the level above,
+and the root takes the drivers of the top level. A clock gate takes the
+place of a driver of its level.
+
 ``clk`` reaches 4,418 registers and the 16 clock pins of the eight macros
 through a ``clkbuf_16`` root and eight ``clkinv_16`` stages. The root stands
 at the port, on the core's south edge, and drives the trunk up the gap to
@@ -999,6 +1006,14 @@ in every cycle costs 2.21 mW at 80 MHz, and the 16 pins 35.35 mW. The
 limits add 6.0 mW for each macro (48 mW), which no gating changes. Reaching
 100 mW needs 28.0 mW less.
 
+``scripts/power_groups.py`` takes the groups from a sign-off run's power
+by instance (``power/instances.tsv``) and its report (``report.json``).
+The limits' fixed figure is the report's macro power less the Liberty
+power of the macro instances. The script fails when a file or figure is
+missing, or when the groups do not add up to the report's total within
+0.01 mW. With ``--macro-pins`` it also gives the toggles a cycle of each
+macro clock pin from the run's activity file.
+
 Busy share of each port on the workload (cycles in which the macro samples
 a selected request, 29,639 cycles; ``make lowpower-busy``):
 
@@ -1270,6 +1285,12 @@ from the sign-off timing of the closing run ``release_1_3``, by
      - 3.5 at most
      - 3.203
 
+``scripts/gate_timing.py`` reads the endpoint slacks of a sign-off run
+(``timing/<mode>/<corner>/sta.tsv``) and gives the worst slack of each of
+the first four paths of the table, one row a corner. The enables are timed
+at the gates' ``GATE`` pins. The script fails when a corner's table, or
+every endpoint of one of these paths, is missing.
+
 Tape-out base (release 1.4)
 ---------------------------
 
@@ -1371,6 +1392,15 @@ pin of its cell to the other, which lies beside it in the same cell (about
 routed again to the other pin, and no cell moves. The metal revision counts
 16 values on one base; a 17th change needs a new base.
 
+The bench patch is checked on release 1.3's sources (``make
+tapeout-bench-case``, ``scripts/id_only.py``). Every bench run must either
+pass or fail on reads of ``ID`` alone, and at least one run must fail. Each
+error of a failing run must be a read of ``ID`` (address 0x000) that returns
+0x49505001 where 0x49505010 is expected, and the run's error count must
+equal the number of such errors that its log shows, since the bench prints
+only its first errors. A missing log, or a log without a verdict, fails the
+check.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1383,7 +1413,7 @@ pixel path included. It is mostly inversions, two-input functions, and-or
 terms and selections, one compare or parity, a buffer to drive a longer
 wire or to delay a hold path, and a register to hold a flag.
 
-Mix of one island (12 spares and one tie cell):
+Mix of one island (``spare_mix``), with 12 spares and one tie cell:
 
 .. list-table::
    :header-rows: 1
@@ -1486,7 +1516,8 @@ alone; sign-off's power run includes every cell of the netlist. The 806
 cells add about 2,300 um2 of cell area and less than 0.01 mW.
 
 Names: ``spare_<island>_<master>_<copy>`` (``spare_12_nand2_2_1``),
-``spare_<island>_tie``, net ``spare_<island>_lo``. The views hold the list
+``spare_<island>_tie``, net ``spare_<island>_lo``. The master is named
+without its library prefix (``sky130_fd_sc_hd__``). The views hold the list
 (``ipp_spares.csv``: name, master, place, island).
 
 Margins for the next release
@@ -1543,25 +1574,36 @@ trial's) and runs on release 1.4's routed database in three sessions:
    net is taken up, the stage checks that every cell stands where it
    stood, with its master and orientation, and writes the patched DEF and
    the lists of edited, removed and joined names.
-2. ``flow/metal_route.tcl`` reads the patched DEF. Every other net becomes
-   special, and those with wiring within 400 um of the edited nets' cells
-   keep it as fixed shapes, so the router routes the edited nets and moves
-   no other wire. A net with ``li1`` or ``met1`` wiring over a cell whose
-   pin a change joins may shut that pin in, so such a net is released and
-   routed again with the edited ones (clock nets are never released), and
-   the stage lists it. Antenna faults and router markers fail the stage: a
-   diode is a cell.
-3. ``scripts/metal_splice.py`` puts the routes of the edited and released
-   nets into the patched DEF, and ``flow/metal_final.tcl`` writes the
-   final database, netlist and parasitics from it.
+2. ``flow/metal_route.tcl`` reads the patched DEF rather than a database,
+   because it changes nets that the flow's database must keep as they
+   stand. Every other net becomes special, and those with wiring within
+   400 um of the edited nets' cells keep it as fixed shapes, so the router
+   routes the edited nets and moves no other wire. A net with ``li1`` or
+   ``met1`` wiring over a cell whose pin a change joins may shut that pin
+   in, so such a net is released and routed again with the edited ones
+   (clock nets are never released), and the stage lists it. Antenna faults
+   and router markers fail the stage: a diode is a cell.
+3. ``scripts/metal_splice.py`` replaces the statement of each edited and
+   released net in the patched DEF with that net's statement from the
+   routed DEF. It fails when such a net is missing from either DEF or has
+   no route. ``flow/metal_final.tcl`` then writes the final database,
+   netlist and parasitics from the result.
 
 Fill stays, so the base layers are untouched. ``scripts/metal_diff.py``
-compares the final DEF with the start: every component, pin and supply
-net, and every net that the change neither edited nor released, must be
-as it stood. ``scripts/base_layers.py`` compares the GDS of both with the
-same cells under the same transformations and the same top-level shapes
-below ``mcon`` (sky130 GDS layers up to 67, but 67/44), which are the
-masks that the change reuses; the change masks are ``mcon`` to ``met4``.
+compares the final DEF with the start. Every component, fill included,
+must keep its master, place, orientation and status, and every block pin
+and supply net its shapes. Only the nets that the change edited, released
+or removed may differ in connections or wiring, and the check lists the
+nets that differ. ``scripts/base_layers.py`` compares the GDS files of
+both. The top cell must place the same library cells (``sky130_*``) under
+the same transformations, and the shapes below ``mcon`` must be the same
+over the whole hierarchy. These are the masks that the change reuses
+(sky130 GDS layers up to 67, apart from ``mcon`` at 67/44 and text at
+datatype 5), and the change masks are ``mcon`` to ``met4``. The router's
+via cells are left to the mask comparison and not compared as placements,
+because a via from ``li1`` up to ``met1`` adds ``li1`` only inside a pin
+that is already there. Both checks fail when they cannot read a file,
+and the GDS comparison also when a file lacks the top cell.
 ``scripts/spares.py --revision`` reads the new value from the ties.
 
 Sign-off judges the change with ``[frozen]`` against release 1.4's final

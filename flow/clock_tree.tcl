@@ -1,8 +1,4 @@
-# Clock tree of fixed depth. Sinks are split by recursive bisection into
-# groups of bounded size and span, one driver for each group at its centroid,
-# and the drivers are split again for the level above. The root stands at the
-# clock port. Every register and SRAM pin so sees the same chain of drivers,
-# and a clock gate takes the place of a driver of its level.
+# clock trees of fixed depth
 
 proc point_of {iterm} {
   lassign [$iterm getAvgXY] found x y

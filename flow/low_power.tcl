@@ -1,6 +1,4 @@
-# release 1.3: the macro clocks gated by their port requests, and the
-# wrappers' and queues' registers by their loads, on the compact outline;
-# read after flow/compact.tcl
+# release 1.3 settings
 
 # clock tree
 # each macro clock pin has a gate of its own, which drives the pin from

@@ -1,6 +1,4 @@
-# Metal-only change on a routed database (specification, Tape-out base):
-# the change file edits connections by query, and only the nets whose pins
-# changed are routed again; every cell, fill included, stays as it stands
+# metal-only change edits
 
 source [file dirname [info script]]/corners.tcl
 

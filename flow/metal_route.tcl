@@ -1,9 +1,4 @@
-# Routing of a metal-only change: every net that the change did not edit
-# becomes special, and those with wiring near the edited nets keep it as
-# fixed shapes, so the router routes the edited nets alone and moves no
-# other wire; the edited nets' routes go back into the patched DEF by
-# scripts/metal_splice.py. Read from the DEF, since this session changes
-# nets that the database of the flow must keep.
+# metal-only change routing
 
 source [file dirname [info script]]/corners.tcl
 

@@ -1,19 +1,4 @@
-# Spare cells for metal-only changes (specification, Tape-out base).
-#
-# Islands are placed by querying where the logic lies after global placement:
-# the core is cut into squares of spare_pitch um, and every square that holds
-# at least spare_min_cells logic cells gets one island at the centre of those
-# cells; then, while some logic cell lies farther than spare_cover um from
-# every island, one more island goes to the centre of such cells in the
-# square that holds most of them. An island holds each master of spare_mix as often as the mix says,
-# and one tie cell whose LO pin holds every input of the island's spares.
-# Outputs stay open. Spares, tie cells and tie nets are marked dont_touch, so
-# that no later repair, resizing or removal takes them; the spare registers'
-# clock pins sit on the tie net, so neither the scan stitching (which runs
-# before) nor the clock tree (which follows its clock nets) reaches them.
-#
-# Names: spare_<island>_<master short name>_<copy> for a spare, and
-# spare_<island>_tie with net spare_<island>_lo for the tie.
+# spare cells and revision ties
 
 proc spare_short_name {master} {
   regsub {^sky130_fd_sc_hd__} $master {} short

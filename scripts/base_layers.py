@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""The base layers of two GDS files of one block: the top cell must place
-the same library cells (sky130_*) under the same transformations, and the
-masks below the first contact to metal (sky130: every GDS layer up to 67
-but mcon, 67/44, and text) must be the same, shape for shape, in the whole
-hierarchy. The router's via cells are left to the mask comparison, since a
-via from li1 up to met1 adds li1 inside a pin that is there already.
-Exits 1 on any difference, or when a file or the top cell can't be read."""
 import argparse
 import sys
 

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Timing of the paths that the macro and register clock gates move, read
-from the endpoint slacks of a sign-off run (timing/MODE/CORNER/sta.tsv):
-hold into the macro inputs, setup from the macros' read data into the
-capture registers (the half-period path after the falling edge), and setup
-and hold of the gates' enables at their GATE pins. Prints one row a corner
-and exits 1 if a corner's table or a group is missing."""
+"""gated path timing"""
 import argparse
 import csv
 import re

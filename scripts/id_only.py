@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Bench logs of a run whose only change is the expected ID: every run must
-either pass or fail on ID reads alone, each error being a read of register
-000 that returns --read where --expect was expected, the error count must
-equal the ID errors shown, and at least one run must fail so. Exits 1
-otherwise, or when a log is missing or has no verdict."""
 import argparse
 import re
 import sys

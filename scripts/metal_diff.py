@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""A metal-only change against its start, from the two DEFs: every
-component (fill included) must keep its master, place, orientation and
-status, the block pins and the supply nets their shapes, and only the nets
-that the change edited, released or removed (--nets, one name a line)
-may differ in
-connections or wiring. Prints the nets that differ. Exits 1 otherwise, or
-when a DEF can't be read."""
 import argparse
 import sys
 

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""The DEF of a metal-only change: the patched DEF, whose edited nets have
-no wiring, with each edited net's statement taken from the DEF in which the
-router routed them alone. Exits 1 when an edited net is missing from either
-DEF or has no route."""
 import argparse
 import re
 import sys

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Power on the workload by group, from a sign-off run's power/instances.tsv
-and report.json: macros (Liberty power of each instance, plus the fixed
-figure per macro that the limits add, taken as the report's macro power less
-the instances' own), clock tree (the tree's drivers and delay buffers),
-clock gates, registers and other logic. With --macro-pins the activity of
-each macro clock pin (toggles per cycle) from the run's activity file.
-Exits 1 if a file or figure is missing or the groups do not add up to the
-report's total within 0.01 mW."""
+"""power by group"""
 import argparse
 import csv
 import json
