@@ -108,7 +108,10 @@ The final DEFs of releases 1.0 to 1.3 rebuild with the same SHA-256 after
 release 1.4's flow changes as before them (78b1c2cc, ed86b1c0, 18630bea
 and ed5b87f3; [runs/release_1_4.rst](runs/release_1_4.rst)).
 
-Known weaknesses, none of them a missed target:
+Known weaknesses, none of them a missed target, are listed by release,
+newest first.
+
+Release 1.4:
 
 - release 1.4 is balanced on routed wires in its ECO stage; the clock
   report at its tree stage, on estimated wires, reads 0.635 ns of skew and
@@ -133,7 +136,10 @@ Known weaknesses, none of them a missed target:
 - release 1.4's plan was written after its first trial layouts (`to_a`,
   `to_b`), and its review then changed the spare register, the coding of
   the field, the change method and the trunk repair (design review,
-  Release 1.4 review);
+  Release 1.4 review).
+
+Release 1.3:
+
 - release 1.3's skew over both clocks, 0.578 ns at ss, is 0.022 ns under
   its limit, and its power on the workload, 99.61 mW, 0.39 mW under its
   goal; the `aclk` root is lengthened in steps of about 0.2 ns, and the
@@ -153,7 +159,10 @@ Known weaknesses, none of them a missed target:
   scan test; no ATPG is run (DR-49);
 - release 1.3's plan and expected savings were written after its trial
   patches had been measured, and its review then changed the design
-  (design review, Release 1.3 review);
+  (design review, Release 1.3 review).
+
+Release 1.2:
+
 - release 1.2's skew over both clocks, 0.545 ns at ss, is within 0.055 ns
   of its limit; the earliest sink is a south macro's port 1 clock pin,
   which the RTL ties to the clock although port 1 of the south macros is
@@ -164,13 +173,25 @@ Known weaknesses, none of them a missed target:
   was routed and not kept (`runs/compact.rst`);
 - release 1.2's flow extraction read 15% less slew than sign-off's on one
   long strip wire; the ECO stage now repairs 20% inside the slew limit
-  there, and the other nets differ by 5% at most;
+  there, and the other nets differ by 5% at most.
+
+Release 1.1:
+
 - the worst setup path of release 1.1 is the patched cone of
   `u_correct.cf7` (+0.481 ns at ss); in release 1.2 it is a layer 2
   product from the register file (+0.512 ns);
 - `ID` reads the same in releases 1.0 to 1.3, so software cannot tell
   which replacement rule or layout such a block has (release 1.4 reads
   0x49505010);
+- release 1.1's worst clock slew, 0.452 ns at the end of the trunk from
+  the `clk` root, is within 0.05 ns of its limit (release 1.2: 0.392 ns);
+- the ECO's detailed routing took up five release nets beside the patch
+  that the patch did not touch, two of them `clk` leaf nets; the tree's
+  cells, places and sinks are unchanged, and the earliest `clk` arrival
+  moved by 0.02 ns.
+
+Release 1.0:
+
 - the trunk report measures the spacing from trunk wires to other wires,
   via pads and pins on met3 and met4, but not to cell and macro
   obstructions, nor along tapered ways into pins; 24 trunks of releases
@@ -180,13 +201,7 @@ Known weaknesses, none of them a missed target:
   length survives, argued equivalent in the design review;
 - SRAM timing, power and IR figures rest on the kit's typical-only macro
   view and are estimates; the IR figure assumes that the chip feeds the
-  block along its met5 straps;
-- release 1.1's worst clock slew, 0.452 ns at the end of the trunk from
-  the `clk` root, is within 0.05 ns of its limit (release 1.2: 0.392 ns);
-- the ECO's detailed routing took up five release nets beside the patch
-  that the patch did not touch, two of them `clk` leaf nets; the tree's
-  cells, places and sinks are unchanged, and the earliest `clk` arrival
-  moved by 0.02 ns.
+  block along its met5 straps.
 
 The RTL was frozen at commit 3de6106 with `C1` = 5, and the outline with
 it (die 3377.78 x 1689.12 um, core 3357.54 x 1667.36 um, from 301,334 um2
