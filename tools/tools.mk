@@ -79,3 +79,13 @@ equiv-place: $(PLACED_NETLIST)
 
 # the including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(included_goal)
+
+# release 1.5: the RTL with ECO 2's sticky CLIPPED bit, by the ECO's script,
+# for the plan and the sign-off comparison
+ECO2_SYNTH = SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(ECO2_RTL_FILES)" \
+	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth_eco1.tcl
+
+# the ECO's patch cone on the spare islands' masters alone
+SPARE_SYNTH = SPARE_SYNTH_DIR=$(ECO2_PLAN)/spare_synth SLOW_LIB=$(SLOW_LIB) SPARE_MASTERS="$(SPARE_MASTERS)" \
+	PATCH_RTL=$(ECO2_PLAN)/patch.v gatesyn tools/synth_spares.tcl
