@@ -24,6 +24,7 @@ set block [ord::get_db_block]
 set ::touched [dict create]
 set ::removed {}
 set ::joined {}
+set ::claimed {}
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] $net
@@ -156,6 +157,74 @@ proc claim_spare {master pins} {
   return $inst
 }
 
+# edits by name, for a plan that has chosen its spares: a claimed spare
+# leaves its island's tie net on every input, and takes its nets pin by pin
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal: no cell $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "metal: no net $name"
+  }
+  return $net
+}
+
+proc claim_spare_cell {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      error "metal: spare $name drives [$net getName]"
+    }
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![string match spare_*_lo [$net getName]]} {
+        error "metal: spare $name is not free"
+      }
+      cut_pin $inst [[$iterm getMTerm] getName]
+    }
+  }
+  lappend ::claimed $name
+}
+
+# a claimed register takes the name of the register of the RTL that it
+# stands for, so that the comparisons with the RTL pair them
+set ::renamed [dict create]
+proc rename_cell {name new_name} {
+  set inst [find_inst $name]
+  # the database holds hierarchical names with escaped brackets
+  set new_name [string map {[ \\[ ] \\]} $new_name]
+  if {[[ord::get_db_block] findInst $new_name] ne "NULL"} {
+    error "metal: a cell $new_name exists"
+  }
+  held_edit $inst NULL {$inst rename $new_name}
+  dict set ::renamed $new_name $name
+  puts "metal: $name is now $new_name"
+}
+
+proc create_patch_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "metal: net $name exists"
+  }
+  touch [odb::dbNet_create $block $name]
+}
+
+proc connect_pin {name pin net_name} {
+  join_pin [find_inst $name] $pin [find_net $net_name]
+}
+
+proc move_pin {name pin net_name} {
+  set inst [find_inst $name]
+  cut_pin $inst $pin
+  join_pin $inst $pin [find_net $net_name]
+}
+
 # cells as they stand
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -178,6 +247,9 @@ puts "metal: [dict size $touched] nets to route again: [lsort [dict keys $touche
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $::renamed $name]} {
+    set name [dict get $::renamed $name]
+  }
   if {![dict exists $cells $name] ||
       [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     puts "metal: cell $name differs from the start"
@@ -200,3 +272,29 @@ close $file
 set file [open $layout_dir/metal_removed.txt w]
 puts $file [join [lsort $::removed] "\n"]
 close $file
+set file [open $layout_dir/metal_claimed.txt w]
+puts $file [join [lsort -unique $::claimed] "\n"]
+close $file
+set file [open $layout_dir/metal_renamed.txt w]
+dict for {new_name old_name} $::renamed {
+  puts $file "$new_name $old_name"
+}
+close $file
+
+# dont_touch marks as the change leaves them; the DEF does not carry them,
+# so the final stage sets them again from this list
+set marks {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend marks [list cell [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend marks [list net [$net getName]]
+  }
+}
+set file [open $layout_dir/metal_marks.txt w]
+puts $file [join $marks "\n"]
+close $file
+puts "metal: [llength $marks] dont_touch marks"

@@ -23,6 +23,50 @@ if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
   }
 }
 
+# claimed spares and the change's new nets, where asked, on met5 as well:
+# a square of 16 um on each claimed cell, and each new net's wiring widened
+if {[info exists ::env(PICTURE_CLAIMED)] && $::env(PICTURE_CLAIMED) ne ""} {
+  set block [ord::get_db_block]
+  set marks [odb::dbNet_create $block change_marks]
+  $marks setSpecial
+  $marks setSigType ANALOG
+  set swire [odb::dbSWire_create $marks ROUTED]
+  set layer [[[ord::get_db] getTech] findLayer met5]
+  set units [$block getDbUnitsPerMicron]
+  set file [open $::env(PICTURE_CLAIMED)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      foreach {new_name old_name} [regexp -all -inline -line {^(\S+) (\S+)$} [exec cat $::env(PICTURE_RENAMED)]] {
+        if {$old_name eq $name} {
+          set inst [$block findInst $new_name]
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half [expr {8 * $units}]
+    odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] NONE
+  }
+  close $file
+  set shape [odb::dbShape]
+  set grow [expr {2 * $units}]
+  foreach net [$block getNets] {
+    if {![string match eco2_* [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+          [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+      }
+    }
+  }
+}
+
 set width 2400
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)

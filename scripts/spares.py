@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, whose cells are the logic")
     parser.add_argument("--list")
     parser.add_argument("--claimed", action="append", default=[], help="spares that a metal change has used")
+    parser.add_argument("--claimed-list", help="a file of the spares that a metal change has used, one a line")
+    parser.add_argument("--renamed", help="a file of lines 'new old': claimed spares that took another name")
     parser.add_argument("--spec", help="the specification, whose island mix and reach the settings must give")
     parser.add_argument("--revision", required=True, help="the metal revision bits that the ties must give")
     parser.add_argument("--revision-bits", type=int, default=4)
@@ -149,6 +151,35 @@ def main():
         print(f"FAIL read: {error}")
         print("spare check: FAIL")
         return 1
+
+    # claimed spares, under their spare names
+    try:
+        if args.claimed_list:
+            args.claimed += [line.strip() for line in open(args.claimed_list) if line.strip()]
+        renamed = {}
+        if args.renamed:
+            for line in open(args.renamed):
+                if line.strip():
+                    new_name, old_name = line.split()
+                    renamed[new_name] = old_name
+    except (OSError, ValueError) as error:
+        print(f"FAIL read: {error}")
+        print("spare check: FAIL")
+        return 1
+    plain = {name.replace("\\", ""): name for name in components}
+    renamed = {plain.get(new_name.replace("\\", ""), new_name): old_name for new_name, old_name in renamed.items()}
+    for new_name, old_name in renamed.items():
+        if new_name not in components:
+            failures.append(f"claimed {old_name}: no cell {new_name} in the layout")
+            continue
+        components[old_name] = components.pop(new_name)
+        for net, pins in nets.items():
+            nets[net] = [(old_name if inst == new_name else inst, pin) for inst, pin in pins]
+        if old_name not in args.claimed:
+            failures.append(f"claimed {old_name}: renamed {new_name}, but not in the claimed list")
+    for name in sorted(set(args.claimed)):
+        print(f"claimed {name} {components.get(name, ('absent',))[0]}"
+              f"{' as ' + next(n for n, o in renamed.items() if o == name) if name in renamed.values() else ''}")
 
     if args.spec:
         try:
@@ -254,7 +285,7 @@ def main():
           f"{'added cells, max um':>20}")
     for master in sorted(mix):
         points = numpy.array([(x + masters[m][0] / 2, y + masters[m][1] / 2)
-                              for _, m, x, y in spares.values() if m == master])
+                              for name, (_, m, x, y) in spares.items() if m == master and name not in args.claimed])
         if len(points) == 0:
             failures.append(f"reach {master}: no spare")
             continue
@@ -266,7 +297,7 @@ def main():
             failures.append(f"reach {master}: {worst:.1f} um from the farthest logic cell, limit {reach_limit:.0f} um")
         print(f"{master:<28} {len(points):>5} {worst:>8.1f} {numpy.percentile(distance, 99):>8.1f} "
               f"{distance.mean():>8.1f} {result:<6} {added_worst:>20.1f}")
-    print(f"spares: reach measured from {len(cells)} cells of the synthesized netlist, Manhattan from centre "
+    print(f"spares: reach of the {len(spares) - len(set(args.claimed) & set(spares))} free spares measured from {len(cells)} cells of the synthesized netlist, Manhattan from centre "
           f"to centre, limit {reach_limit:.0f} um ({missing} cells of that netlist were removed by the layout's "
           f"repair); {len(others)} cells that the layout added measured for information")
 
