@@ -216,6 +216,7 @@ signoff:
 	  $(MAKE) compact-signoff || status=1; \
 	  $(MAKE) lowpower-signoff || status=1; \
 	  $(MAKE) tapeout-signoff || status=1; \
+	  $(MAKE) eco2-signoff || status=1; \
 	  exit $$status
 
 signoff-release: gds
@@ -262,9 +263,11 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 # the small picture of the routed layout that the README shows
 DOC_PICTURE ?= doc/layout.png
 PICTURE_SPARES ?= 0
+PICTURE_CLAIMED ?=
+PICTURE_RENAMED ?=
 doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl $(SRAM_LAYOUT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=900 \
-	  PICTURE_SPARES=$(PICTURE_SPARES) \
+	  PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_CLAIMED=$(PICTURE_CLAIMED) PICTURE_RENAMED=$(PICTURE_RENAMED) \
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
 	@test -s $(DOC_PICTURE)
 
@@ -831,6 +834,59 @@ tapeout-equiv: tapeout-synth
 	$(MAKE) equiv-place PLACED_NETLIST=$(TO_LAYOUT)/scan_stitch.v SYNTH_DIR=$(TO_DIR)/synth \
 	  EQUIV_DIR=$(TO_DIR)/equiv RTL_FILES="$(TO_RTL_FILES)"
 
+# room of the clock leaf nets for one more register clock pin: slews at tt
+# from the router's own extraction with the nominal rules, arrivals at ss on
+# the layout's parasitics; LEAF_ARGS adds --leaf NET, --near X,Y or a spare
+# register's name with --count N
+LEAF_HEADROOM = $(PYTHON) scripts/leaf_headroom.py --sdc $(SDC) --tcl flow/leaf_headroom.tcl --pnr "$(PNR_BATCH)" \
+	--corner tt_025C_1v80=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib,$(SRAM_LIB) \
+	--corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB)
+LEAF_ARGS ?=
+.PHONY: tapeout-leaf-headroom tapeout-marks tapeout-marks-case tapeout-trial-marks
+tapeout-leaf-headroom: $(TO_DIR)/checks/leaf_headroom.csv
+
+$(TO_DIR)/checks/leaf_headroom.csv: $(TO_LAYOUT)/final.odb $(SRAM_LIB) scripts/leaf_headroom.py flow/leaf_headroom.tcl
+	@mkdir -p $(@D)
+	FLOW_SETTINGS="$(TO_SETTINGS)" $(LEAF_HEADROOM) --db $(TO_LAYOUT)/final.odb \
+	  --spef ss_100C_1v60=$(TO_LAYOUT)/final_ss_100C_1v60.spef --work $(TO_DIR)/checks/leaf_headroom \
+	  --csv $@.new $(LEAF_ARGS) | tee $(TO_DIR)/checks/leaf_headroom.rpt
+	mv $@.new $@
+
+# dont_touch marks of the free spares, the island ties and tie nets, and the
+# revision field's ties in a final database
+MARKS_CHECK = FLOW_SETTINGS="$(TO_SETTINGS)" $(PNR_BATCH) flow/check_marks.tcl
+tapeout-marks:
+	@mkdir -p $(TO_DIR)/checks
+	MARKS_DB=$(TO_LAYOUT)/final.odb $(MARKS_CHECK) 2>&1 | tee $(TO_DIR)/checks/marks.rpt
+	grep -q '^marks check: PASS$$' $(TO_DIR)/checks/marks.rpt
+
+tapeout-trial-marks:
+	@mkdir -p $(TT_DIR)/checks
+	MARKS_DB=$(TT_LAYOUT)/final.odb $(MARKS_CHECK) 2>&1 | tee $(TT_DIR)/checks/marks.rpt
+	grep -q '^marks check: PASS$$' $(TT_DIR)/checks/marks.rpt
+
+# the marks check must reject a copy of a database whose marks are lifted
+# from three free spares, a tie cell, a tie net and a revision tie cell,
+# naming each, and list a claimed spare without its mark and not fail on it
+MARKS_CASE_START ?= $(TO_LAYOUT)/final.odb
+MARKS_CASE = $(TO_DIR)/checks/marks_case
+tapeout-marks-case:
+	@mkdir -p $(MARKS_CASE)
+	MARKS_DB=$(MARKS_CASE_START) MARKS_CASE_DB=$(MARKS_CASE)/final.odb MARKS_CASE_LIST=$(MARKS_CASE)/lifted.txt \
+	  FLOW_SETTINGS="$(TO_SETTINGS)" $(PNR_BATCH) tests/marks_broken/make_case.tcl 2>&1 | tee $(MARKS_CASE)/make_case.log
+	MARKS_DB=$(MARKS_CASE)/final.odb $(MARKS_CHECK) > $(MARKS_CASE)/result.rpt 2>&1; \
+	  status=$$?; cat $(MARKS_CASE)/result.rpt; test $$status -eq 1
+	grep -q '^marks check: FAIL$$' $(MARKS_CASE)/result.rpt
+	while read -r kind name; do \
+	  if [ "$$kind" = claimed ]; then \
+	    grep -Fq "claimed $$name sky130_fd_sc_hd__" $(MARKS_CASE)/result.rpt && ! grep -Fq " $$name:" $(MARKS_CASE)/result.rpt; \
+	  else grep -Fq "FAIL $$kind $$name: no dont_touch mark" $(MARKS_CASE)/result.rpt; fi \
+	    || { echo "tapeout-marks-case: $$kind $$name is not reported as it should be"; exit 1; }; \
+	done < $(MARKS_CASE)/lifted.txt
+	test $$(grep -c ': no dont_touch mark' $(MARKS_CASE)/result.rpt) -eq $$(grep -vc '^claimed ' $(MARKS_CASE)/lifted.txt)
+	@echo "tapeout-marks-case: the marks check rejected the broken database and named every lifted mark"
+
+
 # the metal-only trial on release 1.4's routed database: a revision step
 # alone (0x49505010 to 0x49505011), its RTL and bench as patches over the
 # release's sources, the netlist changed in metal by flow/metal_eco.tcl;
@@ -912,4 +968,168 @@ tapeout-trial-signoff: tapeout-trial-src tapeout-trial-synth tapeout-trial-gds
 	signoff run $(TT_CONFIG) --only $(TT_CHECKS) -j $(THREADS) --out build/signoff/ipp_tapeout_trial 2>&1 \
 	  | tee $(TT_DIR)/signoff.log; status=$$?; \
 	  $(MAKE) tapeout-trial-checks || status=1; \
+	  exit $$status
+
+
+# release 1.5: ECO 2, the sticky CLIPPED bit, in metal alone on release 1.4's
+# routed database; the source patches and bench rules are in eco2/bench.mk
+ECO2_DIR = build/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_LAYOUT = $(ECO2_DIR)/layout
+ECO2_PLAN = $(ECO2_DIR)/plan
+ECO2_CONFIG = signoff/ipp_eco2.toml
+ECO2_SIGNOFF_DIR = build/signoff/ipp_eco2
+ECO2_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("eco2/design.json"))["files"])')
+ECO2_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(TO_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
+
+include eco2/bench.mk
+
+.PHONY: eco2-synth eco2-plan eco2-plan-paths eco2-layout eco2-gds eco2-views eco2-check-views eco2-checks \
+	eco2-own-checks eco2-signoff eco2-picture eco2-reset-values eco2-spares eco2-marks eco2-marks-case eco2-leaves
+eco2-synth: $(ECO2_DIR)/synth/ipp.v
+
+$(ECO2_DIR)/synth/ipp.v: $(ECO2_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+	@mkdir -p $(@D)
+	$(ECO2_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# the plan: the patched synthesis' cones cut at the release nets of the same
+# function, mapped onto the spare masters, and claimed from the nearest free
+# spares; the claimed registers' clock leaf, reset, scan enable and link
+ECO2_PLAN_LIBS = --lib $(SLOW_LIB) --lib $(SRAM_LIB)
+SPARE_MASTERS = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/tapeout.tcl | awk 'NF == 2 && $$1 ~ /sky130/ && $$1 !~ /sdfrtp/ {print $$1}')
+eco2-plan: $(ECO2_PLAN)/patch.tcl
+
+$(ECO2_PLAN)/patch.tcl: $(ECO2_DIR)/synth/ipp.v $(TO_LAYOUT)/final.odb $(TO_DIR)/checks/leaf_headroom.csv \
+		scripts/eco2_plan.py scripts/netlist_cones.py tools/synth_spares.tcl flow/tapeout.tcl flow/metal_paths.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco2_plan.py cones $(ECO2_PLAN_LIBS) --release $(TO_LAYOUT)/final.v --patched $(ECO2_DIR)/synth/ipp.v \
+	  --patch-rtl $(@D)/patch.v --out $(@D)/cones.json | tee $(@D)/cones.log
+	LAYOUT_DIR=$(TO_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_PATH_NETS=$(@D)/tap_nets.txt \
+	  METAL_PATH_REPORT=$(@D)/tap_slack.csv $(PNR_BATCH) flow/metal_paths.tcl > $(@D)/tap_slack.log 2>&1
+	$(SPARE_SYNTH) > $(@D)/spare_synth.log 2>&1
+	$(PYTHON) scripts/eco2_plan.py claim $(ECO2_PLAN_LIBS) --release $(TO_LAYOUT)/final.v --def $(TO_LAYOUT)/final.def \
+	  --cones $(@D)/cones.json --mapped $(@D)/spare_synth/patch_mapped.v --leaves $(TO_DIR)/checks/leaf_headroom.csv \
+	  --tap-slack $(@D)/tap_slack.csv --report $(@D)/plan.json --tcl $@.new | tee $(@D)/claim.log
+	mv $@.new $@
+
+# the slack of the paths through the nets that the patch taps or adds, in
+# release 1.4 and in release 1.5
+eco2-plan-paths: $(ECO2_PLAN)/patch.tcl $(ECO2_LAYOUT)/final.odb
+	LAYOUT_DIR=$(TO_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_PATH_NETS=$(ECO2_PLAN)/path_nets.txt \
+	  METAL_PATH_REPORT=$(ECO2_DIR)/checks/paths_release.csv $(PNR_BATCH) flow/metal_paths.tcl > $(ECO2_DIR)/checks/paths_release.log 2>&1
+	LAYOUT_DIR=$(ECO2_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_PATH_NETS=$(ECO2_PLAN)/path_nets.txt \
+	  METAL_PATH_REPORT=$(ECO2_DIR)/checks/paths.csv $(PNR_BATCH) flow/metal_paths.tcl > $(ECO2_DIR)/checks/paths.log 2>&1
+	$(PYTHON) scripts/metal_paths.py --before $(ECO2_DIR)/checks/paths_release.csv --after $(ECO2_DIR)/checks/paths.csv \
+	  | tee $(ECO2_DIR)/checks/paths.rpt
+
+# the change file through release 1.4's metal-only stages
+ECO2_ENV = LAYOUT_DIR=$(ECO2_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_START_DB=$(TO_LAYOUT)/final.odb \
+	METAL_CHANGES=eco2/metal.tcl METAL_PLAN=$(ECO2_PLAN)/patch.tcl
+eco2-layout: $(ECO2_LAYOUT)/final.odb
+
+# the change is routed in its own database among the release's wires, since
+# with every other net held the router could not reach the joined pins
+$(ECO2_LAYOUT)/final.odb: $(TO_LAYOUT)/final.odb eco2/metal.tcl $(ECO2_PLAN)/patch.tcl $(METAL_FLOW) flow/metal_eco_route.tcl
+	@mkdir -p $(@D)
+	$(ECO2_ENV) $(PNR_BATCH) flow/metal_eco_route.tcl 2>&1 | tee $(ECO2_LAYOUT)/metal_eco_route.log
+	$(ECO2_ENV) METAL_ROUTED_DEF=$(ECO2_LAYOUT)/metal_routed.def $(PNR_BATCH) flow/metal_final.tcl 2>&1 \
+	  | tee $(ECO2_LAYOUT)/metal_final.log
+	@test -s $@
+
+eco2-gds: $(ECO2_DIR)/final/ipp.gds
+
+$(ECO2_DIR)/final/ipp.gds: $(ECO2_LAYOUT)/final.odb flow/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(ECO2_LAYOUT)/final.def --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LAYOUT_LEF) \
+	  --gds $(KIT_CELL_GDS) --gds $(SRAM_KIT_GDS) --lyt $(LAYER_MAP) --top ipp --out $@ 2>&1 | tee $(ECO2_DIR)/final/gds.log
+	@test -s $@
+
+# the release's own checks and views, pointed at its folders
+ECO2_MAKE = $(MAKE) FLOW_SETTINGS="$(TO_SETTINGS)" NETLIST=$(ECO2_DIR)/synth/ipp.v \
+	LAYOUT_DIR=$(ECO2_LAYOUT) FINAL_DIR=$(ECO2_DIR)/final VIEWS_DIR=$(ECO2_DIR)/views \
+	CHECK_DIR=$(ECO2_DIR)/checks VIEW_WORK_DIR=$(ECO2_DIR)/views_work SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+	GRADE_DEF=$(ECO2_LAYOUT)/final.def RESET_DESIGN=eco2/design.json RESET_MODELS="$(ECO2_MODELS)" \
+	RESET_VALUES=$(ECO2_DIR)/reset_values.csv \
+	VIEWS_CONFIG=$(ECO2_CONFIG) VIEWS_SPEC="--spec-column 'release 1.5'" \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(ECO2_CONFIG)"
+
+eco2-views: eco2-gds eco2-spares
+	$(ECO2_MAKE) views
+	cp $(ECO2_DIR)/checks/spares.csv $(ECO2_DIR)/views/ipp_spares.csv
+
+eco2-check-views: eco2-views
+	$(ECO2_MAKE) check-views
+
+eco2-picture: eco2-layout
+	$(ECO2_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1 PICTURE_CLAIMED=$(ECO2_LAYOUT)/metal_claimed.txt \
+	  PICTURE_RENAMED=$(ECO2_LAYOUT)/metal_renamed.txt
+
+# the reset values of release 1.5: release 1.4's with the new ID
+eco2-reset-values: $(ECO2_DIR)/reset_values.csv
+
+$(ECO2_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
+	@mkdir -p $(@D)
+	sed -e 's/^ID,0x000,0x49505001$$/ID,0x000,0x49505011/' $< > $@
+	grep -q '^ID,0x000,0x49505011$$' $@
+
+# the spare check on release 1.5: revision 1, the claimed spares by their
+# spare names, and the reach of the free ones
+eco2-spares: eco2-layout
+	@mkdir -p $(ECO2_DIR)/checks
+	$(SPARE_CHECK) --def $(ECO2_LAYOUT)/final.def --revision 1 --claimed-list $(ECO2_LAYOUT)/metal_claimed.txt \
+	  --renamed $(ECO2_LAYOUT)/metal_renamed.txt --list $(ECO2_DIR)/checks/spares.csv | tee $(ECO2_DIR)/checks/spares.rpt
+
+eco2-marks: eco2-layout
+	@mkdir -p $(ECO2_DIR)/checks
+	MARKS_DB=$(ECO2_LAYOUT)/final.odb $(MARKS_CHECK) 2>&1 | tee $(ECO2_DIR)/checks/marks.rpt
+	grep -q '^marks check: PASS$$' $(ECO2_DIR)/checks/marks.rpt
+
+eco2-marks-case: eco2-layout
+	$(MAKE) tapeout-marks-case MARKS_CASE_START=$(ECO2_LAYOUT)/final.odb MARKS_CASE=$(ECO2_DIR)/checks/marks_case
+
+# the leaves that the claimed registers join, before and after the change
+eco2-leaves: eco2-layout $(SRAM_LIB)
+	@mkdir -p $(ECO2_DIR)/checks
+	FLOW_SETTINGS="$(TO_SETTINGS)" $(LEAF_HEADROOM) --db $(ECO2_LAYOUT)/final.odb \
+	  --spef ss_100C_1v60=$(ECO2_LAYOUT)/final_ss_100C_1v60.spef --compare-db $(TO_LAYOUT)/final.odb \
+	  --compare-spef ss_100C_1v60=$(TO_LAYOUT)/final_ss_100C_1v60.spef --work $(ECO2_DIR)/checks/leaf_headroom \
+	  --csv $(ECO2_DIR)/checks/leaf_headroom.csv \
+	  $$($(PYTHON) -c 'import json; print(*("--leaf " + r["leaf"] for r in json.load(open("$(ECO2_PLAN)/plan.json"))["registers"].values()))') \
+	  | tee $(ECO2_DIR)/checks/leaf_headroom.rpt
+
+# every cell and every net's connections as release 1.4 had them, the
+# router's nudges of other nets near the change's wiring, the base layers of
+# the GDS, with the broken case of each check
+ECO2_DIFF = $(PYTHON) scripts/metal_diff.py --start $(TO_LAYOUT)/final.def --nets $(ECO2_LAYOUT)/metal_nets.txt \
+	--nets $(ECO2_LAYOUT)/metal_removed.txt --moved-within 5
+eco2-checks: eco2-gds
+	@mkdir -p $(ECO2_DIR)/checks
+	$(ECO2_DIFF) --changed $(ECO2_LAYOUT)/final.def | tee $(ECO2_DIR)/checks/metal_diff.rpt
+	$(PYTHON) tests/metal_diff_broken/make_case.py --def $(ECO2_LAYOUT)/final.def --out $(ECO2_DIR)/checks/metal_diff_case.def
+	$(ECO2_DIFF) --changed $(ECO2_DIR)/checks/metal_diff_case.def > $(ECO2_DIR)/checks/metal_diff_case.rpt; \
+	  status=$$?; tail -3 $(ECO2_DIR)/checks/metal_diff_case.rpt; test $$status -eq 1
+	grep -Eq '^FAIL net .* moved [0-9.]+ um from the change.s wiring' $(ECO2_DIR)/checks/metal_diff_case.rpt
+	grep -Eq '^FAIL net .* changed its connections' $(ECO2_DIR)/checks/metal_diff_case.rpt
+	$(PYTHON) scripts/base_layers.py --start $(TO_DIR)/final/ipp.gds --changed $(ECO2_DIR)/final/ipp.gds \
+	  | tee $(ECO2_DIR)/checks/base_layers.rpt
+	$(PYTHON) tests/base_layers_broken/make_case.py --gds $(ECO2_DIR)/final/ipp.gds --out $(ECO2_DIR)/checks/base_layers_case.gds
+	$(PYTHON) scripts/base_layers.py --start $(TO_DIR)/final/ipp.gds --changed $(ECO2_DIR)/checks/base_layers_case.gds \
+	  > $(ECO2_DIR)/checks/base_layers_case.rpt; status=$$?; cat $(ECO2_DIR)/checks/base_layers_case.rpt; test $$status -eq 1
+	grep -Eq '^FAIL placement .*sdfrtp' $(ECO2_DIR)/checks/base_layers_case.rpt
+	$(PYTHON) scripts/mask_changes.py --start $(TO_DIR)/final/ipp.gds --changed $(ECO2_DIR)/final/ipp.gds \
+	  | tee $(ECO2_DIR)/checks/masks.rpt
+
+# the own checks of release 1.5
+eco2-own-checks: eco2-src eco2-layout eco2-reset-values
+	$(ECO2_MAKE) -k check-scan check-reset-x check-reset-random check-clocks-routed \
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(ECO2_LAYOUT)/final.v; status=$$?; \
+	  $(MAKE) -k eco2-checks eco2-spares eco2-marks eco2-marks-case eco2-leaves eco2-plan-paths \
+	    eco2-bench eco2-bench-case eco2-trace || status=1; \
+	  exit $$status
+
+eco2-signoff: eco2-src eco2-synth eco2-gds
+	signoff run $(ECO2_CONFIG) -j $(THREADS) 2>&1 | tee $(ECO2_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) eco2-own-checks || status=1; \
 	  exit $$status

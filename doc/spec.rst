@@ -1645,6 +1645,219 @@ rounds while the report finds faults (``eco_trunk_rounds``); a fault left
 after them fails the trunk report of the closing run. Release 1.3 keeps
 its list, so its DEF is unchanged.
 
+ECO 2: clip status (release 1.5)
+--------------------------------
+
+Release 1.5 is release 1.4 with one more status bit, made in the metal
+layers alone on release 1.4's routed database from its spare cells, with
+the metal revision stepped to 1. Every mask below ``mcon`` is release
+1.4's, and so are the ports, the pixel stream, the register map apart from
+``STATUS`` bit 18 and ``ID``, and every limit (the locked limits of the
+low-power derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+   * - die
+     - 3010.70 x 1504.16 um
+   * - core
+     - 2990.46 x 1482.40 um, from (10.12, 10.88)
+
+Function
+~~~~~~~~
+
+``STATUS`` bit 18, ``CLIPPED``, tells software that the output stage has
+clipped a pixel to 0 or 65535, which a residual scale set too large or a
+wrong bias causes. It is set at the ``clk`` edge that ends a cycle in which
+the output stage takes a pixel into its output register (``d_valid`` high
+and no abort in that cycle) with the output stage's ``BYPASS`` off, and
+the pixel's difference (``d_cf`` less the two rescaled residuals) is below
+0 or above 65535. A difference of exactly 0 or 65535 is not clipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``CLIPPED``
+   * - a clipped pixel enters the output register
+     - set, even if an abort or a fall of ``ENABLE`` in the next cycle keeps
+       the pixel from ``pix_out``
+   * - a clipped pixel in the cycle of an abort
+     - not set by that pixel, which the output stage drops
+   * - ``ENABLE`` low
+     - unchanged: no frame starts, so no pixel reaches the output stage
+   * - ``BYPASS`` set
+     - never set: the stage passes ``d_cf`` unchanged
+   * - write of 1 to bit 18 (byte strobe 2)
+     - cleared in the first ``clk`` cycle of the ``aclk`` cycle that carries
+       the clear, as bits 8 to 17
+   * - a clipped pixel in either ``clk`` cycle of that ``aclk`` cycle
+     - set: the event wins over the clear
+   * - ``rst_n``
+     - cleared; ``aresetn`` alone leaves it
+
+The bit is no abort cause, and changes nothing in the pixel stream, in
+``IDLE`` or in any other bit. ``ID`` reads 0x49505011 (base 1, metal
+revision 1). Every other port is release 1.4's cycle by cycle.
+
+The source change is three patches over a copy of release 1.4's sources
+(``eco2/``): ``ipp_output`` gives ``clipped`` as the condition above,
+``ipp_frame`` takes it as event bit 18 of its sticky status (bits 18:8
+with their clear-seen bits), ``ipp_regs`` widens ``status`` and
+``status_clear`` to 19 bits (clear mask 0x7FF00), reads ``STATUS`` as
+{13'b0, status}, and steps ``ID_METAL`` to 1.
+
+Patch
+~~~~~
+
+The patch is derived by ``scripts/eco2_plan.py`` from a synthesis of the
+patched RTL (by the release's synthesis script), and is not drawn by hand:
+
+1. Registers whose name the release lacks are new (``u_frame.sticky[18]``,
+   ``u_frame.clear_seen[18]`` and ``u_regs.status_clear[18]``). Every
+   other register input, macro input and output port is compared between
+   the two netlists by bit-parallel simulation of 16,384 patterns (uniform
+   words, words in which every source leans to 0 or to 1, and words in
+   which each source leans its own way), with registers, ports and macros
+   as common sources and the revision field's tie cells as sources of
+   their own. Only ``u_regs.s_axi_rdata[18]`` changes.
+2. The cone in front of each new or changed input is traced back in the
+   patched netlist, and stops at each net whose patterns equal those of a
+   release net, or their complement (a tap). A tap with 22 sources or
+   fewer is proved on every pattern of its sources; a wider one rests on
+   the random patterns, and the sign-off comparisons prove the result.
+3. The gates between the taps and the inputs are written as one module
+   and mapped by synthesis onto the eight combinational spare masters
+   alone (``tools/synth_spares.tcl``).
+4. Spares are claimed cone by cone, the gates of a cone together: gates
+   on most taps first, each nearest the centre of its taps and of the
+   gates of its cone already claimed. A tap on a path with less than 3 ns
+   of setup slack at the slow corner in release 1.4 pulls ten times
+   harder, and the gate before a register's input pulls the register ten
+   times harder, so that the gates on the pixel path stand beside it and
+   the patch's own long wires carry the slow signals. A register with no
+   gate of its own stands between the cones that it feeds and reads.
+5. A new net driven by a spare register with a load more than 150 um away,
+   or by a gate with a load more than 400 um away, gets a claimed
+   ``buf_4`` of its own beside the driver.
+
+The plan of release 1.5, by master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - claimed
+     - for
+   * - ``sdfrtp_1``
+     - 3
+     - ``sticky[18]``, ``clear_seen[18]``, ``status_clear[18]``
+   * - ``o21ai_2``
+     - 4
+     - sticky update (3), read of bit 18
+   * - ``inv_2``
+     - 4
+     - sticky update (2), clear, read of bit 18
+   * - ``nand2_2``, ``nor2_2``
+     - 1 each
+     - clear pulse
+   * - ``a21oi_2``
+     - 1
+     - read of bit 18
+   * - ``buf_4``
+     - 3
+     - the three registers' outputs
+
+That is 17 spares from islands 24, 25, 31, 32, 37 and 42, and 11 taps:
+four on the output stage and the frame's bypass (``u_output`` nets of the
+difference's clip test and of the valid-and-no-abort term, 31 to 57 um
+from their gates, and the bypass register's output, 146 um), and seven in
+the register file's write and read decode (20 to 268 um). No release cell
+loses its loads: ``s_axi_rdata[18]``'s input moves to the patch, and its
+old driver keeps its other loads.
+
+Wires and delay
+~~~~~~~~~~~~~~~
+
+The change is routed in its own database among the release's wires
+(``flow/metal_eco_route.tcl``). With every other net held (release 1.4's
+method) the router could not reach the joined pins: the released nets and
+the long new nets crowded the held wiring, and the detailed router stopped
+after its first round with some 7,500 shorts. Among the release's wires
+the router routes the edited nets and may nudge other wires to make way,
+but moves no cell. ``scripts/metal_diff.py --moved-within`` then requires
+every cell and every net's connections to be as they stood, and every
+piece of a nudged net's wiring that changed to lie within 5 um of the
+change's own wiring. Antenna faults are cured by metal bridges alone
+(``detailed_route -bridge_antennas`` and ``repair_antennas -jumper_only``);
+a net that still fails is taken up and routed again, and a fault that is
+left fails the stage, since a diode is a cell.
+
+The pixel path loses setup slack where the patch taps it. The difference's
+clip test (``u_output._175_``, ``_189_``) arrives at about 11.4 ns at the
+slow corner; the event then passes an inverter, two ``o21ai_2`` and the
+register's setup, on wires of tens of um. A gate in another island (150
+to 250 um away) costs about 1 ns, which is why the gates on the event path
+are claimed beside the taps and the sticky register beside its last gate.
+The new nets of the register outputs run 380 to 1,050 um between the
+output stage and the register file, each behind its own ``buf_4``, on
+paths of at least 6 ns of slack.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A claimed register's clock pin joins an ungated leaf of its clock: for
+``clk`` a net of a ``clkinv`` of the tree's last level; ``aclk``'s tree
+ends in ``clkbuf`` drivers, so its leaf is a ``clkbuf`` net. No net behind
+a clock gate is used. The leaf is chosen from the headroom report
+(``scripts/leaf_headroom.py``): it must keep 20 ps of the 150 ps register
+clock slew at the typical corner and 0.05 ns of room inside the 0.55 ns
+skew aim, and among those the plan takes the nearest pair of leaf and
+chain neighbour (below), with 2 um added for each load of the leaf. The
+plan's leaves: ``ctree_clk_8_98_clock`` (39 sinks, 48.1 ps of slew margin,
+0.251 ns of room), ``ctree_clk_8_91_clock`` (20, 36.6 ps, 0.285 ns) and
+``ctree_aclk_4_3_clock`` (15, 43.8 ps, 0.254 ns).
+
+Scan links
+~~~~~~~~~~
+
+Each claimed register joins the chain of its leaf beside a register of
+that leaf whose scan input has a net of its own, by cutting that one link:
+the new register's ``SCD`` joins the neighbour's link net, and the
+neighbour's ``SCD`` moves to the new register's output. Both registers then
+share a leaf, so the new link's hold needs no buffer. The scan enable is
+the net of the neighbour's scan enable tree of the same polarity with the
+nearest load, and the reset the net of the reset tree of a register of
+the same unit (the same vector where there is one), same polarity,
+nearest load. Each chain grows by the registers claimed on it.
+
+Claimed registers take the names of the RTL registers that they stand for
+(``rename_cell``), so that sign-off's comparisons pair them. A name is no
+mask, and the base-layer comparison matches cells by master and place.
+
+Power
+~~~~~
+
+The patch adds 17 small cells on existing supply rails, three clock pins
+of about 1.8 fF with their leaf wiring, and loads on three output-stage
+nets that toggle with the pixels. At 80 MHz and 1.8 V, 60 fF of clock
+wiring and pins takes about 16 uW, and 50 fF of pixel-path loads at an
+activity of 0.3 about 4 uW: the estimate is 0.05 mW, against the 0.64 mW
+left by release 1.4 (99.36 mW).
+
+Masks
+~~~~~
+
+The change masks are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``,
+``met3``, ``via3`` and ``met4`` (and ``li1`` only inside pins that are
+already there, where the router's first via lands); every layer below
+``mcon`` (wells, diffusion, poly, implants, ``licon``) is release 1.4's,
+as ``scripts/base_layers.py`` requires. The record lists the shapes added
+and removed on each changed layer.
+
+
 Unit interfaces
 ---------------
 

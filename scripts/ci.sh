@@ -1,13 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: bench and mutants through the sign-off command, for the
-# release and for the ECO's patched sources, the ECO's new cases against the
-# release RTL, the layout flow through global placement with its checks,
-# equivalence of that netlist, the early sign-off run on its DEF, the
-# project's own checks, the same flow, equivalence and early run for the
-# compact derivative, and for the low-power release its bench runs with the
-# macro clock check, the broken cases of its assertions, the comparison of
-# its ports with release 1.2, and its flow, equivalence and early run, and
-# release 1.4's flow, equivalence and early run beside them.
+# landing checks
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -69,7 +61,22 @@ tapeout_steps() {
   step tp-early tapeout_early_checks
 }
 
+# release 1.5: the new cases on release 1.4's sources and on the patched
+# ones, and the bench and mutants of the patched sources through the
+# sign-off command, beside the other steps
+eco2_function_checks() {
+  signoff run signoff/ipp_eco2.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_eco2_function
+}
+
+eco2_steps() {
+  step eco2-case make eco2-bench-case
+  step eco2-function eco2_function_checks
+}
+
 make tapeout-src > build/ci/tapeout_src.log 2>&1
+make eco2-src > build/ci/eco2_src.log 2>&1
+eco2_steps > build/ci/eco2_steps.txt &
+eco2_pid=$!
 tapeout_steps > build/ci/tapeout_steps.txt &
 tapeout_pid=$!
 
@@ -92,8 +99,9 @@ step lp-equiv make lowpower-equiv
 step lp-early lowpower_early_checks
 
 wait "$tapeout_pid"
-cat build/ci/tapeout_steps.txt
+wait "$eco2_pid"
+cat build/ci/tapeout_steps.txt build/ci/eco2_steps.txt
 passed=$(grep -c ' pass$' "$results")
 failed=$(grep -c ' FAIL$' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
