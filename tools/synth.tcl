@@ -42,8 +42,15 @@ set_keep_hierarchy -all -across
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out/stages
+# a changed release builds its operators as the release did, so that the
+# comparison with the release's layout stays a proof
+if {[info exists ::env(SYNTH_LIKE)]} {
+    synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
 write_hints $out/hints
+report_choices > $out/choices.txt
 
 # reports
 report_results > $out/results.txt

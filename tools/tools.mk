@@ -83,6 +83,7 @@ equiv-place: $(PLACED_NETLIST)
 # release 1.5: the RTL with ECO 2's sticky CLIPPED bit, by the ECO's script,
 # for the plan and the sign-off comparison
 ECO2_SYNTH = SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(ECO2_RTL_FILES)" \
+	SYNTH_LIKE=$(TO_DIR)/synth/choices.txt \
 	SDC_FILE=$(SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn tools/synth_eco1.tcl
 
