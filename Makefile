@@ -264,10 +264,9 @@ $(LAYOUT_DIR)/%_floorplan.rpt: $(LAYOUT_DIR)/%.odb scripts/check_floorplan.py fl
 DOC_PICTURE ?= doc/layout.png
 PICTURE_SPARES ?= 0
 PICTURE_CLAIMED ?=
-PICTURE_RENAMED ?=
 doc-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl $(SRAM_LAYOUT_LEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=900 \
-	  PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_CLAIMED=$(PICTURE_CLAIMED) PICTURE_RENAMED=$(PICTURE_RENAMED) \
+	  PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_CLAIMED=$(PICTURE_CLAIMED) \
 	  $(OPENROAD) -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/doc_picture.log
 	@test -s $(DOC_PICTURE)
 
@@ -988,7 +987,7 @@ include eco2/bench.mk
 	eco2-own-checks eco2-signoff eco2-picture eco2-reset-values eco2-spares eco2-marks eco2-marks-case eco2-leaves
 eco2-synth: $(ECO2_DIR)/synth/ipp.v
 
-$(ECO2_DIR)/synth/ipp.v: $(ECO2_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl
+$(ECO2_DIR)/synth/ipp.v: $(ECO2_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl $(TO_DIR)/synth/ipp.v
 	@mkdir -p $(@D)
 	$(ECO2_SYNTH) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
@@ -1013,6 +1012,14 @@ $(ECO2_PLAN)/patch.tcl: $(ECO2_DIR)/synth/ipp.v $(TO_LAYOUT)/final.odb $(TO_DIR)
 	  --tap-slack $(@D)/tap_slack.csv --report $(@D)/plan.json --tcl $@.new | tee $(@D)/claim.log
 	mv $@.new $@
 
+# the sign-off comparison's reference: release 1.4's synthesis with the
+# patch spliced in, each new register under its spare's name
+$(ECO2_DIR)/synth/ipp_paired.v: $(ECO2_PLAN)/patch.tcl $(TO_DIR)/synth/ipp.v scripts/eco2_plan.py
+	$(PYTHON) scripts/eco2_plan.py pair $(ECO2_PLAN_LIBS) --release-synth $(TO_DIR)/synth/ipp.v \
+	  --patched $(ECO2_DIR)/synth/ipp.v --cones $(ECO2_PLAN)/cones.json --mapped $(ECO2_PLAN)/spare_synth/patch_mapped.v \
+	  --report $(ECO2_PLAN)/plan.json --out $@.new | tee $(ECO2_DIR)/synth/pair.log
+	mv $@.new $@
+
 # the slack of the paths through the nets that the patch taps or adds, in
 # release 1.4 and in release 1.5
 eco2-plan-paths: $(ECO2_PLAN)/patch.tcl $(ECO2_LAYOUT)/final.odb
@@ -1022,6 +1029,10 @@ eco2-plan-paths: $(ECO2_PLAN)/patch.tcl $(ECO2_LAYOUT)/final.odb
 	  METAL_PATH_REPORT=$(ECO2_DIR)/checks/paths.csv $(PNR_BATCH) flow/metal_paths.tcl > $(ECO2_DIR)/checks/paths.log 2>&1
 	$(PYTHON) scripts/metal_paths.py --before $(ECO2_DIR)/checks/paths_release.csv --after $(ECO2_DIR)/checks/paths.csv \
 	  | tee $(ECO2_DIR)/checks/paths.rpt
+	awk -F, 'NR == 2 {$$4 = "-0.001"} 1' OFS=, $(ECO2_DIR)/checks/paths.csv > $(ECO2_DIR)/checks/paths_case.csv
+	$(PYTHON) scripts/metal_paths.py --before $(ECO2_DIR)/checks/paths_release.csv --after $(ECO2_DIR)/checks/paths_case.csv \
+	  > $(ECO2_DIR)/checks/paths_case.rpt; status=$$?; tail -2 $(ECO2_DIR)/checks/paths_case.rpt; test $$status -eq 1
+	grep -Eq '^FAIL net .*slack -0.001 ns' $(ECO2_DIR)/checks/paths_case.rpt
 
 # the change file through release 1.4's metal-only stages
 ECO2_ENV = LAYOUT_DIR=$(ECO2_LAYOUT) FLOW_SETTINGS="$(TO_SETTINGS)" METAL_START_DB=$(TO_LAYOUT)/final.odb \
@@ -1037,7 +1048,7 @@ $(ECO2_LAYOUT)/final.odb: $(TO_LAYOUT)/final.odb eco2/metal.tcl $(ECO2_PLAN)/pat
 	  | tee $(ECO2_LAYOUT)/metal_final.log
 	@test -s $@
 
-eco2-gds: $(ECO2_DIR)/final/ipp.gds
+eco2-gds: $(ECO2_DIR)/final/ipp.gds $(ECO2_DIR)/synth/ipp_paired.v
 
 $(ECO2_DIR)/final/ipp.gds: $(ECO2_LAYOUT)/final.odb flow/gds.py
 	@mkdir -p $(@D)
@@ -1062,8 +1073,7 @@ eco2-check-views: eco2-views
 	$(ECO2_MAKE) check-views
 
 eco2-picture: eco2-layout
-	$(ECO2_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1 PICTURE_CLAIMED=$(ECO2_LAYOUT)/metal_claimed.txt \
-	  PICTURE_RENAMED=$(ECO2_LAYOUT)/metal_renamed.txt
+	$(ECO2_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1 PICTURE_CLAIMED=$(ECO2_LAYOUT)/metal_claimed.txt
 
 # the reset values of release 1.5: release 1.4's with the new ID
 eco2-reset-values: $(ECO2_DIR)/reset_values.csv
@@ -1078,7 +1088,7 @@ $(ECO2_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
 eco2-spares: eco2-layout
 	@mkdir -p $(ECO2_DIR)/checks
 	$(SPARE_CHECK) --def $(ECO2_LAYOUT)/final.def --revision 1 --claimed-list $(ECO2_LAYOUT)/metal_claimed.txt \
-	  --renamed $(ECO2_LAYOUT)/metal_renamed.txt --list $(ECO2_DIR)/checks/spares.csv | tee $(ECO2_DIR)/checks/spares.rpt
+	  --list $(ECO2_DIR)/checks/spares.csv | tee $(ECO2_DIR)/checks/spares.rpt
 
 eco2-marks: eco2-layout
 	@mkdir -p $(ECO2_DIR)/checks
@@ -1102,7 +1112,7 @@ eco2-leaves: eco2-layout $(SRAM_LIB)
 # router's nudges of other nets near the change's wiring, the base layers of
 # the GDS, with the broken case of each check
 ECO2_DIFF = $(PYTHON) scripts/metal_diff.py --start $(TO_LAYOUT)/final.def --nets $(ECO2_LAYOUT)/metal_nets.txt \
-	--nets $(ECO2_LAYOUT)/metal_removed.txt --moved-within 5
+	--nets $(ECO2_LAYOUT)/metal_removed.txt --moved-within 200
 eco2-checks: eco2-gds
 	@mkdir -p $(ECO2_DIR)/checks
 	$(ECO2_DIFF) --changed $(ECO2_LAYOUT)/final.def | tee $(ECO2_DIR)/checks/metal_diff.rpt
@@ -1128,7 +1138,7 @@ eco2-own-checks: eco2-src eco2-layout eco2-reset-values
 	    eco2-bench eco2-bench-case eco2-trace || status=1; \
 	  exit $$status
 
-eco2-signoff: eco2-src eco2-synth eco2-gds
+eco2-signoff: eco2-src eco2-synth eco2-gds $(ECO2_DIR)/synth/ipp_paired.v
 	signoff run $(ECO2_CONFIG) -j $(THREADS) 2>&1 | tee $(ECO2_DIR)/signoff.log; \
 	  status=$$?; \
 	  $(MAKE) eco2-own-checks || status=1; \

@@ -936,3 +936,187 @@ DR-69). R6-1 to R6-3 are findings on release 1.3.
        final netlist pass and catch a missing or extra edge only through
        the data.
      - open, listed in the README
+
+ECO 2 review (release 1.5)
+--------------------------
+
+The specification's ECO 2 section and the planner's first plan were
+reviewed by a single reviewer, who had only those two and worked through
+the cases that the change asks for. The findings, and the findings on
+release 1.4 (R7), with what became of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R7-1
+     - medium
+     - Nothing checked that the free spares, ties and tie nets keep
+       ``dont_touch`` after a change (DR-56); the DEF does not carry it.
+     - The change's database lists its marks, and the final stage sets
+       them again from that list. ``flow/check_marks.tcl`` checks the marks
+       in a final database, with a broken case that lifts six marks.
+     - ``make eco2-marks``, ``make eco2-marks-case``; release 1.4
+       (``make tapeout-marks``) passes, the trial's database of release 1.4,
+       read from its DEF before this fix, fails
+   * - R7-2
+     - medium
+     - No headroom report by leaf (DR-64), with release 1.4's register
+       clock slew at tt 4.3 ps under the limit.
+     - ``scripts/leaf_headroom.py``: sink count, slew at tt and ss, arrival
+       against the skew window, for every ungated leaf. The plan takes only
+       leaves with 20 ps of slew margin and 0.05 ns of room.
+     - ``make tapeout-leaf-headroom``, ``make eco2-leaves`` (the leaves
+       used, before and after)
+   * - R7-3
+     - low
+     - The macro clock edge check ran on the RTL only (R6-3).
+     - Not run at gate level, for R6-3's reason: the check models each
+       gate from its wrapper's signals, which the flat netlist holds under
+       other names. Sign-off's gate-level runs of the bench pass on release
+       1.5's netlist.
+     - open, listed in the README
+   * - R7-4
+     - low
+     - Several files opened with a summary.
+     - The summaries moved into the specification, the files keep short
+       labels; a commit of comments only.
+     - the DEFs of releases 1.0 to 1.4 in the closing run
+   * - R7-5
+     - low
+     - The README's known weaknesses stood in no order.
+     - Grouped by release, newest first.
+     - the README
+   * - R8-1
+     - high
+     - The specification's claim table, islands and leaves differed from
+       the plan that the reviewer was given.
+     - The section was written again from the final plan; the record gives
+       the plan's figures from the closing run.
+     - ``runs/release_1_5.rst``
+   * - R8-2
+     - high
+     - A tap on the pixel path may load its worst path, and the plan showed
+       no slack of the tapped paths or of the event path.
+     - Taps on paths with under 3 ns of slack pull their gates ten times
+       harder, the gate before a register's input pulls the register;
+       every tapped and new net's worst path is reported before and after,
+       and a negative slack fails.
+     - ``make eco2-plan-paths``, sign-off's ``slack``
+   * - R8-3
+     - low
+     - The leaf margins are release 1.4's and leave out the new pin and
+       the nudged clock wiring.
+     - The leaves are measured again on release 1.5.
+     - ``make eco2-leaves``, the routed clock report, sign-off's
+       ``clocks``
+   * - R8-4
+     - medium
+     - A leaf may have no register with a link of its own, leaving a
+       claimed register off the chains.
+     - Only leaves with such a link are taken; the plan fails otherwise.
+       Patterns are not regenerated: the block has no ATPG.
+     - ``check-scan`` on the final netlist
+   * - R8-5
+     - low
+     - An event in the cycle of a clear had no named test.
+     - The bench sweeps a clipped pixel over 24 clears, from 8 cycles
+       before to 15 after.
+     - ``+test=clipped``
+   * - R8-6
+     - medium
+     - The clear path from ``aclk`` to ``clk`` had no stated timing, and
+       the new resets no check.
+     - The clocks are timed as synchronous, as for bits 8 to 17. The plan
+       takes each reset from the tree of the same vector, same polarity.
+       The clear path missed hold at ff by 0.05 ns in a trial plan, and
+       gets a hold pad of two claimed spares.
+     - ``make eco2-plan-paths``, sign-off's ``slack``, ``equiv`` and
+       ``rtl`` (resets compared), ``check-reset-x``
+   * - R8-7
+     - medium
+     - Buffers stood far from their drivers when an island's one ``buf_4``
+       was taken.
+     - Register outputs choose their buffer first, and gates buffer beyond
+       300 um; the plan reports each buffer's distance to its driver.
+     - ``build/eco2/plan/plan.json``, sign-off's ``electrical``
+   * - R8-8
+     - medium
+     - Pairing a claimed register in the comparisons was not shown.
+     - Claimed registers keep their spare names (a rename counts as a cell
+       removed and added). ``rtl`` pairs them with the RTL's registers by
+       behaviour; ``equiv`` compares with release 1.4's synthesis with the
+       patch spliced in, each new register under its spare's name.
+     - sign-off's ``equiv`` and ``rtl``
+   * - R8-9
+     - medium
+     - An antenna fault on a long new net; a jumper above ``met4`` is out
+       of the change's layers.
+     - Signal layers stay ``met1`` to ``met4``; bridges within them, a net
+       routed again, and failure if a fault is left; the antenna check
+       covers every net.
+     - the stage's own check, sign-off's ``antenna``
+   * - R8-10
+     - medium
+     - Claimed gates keep their spare names and could be claimed again.
+     - A spare is free only with every input on its tie net; the spare
+       check lists the claimed spares and the free ones' reach.
+     - ``make eco2-spares``, ``make eco2-marks``
+   * - R8-11
+     - low
+     - The power estimate was made for another plan.
+     - Made again from the final plan.
+     - sign-off's ``power`` on the workload
+   * - R8-12
+     - high
+     - The revision step was not shown in the plan.
+     - The change file's first edit; the ties are read back.
+     - ``make eco2-spares`` (revision 1), the bench's ``ID`` reads
+   * - R8-13
+     - high
+     - The router may nudge any net, clock nets too.
+     - Not changed: holding every other net left the router unable to
+       finish. The nudges are bounded to 200 um around the change's wiring
+       (83 um at most in the plan's route) and listed; seven clock nets are
+       among the 171, a ``clk`` leaf and six ``aclk`` branches behind
+       gates.
+     - ``make eco2-checks``, the routed clock report, sign-off's
+       ``clocks`` and ``slack``
+   * - R8-14
+     - medium
+     - The ``li1`` wording contradicted the base layers.
+     - ``li1`` is unchanged; ``via4`` and ``met5`` too.
+     - ``scripts/base_layers.py``, ``scripts/mask_changes.py``
+   * - R8-15
+     - medium
+     - Wide taps rest on random patterns before routing.
+     - Not changed: the sign-off comparisons prove them on the result; a
+       proof before routing is not set up.
+     - sign-off's ``equiv`` and ``rtl``
+   * - R8-16
+     - low
+     - Which copy of ``BYPASS`` governs was not stated.
+     - The frame's bypass register, which the output stage takes; a
+       mid-frame write takes effect from the next frame.
+     - ``+test=clipped``
+   * - R8-17
+     - low
+     - ``ENABLE`` falling in a frame was not in the table.
+     - Added: as for an abort.
+     - ``+test=clipped`` (aborts), the events run
+   * - R8-18
+     - low
+     - "No release cell loses its loads" was not true.
+     - Corrected: the read gate that fed ``s_axi_rdata[18]`` loses that
+       load and stays.
+     - sign-off's ``structure``
+   * - R8-19
+     - low
+     - No verification table.
+     - Added to the section.
+     - the specification

@@ -31,6 +31,10 @@ Releases
    * - 1.4
      - ``make tapeout-layout``, ``build/tapeout/layout/final.odb``
      - as 1.1
+   * - 1.5
+     - ECO 2 in metal alone on the routed database of 1.4,
+       ``build/eco2/layout/final.odb``
+     - as 1.1
 
 Release 1.1 changes only the output of a defective pixel that has a
 flagged row neighbour. The calibration word, the pixel and lag streams,
@@ -103,6 +107,26 @@ sees differ:
   draw leakage alone, and a later metal-only change keeps the outline,
   the pins, every cell and the base layers, so it takes new views of the
   metal layers only.
+
+Release 1.5 is release 1.4 changed in the metal layers alone (ECO 2): the
+same cells in the same places, the same outline, pins and supply straps,
+and every mask below ``mcon`` is release 1.4's. A part of release 1.4
+takes it as a metal revision, with new masks for ``mcon``, ``met1``,
+``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``; ``via4``,
+``met5`` and every base layer are reused. What a chip sees differ from
+release 1.4:
+
+- ``STATUS`` bit 18 ``CLIPPED``, sticky and write 1 to clear: the output
+  stage clipped a pixel to 0 or 65535 since the bit was last cleared, which
+  points at a residual scale set too large or a wrong bias. It is cleared
+  by ``rst_n``, not by ``aresetn``, and is no abort cause;
+- ``ID`` reads 0x49505011 (base 1, metal revision 1);
+- the views: the clock arrivals and power of ``runs/release_1_5.rst``, and
+  a spare list (``ipp_spares.csv``) that marks the 23 spares that ECO 2
+  claimed. The LEF is release 1.4's.
+
+All other ports agree with release 1.4's cycle by cycle, apart from reads
+of ``STATUS`` and ``ID``.
 
 Clocks
 ------

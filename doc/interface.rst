@@ -288,7 +288,8 @@ ignore writes. Protected registers are marked P.
    * - 0x000
      - ``ID``
      - RO
-     - 0x49505001 (releases 1.0 to 1.3), 0x49505010 (release 1.4)
+     - 0x49505001 (releases 1.0 to 1.3), 0x49505010 (release 1.4),
+       0x49505011 (release 1.5)
      - block identification; from release 1.4, bits 7:4 the layout base
        and bits 3:0 the metal revision in Gray code (specification,
        Tape-out base)
@@ -305,7 +306,8 @@ ignore writes. Protected registers are marked P.
        ``CAL_UNDERRUN``, 9 ``LAG_UNDERRUN``, 10 ``DRAIN_OVERRUN``, 11
        ``LINE_ERROR``, 12 ``FRAME_ERROR``, 13 ``GAP_ERROR``, 14
        ``CAL_ALIGN``, 15 ``LAG_ALIGN``, 16 ``LINE_GAP_CHANGED``, 17
-       ``FRAME_DROPPED``
+       ``FRAME_DROPPED``, and from release 1.5 18 ``CLIPPED`` (the output
+       stage clipped a pixel to 0 or 65535)
    * - 0x00C
      - ``FRAME_COUNT``
      - RO

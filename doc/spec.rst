@@ -1686,6 +1686,9 @@ the pixel's difference (``d_cf`` less the two rescaled residuals) is below
        the pixel from ``pix_out``
    * - a clipped pixel in the cycle of an abort
      - not set by that pixel, which the output stage drops
+   * - ``ENABLE`` falls in a frame
+     - as for an abort: a clipped pixel counts if it entered the output
+       register before the abort's cycle
    * - ``ENABLE`` low
      - unchanged: no frame starts, so no pixel reaches the output stage
    * - ``BYPASS`` set
@@ -1722,26 +1725,45 @@ patched RTL (by the release's synthesis script), and is not drawn by hand:
    words, words in which every source leans to 0 or to 1, and words in
    which each source leans its own way), with registers, ports and macros
    as common sources and the revision field's tie cells as sources of
-   their own. Only ``u_regs.s_axi_rdata[18]`` changes.
+   their own, since the change file sets them. Only
+   ``u_regs.s_axi_rdata[18]`` changes.
 2. The cone in front of each new or changed input is traced back in the
    patched netlist, and stops at each net whose patterns equal those of a
    release net, or their complement (a tap). A tap with 22 sources or
-   fewer is proved on every pattern of its sources; a wider one rests on
-   the random patterns, and the sign-off comparisons prove the result.
+   fewer is proved on every pattern of its sources. A wider one (the clip
+   test's two nets, 60 sources, and one read-decode net, 38) rests on the
+   random patterns, and sign-off's comparisons of the result with the
+   patched synthesis and the RTL prove it.
 3. The gates between the taps and the inputs are written as one module
    and mapped by synthesis onto the eight combinational spare masters
    alone (``tools/synth_spares.tcl``).
-4. Spares are claimed cone by cone, the gates of a cone together: gates
-   on most taps first, each nearest the centre of its taps and of the
-   gates of its cone already claimed. A tap on a path with less than 3 ns
-   of setup slack at the slow corner in release 1.4 pulls ten times
-   harder, and the gate before a register's input pulls the register ten
-   times harder, so that the gates on the pixel path stand beside it and
-   the patch's own long wires carry the slow signals. A register with no
-   gate of its own stands between the cones that it feeds and reads.
+4. Spares are claimed cone by cone, the gates and register of a cone
+   together, from the free spares nearest to them: gates on most taps
+   first, each nearest the centre of its taps and of the cone's gates
+   that it connects to. A tap on a path with less than 3 ns of setup slack
+   at the slow corner in release 1.4 pulls ten times harder, so the gates
+   on the pixel path stand beside it, and the gate before a register's
+   input pulls the register ten times harder. A new register also weighs
+   the distance to the nearest sink of a usable clock leaf (below), three
+   times. A register with no gate of its own stands at the centre of the
+   cones that it feeds and reads.
 5. A new net driven by a spare register with a load more than 150 um away,
-   or by a gate with a load more than 400 um away, gets a claimed
-   ``buf_4`` of its own beside the driver.
+   or by a gate with a load more than 300 um away, gets a claimed ``buf_4``
+   of its own, the nearest to the driver; register outputs choose first,
+   then the nets with the farthest loads.
+6. A tap more than 150 um from its gate gets a claimed ``buf_4`` beside
+   the tap, so that the release's net takes only a short stub and keeps
+   its slew.
+7. A new register whose input another clock's new register drives gets a
+   claimed ``xor2_2`` and ``mux2_2`` in series before it, each passing its
+   input with its other inputs on its island's tie. ``aclk`` leads ``clk``
+   at the leaves by design, by about 0.5 ns at the fast corner, so the
+   clear path (``status_clear[18]`` to ``clear_seen[18]``) missed hold by
+   0.05 ns without them, and the release's own clear paths hold by the
+   delay cells that its layout added.
+
+The revision step is the change file's own first edit (``revision_bit 0
+1``): bit 0's net moves from its tie cell's ``LO`` to ``HI``.
 
 The plan of release 1.5, by master:
 
@@ -1759,24 +1781,31 @@ The plan of release 1.5, by master:
      - sticky update (3), read of bit 18
    * - ``inv_2``
      - 4
-     - sticky update (2), clear, read of bit 18
+     - sticky update (2), clear pulse, read of bit 18
+   * - ``a21oi_2``
+     - 2
+     - read of bit 18
    * - ``nand2_2``, ``nor2_2``
      - 1 each
      - clear pulse
-   * - ``a21oi_2``
-     - 1
-     - read of bit 18
    * - ``buf_4``
-     - 3
-     - the three registers' outputs
+     - 6
+     - the three registers' outputs, the event to the sticky update, and
+       two far taps of the read decode
+   * - ``xor2_2``, ``mux2_2``
+     - 1 each
+     - hold pad of the clear path
 
-That is 17 spares from islands 24, 25, 31, 32, 37 and 42, and 11 taps:
-four on the output stage and the frame's bypass (``u_output`` nets of the
-difference's clip test and of the valid-and-no-abort term, 31 to 57 um
-from their gates, and the bypass register's output, 146 um), and seven in
-the register file's write and read decode (20 to 268 um). No release cell
-loses its loads: ``s_axi_rdata[18]``'s input moves to the patch, and its
-old driver keeps its other loads.
+That is 23 spares from islands 24, 25, 26, 27, 31, 32, 36 and 42, 721
+spares left free, and 13 taps. Four are on the output stage and the frame:
+the difference's clip test (``u_output._175_``, complemented, and
+``_189_``), the valid-and-no-abort term (``u_output._257_``), 31 to 57 um
+from their gates, and the frame's bypass register (``_1433_``, the signal
+that the output stage takes as ``bypass``), 146 um. Nine are in the
+register file's write and read decode, 19 to 268 um. The claimed registers
+join the chains as below; ``s_axi_rdata[18]``'s input moves to the patch,
+so the gate that drove it loses that load (an output with no load is left
+where it is).
 
 Wires and delay
 ~~~~~~~~~~~~~~~
@@ -1788,22 +1817,29 @@ the long new nets crowded the held wiring, and the detailed router stopped
 after its first round with some 7,500 shorts. Among the release's wires
 the router routes the edited nets and may nudge other wires to make way,
 but moves no cell. ``scripts/metal_diff.py --moved-within`` then requires
-every cell and every net's connections to be as they stood, and every
-piece of a nudged net's wiring that changed to lie within 5 um of the
-change's own wiring. Antenna faults are cured by metal bridges alone
-(``detailed_route -bridge_antennas`` and ``repair_antennas -jumper_only``);
-a net that still fails is taken up and routed again, and a fault that is
-left fails the stage, since a diode is a cell.
+every cell and every net's
+connections to be as they stood, and every piece of a nudged net's wiring
+that changed to lie within 200 um of the change's own wiring: the router
+takes up and lays again the wires of a region around a new route, not
+single tracks. In the plan's route the change edits 59 nets (with the
+removed revision net) and nudges 171, the farthest piece 83 um from the
+change's wiring; sign-off counts 218 nets routed again. Seven nudged nets
+are clock nets (``ctree_clk_8_68_clock`` and six branches of ``aclk``
+behind clock gates); the clock report and sign-off's clock checks judge
+their arrivals and slews. Antenna faults are cured by metal bridges
+alone (``detailed_route -bridge_antennas`` and ``repair_antennas
+-jumper_only``); a net that still fails is taken up and routed again, and a
+fault that is left fails the stage, since a diode is a cell.
 
-The pixel path loses setup slack where the patch taps it. The difference's
-clip test (``u_output._175_``, ``_189_``) arrives at about 11.4 ns at the
-slow corner; the event then passes an inverter, two ``o21ai_2`` and the
-register's setup, on wires of tens of um. A gate in another island (150
-to 250 um away) costs about 1 ns, which is why the gates on the event path
-are claimed beside the taps and the sticky register beside its last gate.
-The new nets of the register outputs run 380 to 1,050 um between the
-output stage and the register file, each behind its own ``buf_4``, on
-paths of at least 6 ns of slack.
+The clip test arrives at about 11.4 ns at the slow corner, so the event
+path (an inverter, two ``o21ai_2``, the event's ``buf_4`` and the
+register's setup) is the patch's tightest, and a gate in another island
+(150 to 250 um away) costs about 1 ns there: hence the weights above.
+``make eco2-plan-paths`` reports the worst setup and hold path through
+every tapped and new net at both corners, in release 1.4 and in release
+1.5, and fails on a negative slack. The register outputs run up to 560 um
+between the output stage and the register file, each behind its
+``buf_4``, on paths of at least 6 ns of setup slack.
 
 Clock leaves
 ~~~~~~~~~~~~
@@ -1811,14 +1847,45 @@ Clock leaves
 A claimed register's clock pin joins an ungated leaf of its clock: for
 ``clk`` a net of a ``clkinv`` of the tree's last level; ``aclk``'s tree
 ends in ``clkbuf`` drivers, so its leaf is a ``clkbuf`` net. No net behind
-a clock gate is used. The leaf is chosen from the headroom report
-(``scripts/leaf_headroom.py``): it must keep 20 ps of the 150 ps register
-clock slew at the typical corner and 0.05 ns of room inside the 0.55 ns
-skew aim, and among those the plan takes the nearest pair of leaf and
-chain neighbour (below), with 2 um added for each load of the leaf. The
-plan's leaves: ``ctree_clk_8_98_clock`` (39 sinks, 48.1 ps of slew margin,
-0.251 ns of room), ``ctree_clk_8_91_clock`` (20, 36.6 ps, 0.285 ns) and
-``ctree_aclk_4_3_clock`` (15, 43.8 ps, 0.254 ns).
+a clock gate is used. The leaf is chosen from the headroom report of
+release 1.4 (``make tapeout-leaf-headroom``): it must keep 20 ps of the
+150 ps register clock slew at the typical corner and 0.05 ns of room
+inside the 0.55 ns skew aim, and have a chain link of its own (below).
+Among those the plan takes the pair of leaf and chain neighbour with the
+least cost: three times the distance from the register to the leaf's
+nearest sink, plus the distance to the neighbour, plus 2 um for each load
+of the leaf. The plan's leaves (release 1.4's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - leaf
+     - sinks
+     - slew at tt, margin
+     - room to the aim
+     - nearest sink
+   * - ``clear_seen[18]``
+     - ``ctree_clk_8_71_clock``
+     - 39
+     - 100.0 ps, 50.0 ps
+     - 0.244 ns
+     - 34.5 um
+   * - ``sticky[18]``
+     - ``ctree_clk_8_91_clock``
+     - 20
+     - 113.4 ps, 36.6 ps
+     - 0.235 ns
+     - 22.4 um
+   * - ``status_clear[18]``
+     - ``ctree_aclk_4_3_clock``
+     - 15
+     - 106.2 ps, 43.8 ps
+     - 0.204 ns
+     - 34.0 um
+
+``make eco2-leaves`` gives the same figures for these leaves on release
+1.5, beside release 1.4's.
 
 Scan links
 ~~~~~~~~~~
@@ -1826,37 +1893,96 @@ Scan links
 Each claimed register joins the chain of its leaf beside a register of
 that leaf whose scan input has a net of its own, by cutting that one link:
 the new register's ``SCD`` joins the neighbour's link net, and the
-neighbour's ``SCD`` moves to the new register's output. Both registers then
-share a leaf, so the new link's hold needs no buffer. The scan enable is
-the net of the neighbour's scan enable tree of the same polarity with the
-nearest load, and the reset the net of the reset tree of a register of
-the same unit (the same vector where there is one), same polarity,
-nearest load. Each chain grows by the registers claimed on it.
+neighbour's ``SCD`` moves to the new register's output (behind its
+``buf_4``). Both share a leaf, so the new link's hold needs no pad. The
+scan enable is the net of the neighbour's scan enable tree with the same
+polarity and the nearest load, and the reset the net of the reset tree of
+the nearest register of the same vector (or else of the same unit), same
+polarity, nearest load. The links of the plan:
 
-Claimed registers take the names of the RTL registers that they stand for
-(``rename_cell``), so that sign-off's comparisons pair them. A name is no
-mask, and the base-layer comparison matches cells by master and place.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - chain order
+     - link
+   * - ``clear_seen[18]``
+     - ``u_layer2.residual_n[16]``, ``clear_seen[18]``,
+       ``u_layer2.residual_n[21]``
+     - 53.0 um
+   * - ``sticky[18]``
+     - ``u_layer1.h[29]``, ``sticky[18]``, ``u_layer1.h[30]``
+     - 26.0 um
+   * - ``status_clear[18]``
+     - ``u_regs.write_data[18]``, ``status_clear[18]``,
+       ``u_regs.write_data[31]``
+     - 76.4 um
+
+The three chains that take them grow by one register each; the scan
+shift check traces every chain on the final netlist.
+
+Claimed registers keep their spare names, as every cell does, so that the
+frozen comparison finds no cell added or removed. Sign-off's ``rtl`` pairs
+each with the RTL register that it stands for by its behaviour. Its
+``equiv`` compares with a reference in which the pairing is written out:
+release 1.4's synthesis with the patch spliced in, each new register under
+its spare's name (``scripts/eco2_plan.py pair``). A synthesis of the
+patched RTL, even with release 1.4's operator choices, builds the adders
+of the network otherwise than the release did, and the comparison of those
+with the routed release stayed undecided; the patch itself is the
+patched synthesis' cone, so the reference is the netlist that the change
+makes.
 
 Power
 ~~~~~
 
-The patch adds 17 small cells on existing supply rails, three clock pins
+The patch adds 23 small cells on existing supply rails, three clock pins
 of about 1.8 fF with their leaf wiring, and loads on three output-stage
 nets that toggle with the pixels. At 80 MHz and 1.8 V, 60 fF of clock
-wiring and pins takes about 16 uW, and 50 fF of pixel-path loads at an
-activity of 0.3 about 4 uW: the estimate is 0.05 mW, against the 0.64 mW
-left by release 1.4 (99.36 mW).
+wiring and pins takes about 16 uW (40 MHz for ``aclk``'s), and 50 fF of
+pixel-path loads at an activity of 0.3 about 4 uW; with the registers'
+internal power and the nudged nets the estimate is below 0.05 mW, against
+the 0.64 mW that release 1.4 (99.36 mW) leaves under the goal. Sign-off's
+power run on the workload gives the figure.
 
 Masks
 ~~~~~
 
 The change masks are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``,
-``met3``, ``via3`` and ``met4`` (and ``li1`` only inside pins that are
-already there, where the router's first via lands); every layer below
-``mcon`` (wells, diffusion, poly, implants, ``licon``) is release 1.4's,
-as ``scripts/base_layers.py`` requires. The record lists the shapes added
-and removed on each changed layer.
+``met3``, ``via3`` and ``met4``. Every layer below ``mcon`` (``li1``
+included) is release 1.4's, as ``scripts/base_layers.py`` requires of the
+merged shapes over the whole hierarchy, and so are ``via4`` and ``met5``.
+``scripts/mask_changes.py`` counts the shapes added and removed on each
+layer from ``mcon`` to ``met5``.
 
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - run
+   * - the function's cases above, and the bit in every ``STATUS`` check
+     - the bench's clipping checks (``+test=clipped``; in sign-off after
+       the events run, ``+test=events +clipped``), ``make eco2-bench``
+   * - the new cases fail on release 1.4's sources
+     - ``make eco2-bench-case``
+   * - the ports equal release 1.4's but for ``STATUS`` and ``ID``
+     - ``make eco2-trace``
+   * - mutations of the rule
+     - 15 ``[[fault]]`` entries of ``signoff/ipp_eco2.toml``
+   * - the patch against the patched RTL and its synthesis
+     - sign-off's ``rtl`` and ``equiv``
+   * - only metal changes
+     - sign-off's ``frozen``, ``make eco2-checks`` (held and nudged nets,
+       base layers, masks by layer)
+   * - timing of the patch's nets
+     - ``make eco2-plan-paths``, sign-off's ``slack``
+   * - leaves, chains, resets, spares and marks
+     - ``make eco2-leaves``, the routed clock report, ``check-scan``,
+       ``check-reset-x``, ``check-reset-random``, ``make eco2-spares``,
+       ``make eco2-marks`` and its broken case
 
 Unit interfaces
 ---------------

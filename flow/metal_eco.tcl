@@ -192,21 +192,6 @@ proc claim_spare_cell {name} {
   lappend ::claimed $name
 }
 
-# a claimed register takes the name of the register of the RTL that it
-# stands for, so that the comparisons with the RTL pair them
-set ::renamed [dict create]
-proc rename_cell {name new_name} {
-  set inst [find_inst $name]
-  # the database holds hierarchical names with escaped brackets
-  set new_name [string map {[ \\[ ] \\]} $new_name]
-  if {[[ord::get_db_block] findInst $new_name] ne "NULL"} {
-    error "metal: a cell $new_name exists"
-  }
-  held_edit $inst NULL {$inst rename $new_name}
-  dict set ::renamed $new_name $name
-  puts "metal: $name is now $new_name"
-}
-
 proc create_patch_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} {
@@ -247,9 +232,6 @@ puts "metal: [dict size $touched] nets to route again: [lsort [dict keys $touche
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $::renamed $name]} {
-    set name [dict get $::renamed $name]
-  }
   if {![dict exists $cells $name] ||
       [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     puts "metal: cell $name differs from the start"
@@ -274,11 +256,6 @@ puts $file [join [lsort $::removed] "\n"]
 close $file
 set file [open $layout_dir/metal_claimed.txt w]
 puts $file [join [lsort -unique $::claimed] "\n"]
-close $file
-set file [open $layout_dir/metal_renamed.txt w]
-dict for {new_name old_name} $::renamed {
-  puts $file "$new_name $old_name"
-}
 close $file
 
 # dont_touch marks as the change leaves them; the DEF does not carry them,

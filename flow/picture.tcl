@@ -36,13 +36,6 @@ if {[info exists ::env(PICTURE_CLAIMED)] && $::env(PICTURE_CLAIMED) ne ""} {
   set file [open $::env(PICTURE_CLAIMED)]
   foreach name [split [string trim [read $file]] "\n"] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      foreach {new_name old_name} [regexp -all -inline -line {^(\S+) (\S+)$} [exec cat $::env(PICTURE_RENAMED)]] {
-        if {$old_name eq $name} {
-          set inst [$block findInst $new_name]
-        }
-      }
-    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

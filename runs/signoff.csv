@@ -41,6 +41,21 @@ ipp_eco1,setup_slack_ns,0.48072
 ipp_eco1,synth_cells,29568
 ipp_eco1,timed_endpoints,23896
 ipp_eco1,wire_length_um,2.13574e+06
+ipp_eco2,bench_clipped_clear_offset,0
+ipp_eco2,bench_throughput_mpix_s,80
+ipp_eco2,cell_area_um2,407197
+ipp_eco2,core_area_um2,4.43306e+06
+ipp_eco2,die_area_um2,4.52857e+06
+ipp_eco2,excepted_endpoints,16
+ipp_eco2,exceptions,6
+ipp_eco2,hold_slack_ns,0.079477
+ipp_eco2,max_delays_ns,12.5
+ipp_eco2,period_ns,12.5
+ipp_eco2,power_mw,99.3707
+ipp_eco2,setup_slack_ns,0.497486
+ipp_eco2,synth_cells,28250
+ipp_eco2,timed_endpoints,24429
+ipp_eco2,wire_length_um,2.09696e+06
 ipp_low_power,bench_throughput_mpix_s,80
 ipp_low_power,cell_area_um2,404338
 ipp_low_power,core_area_um2,4.43306e+06

@@ -32,10 +32,14 @@ CRITICAL_TAP_WEIGHT = 10.0
 # the gate before a register's input pulls the register this much harder
 D_INPUT_WEIGHT = 10.0
 REGISTER_REACH_UM = 150.0
-GATE_REACH_UM = 200.0
+GATE_REACH_UM = 300.0
+# a tap farther than this from its gate is buffered beside the tap
+TAP_REACH_UM = 150.0
 # um of a new clock branch, against um of scan link or cone wire
 CLOCK_BRANCH_WEIGHT = 3.0
 BUFFER_MASTER = "sky130_fd_sc_hd__buf_4"
+PAD_XOR = "sky130_fd_sc_hd__xor2_2"
+PAD_MUX = "sky130_fd_sc_hd__mux2_2"
 LEAF_ROOM_NS = 0.05
 
 
@@ -782,7 +786,14 @@ def buffer_long_nets(lines, layout, release, library, taken, report):
     created = []
     added = []
     report["buffers"] = {}
-    for net, driver in sorted(drivers.items()):
+    # register outputs first, then the nets with the farthest loads, so that
+    # the weakest drivers get the buffers beside them
+    def reach_order(item):
+        net, driver = item
+        far = max((distance(layout.place(inst), layout.place(driver)) for _, inst in loads.get(net, [])), default=0)
+        return (release.cells.get(driver) != REGISTER_MASTER, -far, net)
+
+    for net, driver in sorted(drivers.items(), key=reach_order):
         place = layout.place(driver)
         far = max((distance(layout.place(inst), place) for _, inst in loads.get(net, [])), default=0)
         reach = REGISTER_REACH_UM if release.cells.get(driver) == REGISTER_MASTER else GATE_REACH_UM
@@ -801,6 +812,87 @@ def buffer_long_nets(lines, layout, release, library, taken, report):
     if added:
         lines = lines[:3] + ["# buffers of long new nets"] + created + [""] + lines[3:] + \
             ["", "# buffers of long new nets"] + added
+    return lines
+
+
+def buffer_far_taps(lines, layout, release, library, taken, report):
+    """A claimed buf_4 beside a tap whose gate lies far from it, so that the
+    release's net keeps its slew and takes only a short stub."""
+    far = {item["net"]: item["distance_um"] for item in report["taps"].values() if item["distance_um"] > TAP_REACH_UM}
+    pattern = re.compile(r"^connect_pin \{([^{}]+)\} (\w+) \{([^{}]+)\}$")
+    free = [inst for inst, cell in release.cells.items() if cell == BUFFER_MASTER and SPARE.match(inst)
+            and inst not in taken and spare_is_free(release, library, inst)]
+    created = []
+    added = []
+    driven = {}
+    report["tap_buffers"] = {}
+    for index, line in enumerate(lines):
+        match = pattern.match(line)
+        if not match or match.group(3) not in far:
+            continue
+        spare, pin, net = match.groups()
+        if net not in driven:
+            pins = layout.net_pins(net)
+            place = layout.place(spare)
+            nearest = min((layout.place(inst) for inst, _ in pins), key=lambda point: distance(point, place))
+            buffer = min(free, key=lambda inst: distance(layout.place(inst), nearest))
+            free.remove(buffer)
+            driven[net] = f"eco2_tap{len(driven) + 1}"
+            created += [f"# tap {net}: its gate lies {far[net]:.0f} um away", f"claim_spare_cell {tcl_name(buffer)}",
+                        f"create_patch_net {driven[net]}"]
+            added += [f"connect_pin {tcl_name(buffer)} A {tcl_name(net)}", f"connect_pin {tcl_name(buffer)} X {driven[net]}"]
+            report["tap_buffers"][net] = {"buffer": buffer, "gate_um": far[net],
+                                          "from_tap_um": round(distance(layout.place(buffer), nearest), 1)}
+        lines[index] = f"connect_pin {{{spare}}} {pin} {driven[net]}"
+    if added:
+        lines = lines[:3] + ["# buffers of far taps"] + created + [""] + lines[3:] + \
+            ["", "# buffers of far taps"] + added
+    return lines
+
+
+def pad_crossings(lines, layout, release, library, taken, register_plan, register_nets, report):
+    """A claimed xor2 and mux2, each passing its input with its other inputs on
+    its island's tie, before a new register's input that another clock's new
+    register drives: aclk leads clk at the leaves by design, so such a path
+    has little hold margin at the fast corner, and the pair stands in for the
+    hold buffers that the layout gave the release's own crossings."""
+    clock_of_net = {net: register_plan[register]["clock"] for register, net in register_nets.items()}
+    spare_clock = {item["spare"]: item["clock"] for item in register_plan.values()}
+    pattern = re.compile(r"^connect_pin \{([^{}]+)\} D \{?([^{} ]+)\}?$")
+
+    def free_of(master):
+        return [inst for inst, cell in release.cells.items() if cell == master and SPARE.match(inst)
+                and inst not in taken and spare_is_free(release, library, inst)]
+
+    created = []
+    added = []
+    report["pads"] = {}
+    for index, line in enumerate(lines):
+        match = pattern.match(line)
+        if not match or match.group(1) not in spare_clock:
+            continue
+        spare, net = match.groups()
+        source = net.removesuffix("_buffered")
+        if source not in clock_of_net or clock_of_net[source] == spare_clock[spare]:
+            continue
+        place = layout.place(spare)
+        xor = min(free_of(PAD_XOR), key=lambda inst: distance(layout.place(inst), place))
+        mux = min(free_of(PAD_MUX), key=lambda inst: distance(layout.place(inst), layout.place(xor)))
+        taken |= {xor, mux}
+        first, second = f"{source}_pad1", f"{source}_pad2"
+        xor_tie = f"spare_{SPARE.match(xor).group(1)}_lo"
+        mux_tie = f"spare_{SPARE.match(mux).group(1)}_lo"
+        created += [f"# {spare}/D: {clock_of_net[source]} to {spare_clock[spare]}", f"claim_spare_cell {tcl_name(xor)}",
+                    f"claim_spare_cell {tcl_name(mux)}", f"create_patch_net {first}", f"create_patch_net {second}"]
+        added += [f"connect_pin {tcl_name(xor)} A {net}", f"connect_pin {tcl_name(xor)} B {xor_tie}",
+                  f"connect_pin {tcl_name(xor)} X {first}", f"connect_pin {tcl_name(mux)} A0 {first}",
+                  f"connect_pin {tcl_name(mux)} A1 {mux_tie}", f"connect_pin {tcl_name(mux)} S {mux_tie}",
+                  f"connect_pin {tcl_name(mux)} X {second}"]
+        lines[index] = f"connect_pin {{{spare}}} D {second}"
+        report["pads"][spare] = {"from": net, "cells": [xor, mux]}
+    if added:
+        lines = lines[:3] + ["# hold pads of new crossings"] + created + [""] + lines[3:] + \
+            ["", "# hold pads of new crossings"] + added
     return lines
 
 
@@ -902,19 +994,132 @@ def write_plan(args, layout, release, mapped, cones, claimed, registers, plan_co
         lines.append(f"connect_pin {spare} SCE {tcl_name(item['scan_enable'])}")
         lines.append(f"connect_pin {spare} SCD {tcl_name(item['neighbour_link'])}")
         lines.append(f"move_pin {tcl_name(item['neighbour'])} SCD {register_nets[register]}")
-    lines = buffer_long_nets(lines, layout, release, library, set(claimed.values()) | set(registers.values()), report)
+    taken = set(claimed.values()) | set(registers.values())
+    lines = buffer_long_nets(lines, layout, release, library, taken, report)
+    taken |= {b["buffer"] for b in report["buffers"].values()}
+    lines = buffer_far_taps(lines, layout, release, library, taken, report)
+    taken |= {b["buffer"] for b in report["tap_buffers"].values()}
+    lines = pad_crossings(lines, layout, release, library, taken, register_plan, register_nets, report)
 
-    # a claimed register takes the name of the RTL register that it stands
-    # for, which pairs them in the comparisons with the RTL
-    lines += ["", "# the claimed registers' names"]
-    for register, spare in sorted(registers.items()):
-        lines.append(f"rename_cell {tcl_name(spare)} {tcl_name(register)}")
     path_nets = sorted({item["net"] for item in report["taps"].values()} | set(new_nets.values())
                        | set(register_nets.values()))
     pathlib.Path(args.tcl).with_name("path_nets.txt").write_text("\n".join(path_nets) + "\n")
     pathlib.Path(args.tcl).write_text("\n".join(lines) + "\n")
     pathlib.Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
     return report
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def pair_main(args):
+    """Release 1.4's synthesis with ECO 2's patch spliced in, as the comparison's reference.
+
+    The patched synthesis builds the unchanged logic otherwise than the
+    release did, and the comparison of such adders with the routed release
+    is left undecided; the release's synthesis with the patch is the netlist
+    that the change makes, the patched RTL's other check being sign-off's
+    rtl. The new registers stand under their spares' names, which pairs them.
+    """
+    cones = json.loads(pathlib.Path(args.cones).read_text())
+    plan_report = json.loads(pathlib.Path(args.report).read_text())
+    plan = Plan(argparse.Namespace(lib=args.lib, release=args.release_synth, patched=args.patched,
+                                   patterns=args.patterns))
+    release = plan.release
+    library = plan.library
+
+    # each tap as the release synthesis' net of the same function as the
+    # layout's tap net (which the mapped patch reads as it stands)
+    nets = sorted(release.driver) + sorted(release.inputs)
+    values = release.simulate(nets, plan.source_vector, plan.mask)
+    table = {}
+    for net in nets:
+        table.setdefault(values[net], []).append(net)
+    patched_values = plan.patched.simulate(list(cones["taps"]), plan.source_vector, plan.mask)
+    tap_nets = {}
+    inverters = []
+    for net, tap in sorted(cones["taps"].items()):
+        want = patched_values[net] ^ (plan.mask if tap["inverted"] else 0)
+        if want in table:
+            tap_nets[tap_port(net)] = table[want][0]
+        elif want ^ plan.mask in table:
+            name = f"eco2_ref_{len(inverters)}"
+            inverters.append((table[want ^ plan.mask][0], name))
+            tap_nets[tap_port(net)] = name
+        else:
+            raise SystemExit(f"pair: no net of the release synthesis for tap {net}")
+
+    mapped = Netlist(args.mapped, library)
+    aliases = dict(re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", pathlib.Path(args.mapped).read_text()))
+    register_q = {wire(net): f"eco2_ref_{re.sub(r'[^A-Za-z0-9]+', '_', register.split('$')[0]).strip('_')}_q"
+                  for net, register in cones["register_inputs"].items()}
+    outputs = cones["module"]["outputs"]
+
+    def ref_net(module_net):
+        if module_net in tap_nets:
+            return tap_nets[module_net]
+        if module_net in register_q:
+            return register_q[module_net]
+        if module_net in aliases:
+            return ref_net(aliases[module_net])
+        return f"eco2_ref_{module_net}"
+
+    lines = []
+    declared = set()
+
+    def declare(net):
+        if net.startswith("eco2_ref_") and net not in declared:
+            declared.add(net)
+            lines.append(f"  wire {net};")
+
+    for source, name in inverters:
+        declare(name)
+        lines.append(f"  sky130_fd_sc_hd__inv_1 {name}_inv (.A({verilog_name(source)}), .Y({name}));")
+    for inst, cell in sorted(mapped.cells.items()):
+        pins = []
+        for pin, bits in sorted(mapped.pins[inst].items()):
+            net = ref_net(bits[0])
+            declare(net)
+            pins.append(f".{pin}({verilog_name(net)})")
+        lines.append(f"  {cell} eco2_ref{inst} ({', '.join(pins)});")
+
+    # the new registers, on their release siblings' clock and reset
+    text = pathlib.Path(args.release_synth).read_text()
+    patched_text = pathlib.Path(args.patched).read_text()
+    for register, item in sorted(plan_report["registers"].items()):
+        master = re.search(r"(sky130_fd_sc_hd__\w+)\s+" + re.escape("\\" + register) + r"\s*\(", patched_text)
+        sibling = register_siblings(release, library, register)[0]
+        port = next(port for port, endpoint in outputs.items() if endpoint == f"{register}/D")
+        q = next(net for wire_name, net in register_q.items() if cones["register_inputs"].get(
+            next(n for n in cones["register_inputs"] if wire(n) == wire_name)) == register)
+        declare(q)
+        d = ref_net(port)
+        declare(d)
+        lines.append(f"  {master.group(1)} {item['spare']} (.CLK({verilog_name(release.pins[sibling]['CLK'][0])}), "
+                     f".D({verilog_name(d)}), .Q({q}), .RESET_B({verilog_name(release.pins[sibling]['RESET_B'][0])}));")
+
+    # the changed register's input, and the revision bit
+    for port, endpoint in outputs.items():
+        register, pin = endpoint.split("/")
+        if register in plan_report["registers"]:
+            continue
+        net = ref_net(port)
+        declare(net)
+        block = re.search(re.escape("\\" + register) + r"\s*\((.*?)\);", text, re.S)
+        old = re.search(r"\." + pin + r"\(([^()]*)\)", block.group(0))
+        text = text.replace(block.group(0), block.group(0).replace(old.group(0), f".{pin}({verilog_name(net)})"), 1)
+    tie = re.search(re.escape("\\u_regs.u_revision.g_bit[0].u_tie") + r"\s*\((.*?)\);", text, re.S)
+    swapped = tie.group(0).replace(".HI(", ".XX(").replace(".LO(", ".HI(").replace(".XX(", ".LO(")
+    text = text.replace(tie.group(0), swapped, 1)
+
+    end = text.rindex("endmodule")
+    lines = sorted(line for line in lines if line.startswith("  wire ")) + \
+        [line for line in lines if not line.startswith("  wire ")]
+    text = text[:end] + "  // ECO 2's patch, spliced by scripts/eco2_plan.py pair\n" + "\n".join(lines) + "\n" + text[end:]
+    pathlib.Path(args.out).write_text(text)
+    print(f"pair: {len(mapped.cells)} gates, {len(plan_report['registers'])} registers and "
+          f"{len(inverters)} inverters spliced into {args.release_synth}")
 
 
 def main():
@@ -938,7 +1143,19 @@ def main():
     claim.add_argument("--tap-slack", help="worst slack through each candidate tap net in the release")
     claim.add_argument("--tcl", required=True)
     claim.add_argument("--report", required=True)
+    pair = commands.add_parser("pair")
+    pair.add_argument("--lib", action="append", required=True)
+    pair.add_argument("--release-synth", required=True)
+    pair.add_argument("--patched", required=True)
+    pair.add_argument("--cones", required=True)
+    pair.add_argument("--mapped", required=True)
+    pair.add_argument("--report", required=True)
+    pair.add_argument("--patterns", type=int, default=16384)
+    pair.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.command == "pair":
+        pair_main(args)
+        return
     if args.command == "cones":
         cones_main(args)
     else:

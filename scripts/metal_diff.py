@@ -50,6 +50,9 @@ def wiring(text):
         points = []
         x = y = None
         for i, word in enumerate(words):
+            # a patch's RECT gives offsets from the point before it
+            if word == "RECT":
+                break
             if word == "(" and i + 2 < len(words):
                 x = x if words[i + 1] == "*" else int(words[i + 1])
                 y = y if words[i + 2] == "*" else int(words[i + 2])
@@ -75,7 +78,6 @@ def main():
                         help="let the router move other nets' wiring within this many um of the change's new "
                              "wiring, their connections unchanged")
     parser.add_argument("--units", type=int, default=1000)
-    parser.add_argument("--renamed", help="a file of lines 'new old': cells that the change renamed")
     args = parser.parse_args()
     try:
         start = sections(args.start)
@@ -85,25 +87,6 @@ def main():
         print(f"FAIL read: {error}")
         print("metal diff: FAIL")
         return 1
-
-    # a renamed cell is compared under its old name
-    if args.renamed:
-        try:
-            pairs = [line.split() for line in open(args.renamed) if line.strip()]
-        except OSError as error:
-            print(f"FAIL read: {error}")
-            print("metal diff: FAIL")
-            return 1
-        for new_name, old_name in pairs:
-            escaped = new_name.replace("[", "\\[").replace("]", "\\]")
-            for key in (new_name, escaped):
-                if key in changed["COMPONENTS"]:
-                    changed["COMPONENTS"][old_name] = changed["COMPONENTS"].pop(key)
-            for net, text in changed["NETS"].items():
-                for key in (new_name, escaped):
-                    text = text.replace(f"( {key} ", f"( {old_name} ")
-                changed["NETS"][net] = text
-            print(f"renamed      {new_name} compared as {old_name}")
 
     failures = []
     for section in ("COMPONENTS", "PINS", "SPECIALNETS"):

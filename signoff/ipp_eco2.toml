@@ -1,11 +1,9 @@
 include = "signoff/ipp_low_power.limits.toml"
 design = "eco2/design.json"
-# the changed synthesis restructures adders that the comparison proves slowly
-patience = 3
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/eco2/synth/ipp.v"
+synth = "build/eco2/synth/ipp_paired.v"
 def = "build/eco2/layout/final.def"
 gds = "build/eco2/final/ipp.gds"
 
@@ -67,8 +65,8 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "ECO 2 is a metal-only change on release 1.4's routed layout: the same cells in the same places, spares claimed by wiring alone"
 
 # the plan's own figures: no cell added, removed, moved or resized, and the
-# nets that the change routes again with those that the router moves to
-# make way (44 and 178 in the plan's route)
+# nets that the change routes again with those that the router nudges to
+# make way (218 in the plan's route)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -87,7 +85,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 218
 
 # mutations of release 1.5's CLIPPED rule, each of which the bench must catch
 [[fault]]

@@ -9,7 +9,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--x-below", type=int, default=500000, help="a far net's wire starts left of this, in DEF units")
+    parser.add_argument("--below", type=int, default=300000,
+                        help="a far net's wire starts below and left of this point's coordinates, in DEF units")
     args = parser.parse_args()
     text = open(args.def_file).read()
     start = text.index("\nNETS ")
@@ -22,8 +23,8 @@ def main():
             continue
         name = match.group(1)
         if moved is None and not name.startswith(("eco2_", "spare_")):
-            piece = re.search(r"\+ ROUTED (met[23]) \( (\d+) (\d+) \) \( \* (\d+) \)", statement)
-            if piece and int(piece.group(2)) < args.x_below:
+            piece = re.search(r"\+ ROUTED (met[234]) \( (\d+) (\d+) \)", statement)
+            if piece and int(piece.group(2)) < args.below and int(piece.group(3)) < args.below:
                 old = piece.group(0)
                 new = old.replace(f"( {piece.group(2)} ", f"( {int(piece.group(2)) + 460} ", 1)
                 statements[index] = statement.replace(old, new, 1)
