@@ -1822,8 +1822,13 @@ connections to be as they stood, and every piece of a nudged net's wiring
 that changed to lie within 200 um of the change's own wiring: the router
 takes up and lays again the wires of a region around a new route, not
 single tracks. In the plan's route the change edits 59 nets (with the
-removed revision net) and nudges 171, the farthest piece 83 um from the
-change's wiring; sign-off counts 218 nets routed again. Seven nudged nets
+removed revision net) and nudges 172, the farthest piece 83 um from the
+change's wiring; sign-off counts 219 nets routed again. The router holds
+a nudged clock trunk to the layer's spacing rather than to the trunk rule,
+so the stage runs the trunk report on its result, and routes a failing
+trunk and the signal nets inside its rule again, up to three rounds: in
+the plan's route one ``aclk`` trunk came 0.51 um from a signal net and
+passed after one round. Seven nudged nets
 are clock nets (``ctree_clk_8_68_clock`` and six branches of ``aclk``
 behind clock gates); the clock report and sign-off's clock checks judge
 their arrivals and slews. Antenna faults are cured by metal bridges

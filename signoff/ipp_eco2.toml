@@ -66,7 +66,7 @@ reason = "ECO 2 is a metal-only change on release 1.4's routed layout: the same 
 
 # the plan's own figures: no cell added, removed, moved or resized, and the
 # nets that the change routes again with those that the router nudges to
-# make way (218 in the plan's route)
+# make way (219 in the plan's route)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -85,7 +85,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 218
+max = 219
 
 # mutations of release 1.5's CLIPPED rule, each of which the bench must catch
 [[fault]]
