@@ -13,6 +13,8 @@ SRAM_KIT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2
 FINAL_DIR ?= build/final
 ECO_DIR ?= build/eco1
 ECO_LAYOUT = $(ECO_DIR)/layout
+ECO2_DIR = build/eco2
+ECO2_LAYOUT = $(ECO2_DIR)/layout
 VIEWS_DIR ?= build/views
 CHECK_DIR ?= build/checks
 GRADE_DEF ?= $(LAYOUT_DIR)/final.def
@@ -56,8 +58,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	@test -s $$@
 endef
 
-# the ECO's folders take their final database from the ECO's own stages
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+# the ECOs' folders take their final database from the ECO's own stages: ECO 1's
+# from its layout stages, ECO 2's from the metal change, never from these
+ifeq ($(filter $(LAYOUT_DIR),$(ECO_LAYOUT) $(ECO2_LAYOUT)),)
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb))
@@ -972,9 +975,7 @@ tapeout-trial-signoff: tapeout-trial-src tapeout-trial-synth tapeout-trial-gds
 
 # release 1.5: ECO 2, the sticky CLIPPED bit, in metal alone on release 1.4's
 # routed database; the source patches and bench rules are in eco2/bench.mk
-ECO2_DIR = build/eco2
 ECO2_SRC = $(ECO2_DIR)/src
-ECO2_LAYOUT = $(ECO2_DIR)/layout
 ECO2_PLAN = $(ECO2_DIR)/plan
 ECO2_CONFIG = signoff/ipp_eco2.toml
 ECO2_SIGNOFF_DIR = build/signoff/ipp_eco2
@@ -984,7 +985,8 @@ ECO2_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(TO_SRC)/tb/models/sky130_
 include eco2/bench.mk
 
 .PHONY: eco2-synth eco2-plan eco2-plan-paths eco2-layout eco2-gds eco2-views eco2-check-views eco2-checks \
-	eco2-own-checks eco2-signoff eco2-picture eco2-reset-values eco2-spares eco2-marks eco2-marks-case eco2-leaves
+	eco2-own-checks eco2-signoff eco2-picture eco2-reset-values eco2-spares eco2-marks eco2-marks-case eco2-leaves \
+	eco2-lef-check
 eco2-synth: $(ECO2_DIR)/synth/ipp.v
 
 $(ECO2_DIR)/synth/ipp.v: $(ECO2_SRC)/sources.sum $(SDC) tools/synth.tcl tools/synth_eco1.tcl $(TO_DIR)/synth/ipp.v
@@ -1071,6 +1073,25 @@ eco2-views: eco2-gds eco2-spares
 
 eco2-check-views: eco2-views
 	$(ECO2_MAKE) check-views
+	$(MAKE) eco2-lef-check
+
+# a metal change keeps the abstract: release 1.5's LEF has release 1.4's size,
+# pins, shapes and obstructions, and where a statement differs (pin order, the
+# antenna figures of a pin whose net the change rerouted) the check says so;
+# a copy with one pin shape more, a changed antenna figure on a pin whose net
+# the change left alone, and an unknown statement must each fail
+LEF_CHECK = $(PYTHON) scripts/lef_compare.py --def $(ECO2_LAYOUT)/final.def --metal-diff $(ECO2_DIR)/checks/metal_diff.rpt
+LEF_CASES = shape antenna unparsed
+eco2-lef-check: eco2-checks
+	@mkdir -p $(ECO2_DIR)/checks/lef_case
+	$(LEF_CHECK) $(TO_DIR)/views/ipp.lef $(ECO2_DIR)/views/ipp.lef > $(ECO2_DIR)/checks/lef.rpt; \
+	  status=$$?; cat $(ECO2_DIR)/checks/lef.rpt; test $$status -eq 0
+	$(PYTHON) tests/lef_broken/make_case.py --lef $(ECO2_DIR)/views/ipp.lef --pin pix_in_valid --out $(ECO2_DIR)/checks/lef_case
+	@for case in $(LEF_CASES); do \
+	  $(LEF_CHECK) $(TO_DIR)/views/ipp.lef $(ECO2_DIR)/checks/lef_case/$$case.lef > $(ECO2_DIR)/checks/lef_case/$$case.rpt; \
+	  status=$$?; echo "$$case: $$(grep -m1 '^FAIL\|unparsed' $(ECO2_DIR)/checks/lef_case/$$case.rpt)"; \
+	  test $$status -eq 1 || { echo "eco2-lef-check: the broken case $$case was not rejected"; exit 1; }; done
+	@echo "eco2-lef-check: the comparison rejected every broken copy"
 
 eco2-picture: eco2-layout
 	$(ECO2_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1 PICTURE_CLAIMED=$(ECO2_LAYOUT)/metal_claimed.txt
