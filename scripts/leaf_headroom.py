@@ -185,7 +185,7 @@ def compare(args, before, after):
                        key=lambda net: -abs(after_rows[net]["latest"] - before_rows[net]["latest"]))
         names = changed + [net for net in moved if net not in changed][:max(0, args.worst - len(changed))]
     print()
-    print(f"comparison: before {args.db}, after {args.compare_db}")
+    print(f"comparison: before {args.compare_db}, after {args.db}")
     print_window(args, after[0][args.slow], " after")
     print(f"{'leaf net':<28} {'sinks':>9} {'tt ps before':>12} {'after':>7} {'change':>7} {'late before':>11} "
           f"{'after':>7} {'change':>7} {'room before':>11} {'after':>7}")
@@ -219,7 +219,8 @@ def main():
                         help="parasitics of a corner; without it the session extracts them from the database")
     parser.add_argument("--rc", action="append", default=[], metavar="NAME=RULES",
                         help="extraction rules of a corner (max, nom, min)")
-    parser.add_argument("--compare-db", help="a second database, whose leaves of the same names are compared")
+    parser.add_argument("--compare-db", help="an earlier database, whose leaves of the same names are compared "
+                        "with --db's as before against after")
     parser.add_argument("--compare-spef", action="append", default=[], metavar="NAME=FILE")
     parser.add_argument("--skew-limit", type=float, default=0.6)
     parser.add_argument("--skew-aim", type=float, default=0.55)
@@ -263,8 +264,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     try:
-        sessions, rows = run_database(args, "before" if args.compare_db else "leaves", args.db, spefs)
-        after = run_database(args, "after", args.compare_db, compare_spefs) if args.compare_db else None
+        sessions, rows = run_database(args, "after" if args.compare_db else "leaves", args.db, spefs)
+        before = run_database(args, "before", args.compare_db, compare_spefs) if args.compare_db else None
     except SessionError as error:
         print(f"FAIL leaf headroom: {error}")
         return 1
@@ -354,8 +355,8 @@ def main():
                   f"{row['sinks']:>5} {row['tt_slew']:>6.1f} {row['slew_margin']:>6.1f} {row['latest']:>6.3f} "
                   f"{row['headroom']:>6.3f} {row['headroom_aim']:>6.3f}")
 
-    if after:
-        failed |= not compare(args, (sessions, rows), after)
+    if before:
+        failed |= not compare(args, before, (sessions, rows))
 
     print(f"csv: {csv_path}, {len(rows)} leaves")
     print(f"leaf headroom: {'FAIL' if failed else 'done'}")
