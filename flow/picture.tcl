@@ -34,6 +34,7 @@ if {[info exists ::env(PICTURE_CLAIMED)] && $::env(PICTURE_CLAIMED) ne ""} {
   set layer [[[ord::get_db] getTech] findLayer met5]
   set units [$block getDbUnitsPerMicron]
   set file [open $::env(PICTURE_CLAIMED)]
+  set claimed 0
   foreach name [split [string trim [read $file]] "\n"] {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -41,23 +42,34 @@ if {[info exists ::env(PICTURE_CLAIMED)] && $::env(PICTURE_CLAIMED) ne ""} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set half [expr {8 * $units}]
     odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] NONE
+    incr claimed
   }
   close $file
-  set shape [odb::dbShape]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
   set grow [expr {2 * $units}]
+  set drawn 0
   foreach net [$block getNets] {
     if {![string match eco2_* [$net getName]] || [$net getWire] eq "NULL"} {
       continue
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {![$shape isVia]} {
-        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
-          [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {![$shape isVia]} {
+          odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+            [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+          incr drawn
+        }
       }
     }
   }
+  if {$drawn == 0} {
+    error "picture: no wiring of a new net (eco2_*) to mark"
+  }
+  puts "picture: $claimed claimed spares and $drawn pieces of new wiring marked"
 }
 
 set width 2400
