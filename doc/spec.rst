@@ -1832,8 +1832,8 @@ passed after one round. Seven nudged nets
 are clock nets (``ctree_clk_8_68_clock`` and six branches of ``aclk``
 behind clock gates); the clock report and sign-off's clock checks judge
 their arrivals and slews. Antenna faults are cured by metal bridges
-alone (``detailed_route -bridge_antennas`` and ``repair_antennas
--jumper_only``); a net that still fails is taken up and routed again, and a
+alone (the router's antenna bridging while it routes, an option that the
+layout hooks in ``tools/`` give, and ``repair_antennas -jumper_only``); a net that still fails is taken up and routed again, and a
 fault that is left fails the stage, since a diode is a cell.
 
 The clip test arrives at about 11.4 ns at the slow corner, so the event
@@ -1960,6 +1960,15 @@ merged shapes over the whole hierarchy, and so are ``via4`` and ``met5``.
 ``scripts/mask_changes.py`` counts the shapes added and removed on each
 layer from ``mcon`` to ``met5``.
 
+The abstract keeps release 1.4's size, pins, pin shapes and obstructions.
+A pin's antenna figures in the LEF follow its net's wiring, so a nudged
+net that ends at a port changes them: ``scripts/lef_compare.py`` requires
+the geometry to be equal statement by statement, and lists each other
+difference (the order of the pins, the antenna figures of a pin whose net
+the metal difference report lists as changed); an antenna figure that
+differs on any other pin fails it, and so does a statement that it cannot
+read.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -1988,6 +1997,9 @@ Verification
      - ``make eco2-leaves``, the routed clock report, ``check-scan``,
        ``check-reset-x``, ``check-reset-random``, ``make eco2-spares``,
        ``make eco2-marks`` and its broken case
+   * - the views, and the abstract against release 1.4's
+     - ``make eco2-check-views`` (with ``make eco2-lef-check`` and its
+       three broken copies)
 
 Unit interfaces
 ---------------

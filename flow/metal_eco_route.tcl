@@ -7,10 +7,11 @@ source $route_dir/metal_eco.tcl
 # and it adds no diode;
 # scripts/metal_diff.py bounds how far from the new wiring
 global_route -allow_congestion -verbose
-detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 -bridge_antennas
+detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 {*}[step_options metal_route]
 
-# antenna faults are bridged in metal; a net that still fails is taken up
-# and routed again, where the global router bridges it on its own route
+# antenna faults are bridged in metal (by the router's own option where the
+# hooks give one, else by jumpers); a net that still fails is taken up and
+# routed again, where the global router bridges it on its own route
 proc antenna_nets {report} {
   set file [open $report]
   set names [regexp -all -inline -line {^Net: (\S+)} [read $file]]
@@ -28,13 +29,13 @@ for {set round 0} {$round < 4 && [check_antennas -report_file $layout_dir/metal_
       }
     }
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 -bridge_antennas
+    detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 {*}[step_options metal_route]
     if {[check_antennas] == 0} {
       break
     }
   }
   repair_antennas -jumper_only
-  detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 -bridge_antennas
+  detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 {*}[step_options metal_route]
 }
 # the router keeps a nudged clock trunk to the layer's spacing, not to the
 # trunk rule, so the trunk report runs on the result, and a failing trunk
@@ -80,7 +81,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   puts "metal: trunk round $round: [llength $trunks] trunks and [llength $neighbours] nets routed again"
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 -bridge_antennas
+  detailed_route -output_drc $layout_dir/metal_drc.rpt -verbose 1 {*}[step_options metal_route]
 }
 if {$round == 3} {
   error "metal: clock trunks still break their rule after three rounds"
