@@ -1083,7 +1083,7 @@ release 1.4 (R7), with what became of each:
      - Not changed: holding every other net left the router unable to
        finish. The nudges are bounded to 200 um around the change's wiring
        (83 um at most in the plan's route) and listed; seven clock nets are
-       among the 171, a ``clk`` leaf and six ``aclk`` branches behind
+       among the 172, a ``clk`` leaf and six ``aclk`` branches behind
        gates.
      - ``make eco2-checks``, the routed clock report, sign-off's
        ``clocks`` and ``slack``

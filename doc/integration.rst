@@ -123,7 +123,13 @@ release 1.4:
 - ``ID`` reads 0x49505011 (base 1, metal revision 1);
 - the views: the clock arrivals and power of ``runs/release_1_5.rst``, and
   a spare list (``ipp_spares.csv``) that marks the 23 spares that ECO 2
-  claimed. The LEF is release 1.4's.
+  claimed. The LEF has release 1.4's size, pins, pin shapes and
+  obstructions (``make eco2-lef-check``); it differs in the order in which
+  it lists the supply pins and in the antenna figures of two pins,
+  ``s_axi_awready`` and ``s_axi_wdata[1]``, whose nets the change's route
+  moved near its wiring (``s_axi_wdata[1]``'s met4 gate ratio 341 to
+  345, ``s_axi_awready``'s met2 area 4.11 to 4.18 um2). A chip's antenna
+  check of its own wiring into these pins should read release 1.5's LEF.
 
 All other ports agree with release 1.4's cycle by cycle, apart from reads
 of ``STATUS`` and ``ID``.

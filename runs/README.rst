@@ -42,3 +42,9 @@ the grade reports (``ipp_trunks.rpt``, ``ipp_aging.rpt``) that
 and ``make compact-views`` in the closing run ``release_1_2``, copied
 unchanged. ``release_1_1/layout.png`` is the picture of release 1.1 that
 ``make doc-picture`` made in run ``release_1_1``.
+
+``release_1_3/``, ``release_1_4/`` and ``release_1_5/`` hold the grade
+reports of those releases from their closing runs, copied unchanged, and
+the pictures of releases 1.3 and 1.4 that their closing runs made.
+``release_1_5.rst`` is the record of the closing run ``release_1_5``, and
+``eco2_plan.rst`` of the trial routes that shaped ECO 2's plan.

@@ -8,83 +8,98 @@ small INT8 network (a 3x3 layer over the pixel and the lag state with five
 channels, then a 1x1 layer into two residuals) and subtracts the rescaled
 residuals from the corrected pixel. It is built on sky130hd at 80 MHz with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, for the 15-year long-life
-sign-off grade. The newest release, 1.4, is the tape-out base: release
-1.3 (macro clocks gated, 99.6 mW on the workload against 128.0 mW in
-release 1.2) laid out anew with a metal revision field in `ID` and 806
-spare and tie cells for a later change in metal alone.
+sign-off grade. The newest release, 1.5, is release 1.4 (the tape-out
+base: release 1.3 laid out anew with a metal revision field in `ID` and 806
+spare and tie cells) changed in the metal layers alone by ECO 2: `STATUS`
+bit 18 `CLIPPED` tells software that the output stage clipped a pixel, and
+`ID` reads 0x49505011. Every mask below `mcon` is release 1.4's.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.4, made by `make
-tapeout-picture` from its final DEF (SHA-256 b28c48d1, the one that the
-closing run `release_1_4` at commit 6ac8772 rebuilt); the cyan squares
-mark the 62 spare islands. The pictures of releases 1.1, 1.2 and 1.3 are
+The picture is the routed layout of release 1.5, made by `make
+eco2-picture` in the closing run `release_1_5` from its final DEF
+(SHA-256 07724e58); the cyan squares of 40 um mark the 62 spare islands,
+those of 16 um the 23 spares that ECO 2 claimed, and the cyan lines the
+wiring of its new nets, widened. The pictures of releases 1.1 to 1.4 are
 kept in [runs/release_1_1/layout.png](runs/release_1_1/layout.png),
-[runs/release_1_2/layout.png](runs/release_1_2/layout.png) (`make
-compact-picture`) and [runs/release_1_3/layout.png](runs/release_1_3/layout.png)
-(`make lowpower-picture`), each drawn from its release's own final DEF.
+[runs/release_1_2/layout.png](runs/release_1_2/layout.png),
+[runs/release_1_3/layout.png](runs/release_1_3/layout.png) and
+[runs/release_1_4/layout.png](runs/release_1_4/layout.png), each drawn from
+its release's own final DEF.
 
 ## Targets and results
 
-Release 1.4 is release 1.3 with a metal revision field and spare cells,
-laid out anew. Release 1.3 is release 1.2 with its macro clocks and the
-clocks of its queue and wrapper registers gated. Release 1.2 is the
-function of release 1.1 laid out anew in a smaller outline, and release 1.1
-is ECO 1 on the routed database of release 1.0. The figures of release 1.4
-come from the closing run `release_1_4`: `make signoff THREADS=8` from a
-clean checkout of commit 6ac8772, which rebuilds and signs off releases
-1.0 to 1.4 in turn (see [runs/release_1_4.rst](runs/release_1_4.rst));
-later commits change only documents, records and, in 4317712, the spare
-check, which the closing checkout ran again at that commit.
+Release 1.5 is release 1.4 with ECO 2 in metal alone. Release 1.4 is
+release 1.3 with a metal revision field and spare cells, laid out anew.
+Release 1.3 is release 1.2 with its macro clocks and the clocks of its
+queue and wrapper registers gated. Release 1.2 is the function of release
+1.1 laid out anew in a smaller outline, and release 1.1 is ECO 1 on the
+routed database of release 1.0. The figures of releases 1.4 and 1.5 come
+from the closing run `release_1_5`: `make signoff THREADS=8` from a clean
+checkout of commit 53381a1, which rebuilds and signs off releases 1.0 to
+1.5 in turn. The checkout was fast-forwarded to ea69e1d while release 1.1
+was being signed off (release 1.5's route stage, goal and specification
+section) and to 0dbd39e while release 1.4 was (release 1.5's view rules,
+its LEF comparison and the labels of its leaf report), so release 1.5's
+sign-off ran at 0dbd39e; its views, the LEF comparison and the metal trial
+ran there afterwards, and the picture at 8a08926
+(see [runs/release_1_5.rst](runs/release_1_5.rst)). Commits 0f07b40 and
+f807928 then moved the router's antenna option of release 1.5's route
+stage into the layout hooks; the closing checkout, fast-forwarded to
+f807928, routed the change again to the same final DEF (SHA-256
+07724e58). Later commits change only documents and records.
 Releases 1.2 and 1.3's figures are from the closing run `release_1_3`
-([runs/release_1_3.rst](runs/release_1_3.rst)), release 1.1's from
-`release_1_2` and release 1.0's are in
-[runs/release_1_0.rst](runs/release_1_0.rst); the final DEFs of releases
-1.0 to 1.3 rebuild unchanged in `release_1_4`. Release 1.1's column is
-kept in [runs/release_1_1.rst](runs/release_1_1.rst).
+([runs/release_1_3.rst](runs/release_1_3.rst)); the final DEFs of releases
+1.0 to 1.4 rebuild unchanged in `release_1_5`. The columns of releases 1.0
+and 1.1 are kept in [runs/release_1_0.rst](runs/release_1_0.rst) and
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
-| target | limit | release 1.2 | release 1.3 | release 1.4 | source |
-| --- | --- | --- | --- | --- | --- |
-| power on the workload | 1.3 and 1.4: at most 100 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | sign-off `power`, `goals` |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | sign-off `slack` |
-| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
-| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
-| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | sign-off `placement` |
-| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.4: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | sign-off `placement` |
-| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | own clock report |
-| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | own clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | sign-off `electrical`, clock report |
-| static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | own trunk report |
-| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
-| DRC and LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants`, `faults` |
-| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | own spare check |
-| `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | bench run `axi`, own spare check |
+| target | limit | release 1.2 | release 1.3 | release 1.4 | release 1.5 | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| power on the workload | 1.3 to 1.5: at most 100 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | 99.4 mW (99.37) | sign-off `power`, `goals` |
+| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | +0.497 ns | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | +0.410 ns and +0.079 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | setup +11.8 ns, hold +0.079 ns | sign-off `slack` |
+| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
+| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | as 1.4; every output port the same as 1.4 cycle by cycle but `STATUS` and `ID` reads | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
+| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | 38,697, of which 23 claimed spares | sign-off `placement` |
+| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.5: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | as 1.2 | sign-off `placement` |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | as 1.4 (no cell moves) | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | 0.508 ns routed, 3 claimed registers among the sinks | own clock report |
+| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | 3.106 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.409 ns | sign-off `electrical`, clock report |
+| static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | 0.04% | sign-off `ir` |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | 0 of 343 trunk nets fail | own trunk report |
+| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
+| DRC and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.2% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; 15 of 15 faults of the new rule | sign-off `mutants`, `faults` |
+| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | 23 claimed, 721 free; free reach 702 um (`buf_4`), 397 um (`o21ai_2`), under 300 um for the other seven masters | own spare check |
+| `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | 0x49505011 (base 1, metal revision 1) | bench run `axi`, own spare check |
 
 ## Status
 
-Releases 1.0 to 1.4 are signed off at the long-life grade. In the closing
-run the sign-off command gives SIGNOFF PASS for all five configurations:
+Releases 1.0 to 1.5 are signed off at the long-life grade. In the closing
+run the sign-off command gives SIGNOFF PASS for all six configurations:
 `signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml` (release 1.1,
 with its `[frozen]` table against the release database, its goals and its
 five mutations of the new rule), `signoff/ipp_compact.toml` (release 1.2,
 with the outline goal of `signoff/ipp_compact.limits.toml`),
 `signoff/ipp_low_power.toml` (release 1.3, with the outline and power goals
-of `signoff/ipp_low_power.limits.toml`) and `signoff/ipp_tapeout.toml`
-(release 1.4, under the same locked limits as 1.3):
+of `signoff/ipp_low_power.limits.toml`), `signoff/ipp_tapeout.toml`
+(release 1.4, under the same locked limits as 1.3) and
+`signoff/ipp_eco2.toml` (release 1.5, under the same limits, with its
+`[frozen]` table against release 1.4's final DEF, its goals and its 15
+mutations of the new rule):
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS ipp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_tapeout: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ipp_eco2: 32 passed; not applicable: rebuilt, levels
 
-Every check of the project's own passes on the five layouts: scan shift
+Every check of the project's own passes on the six layouts: scan shift
 through every chain, the four-state and random-start reset checks (on the
 patched RTL of each release), the clock report from extraction, the trunk
 and aging reports, the floorplan check of releases 1.0, 1.2, 1.3 and 1.4,
@@ -94,22 +109,59 @@ check, its assertions on broken sources, the cycle-by-cycle comparison of
 its ports with release 1.2 and the transistor-level check of a parked
 macro port. Release 1.4 adds its bench runs with the macro clock check, the
 patched bench failing on release 1.3's sources by `ID` alone, the port
-comparison with release 1.2 (the same in every run with `ID` set back, and
-as released differing only in the run that reads `ID`), and the spare
-check (mix, ties, revision value and reach) with its broken case. Nothing
-stands open, so there is no `signoff/pending`.
+comparison with release 1.2, and the spare check with its broken case.
+Release 1.5 adds its bench runs, its new cases failing on release 1.4's
+sources by `ID` and `CLIPPED` alone, the port comparison with release 1.4,
+the checks of the metal change (cells and connections unchanged, nudges
+bounded, base layers unchanged, masks by layer), the spare check with the
+claimed spares and revision 1, the `dont_touch` marks of the free spares
+and their broken case, the leaf headroom before and after, and the slack
+through the patch's nets with its broken case; after the run, its views
+check and the comparison of its LEF with release 1.4's (geometry equal;
+the supply pins' order and the antenna figures of two nudged port nets
+differ, and are listed) with three broken copies. Nothing stands open in
+sign-off, so there is no `signoff/pending`; R7-3 (the macro clock edge
+check at gate level) is open and listed below.
 
 The metal-only trial on release 1.4 (a revision step to 0x49505011, no
-release) passes sign-off's `frozen`, `equiv`, `rtl`, `bench`, `routing`,
-`slack`, `drc` and `lvs` and the project's checks of held nets, base-layer
-masks and the revision value ([runs/metal_trial.rst](runs/metal_trial.rst)).
+release) still passes sign-off's `frozen`, `equiv`, `rtl`, `bench`,
+`routing`, `slack`, `drc` and `lvs` and the project's checks of held nets,
+base-layer masks and the revision value
+([runs/metal_trial.rst](runs/metal_trial.rst)).
 
-The final DEFs of releases 1.0 to 1.3 rebuild with the same SHA-256 after
-release 1.4's flow changes as before them (78b1c2cc, ed86b1c0, 18630bea
-and ed5b87f3; [runs/release_1_4.rst](runs/release_1_4.rst)).
+The final DEFs of releases 1.0 to 1.4 rebuild with the same SHA-256 after
+release 1.5's changes as before them (78b1c2cc, ed86b1c0, 18630bea,
+ed5b87f3 and b28c48d1; [runs/release_1_5.rst](runs/release_1_5.rst)).
 
 Known weaknesses, none of them a missed target, are listed by release,
 newest first.
+
+Release 1.5:
+
+- the change is routed among the release's wires, which the router
+  nudges to make way: 172 nets besides the 59 edited ones, up to 83 um
+  from the change's wiring, seven of them clock nets; holding every other
+  net, as release 1.4's trial did, left the router with some 7,500 shorts
+  ([runs/eco2_plan.rst](runs/eco2_plan.rst));
+- sign-off's `equiv` compares release 1.5 with release 1.4's synthesis
+  with the patch spliced in, not with a new synthesis of the patched RTL,
+  against which 12 registers of the network's first layer stayed
+  undecided; `rtl` compares with the patched RTL, and 855 of its 16,803 compare
+  points rest on random cycles, as in earlier releases;
+- the hold slack at ff is +0.079 ns (release 1.4: +0.121 ns), on the new
+  clear path from `aclk` to `clk`, which holds by a pad of two claimed
+  spares;
+- after the change the free `buf_4` and `o21ai_2` spares no longer reach
+  every logic cell within 300 um (702 um and 397 um at most), since the
+  patch took them where it needed them;
+- the LEF's antenna figures of `s_axi_awready` and `s_axi_wdata[1]`
+  differ from release 1.4's (met2 area 4.11 to 4.18 um2; met4 gate ratio
+  341 to 345), since the router nudged their nets; the geometry is equal;
+- wide taps (the clip test's nets, 60 sources) are matched by random
+  patterns before the route and proved only by the sign-off comparisons
+  after it;
+- the macro clock edge check ran on the RTL only (R6-3, R7-3); sign-off's
+  gate-level runs of the bench pass on the final netlist.
 
 Release 1.4:
 
@@ -124,10 +176,9 @@ Release 1.4:
 - a metal change routes again, with its own nets, every net with `li1` or
   `met1` wiring within 1 um of a cell whose pin it joins (8 in the trial),
   since the rows over such a cell shut the pin in when all nets are held;
-- claiming spares is untried: the trial claims none, so the comparison of
-  a claimed register with the RTL (DR-58), claims by cone (DR-62) and a
-  claimed register's clock pin (DR-64) are open; the `dont_touch` marks
-  after a change are not checked, since the DEF does not carry them;
+- claiming spares was untried in release 1.4 (its trial claims none);
+  release 1.5 claims 23 and closes DR-58, DR-62 and DR-64, and the
+  `dont_touch` marks are now carried to the final database and checked;
 - the spare reach is measured from the cells of the synthesized netlist;
   cells that the layout adds at the edges (macro pin ties, port and repair
   buffers) lie up to 388 um from an island;
@@ -209,6 +260,48 @@ of standard cells after synthesis). Release 1.0's RTL is locked; releases
 1.1 and 1.2 change it only by the patch in `eco/`, release 1.3 by
 `lowpower/rtl.patch` on top of it, and release 1.4 by `tapeout/rtl.patch`
 on top of that.
+
+## Release 1.5
+
+Release 1.5 is ECO 2 on release 1.4's routed database, in the metal layers
+alone ([doc/spec.rst](doc/spec.rst), ECO 2):
+
+- `STATUS` bit 18 `CLIPPED`, sticky and write 1 to clear like bits 8 to
+  17: set when the output stage takes a pixel whose difference lies below
+  0 or above 65535 with `BYPASS` off, so that software sees a residual
+  scale set too large or a wrong bias; `ID` reads 0x49505011. The RTL,
+  model and bench changes are patches over release 1.4's sources
+  ([eco2/README.rst](eco2/README.rst)); the bench's new checks run after
+  the events run, fail on release 1.4's sources by `ID` and `CLIPPED`
+  alone, and catch 15 mutations of the rule;
+- the patch is derived by `scripts/eco2_plan.py` from a synthesis of the
+  patched RTL: 12 gates and 3 registers, cut at 13 release nets of the
+  same function (tap), mapped onto the spare masters by synthesis, claimed
+  cone by cone from the nearest free spares, with buffers on long new nets
+  and far taps and a hold pad on the new clear path: 23 spares from 8
+  islands; the claimed registers join ungated clock leaves chosen from the
+  leaf headroom report (`scripts/leaf_headroom.py`) and a chain each by
+  one cut link;
+- the change file is `eco2/metal.tcl` (the revision step and the plan);
+  `flow/metal_eco_route.tcl` routes it in the change's own database among
+  the release's wires, bridges antenna faults in metal, and routes again a
+  clock trunk that a nudge brought inside its rule
+  ([runs/eco2_plan.rst](runs/eco2_plan.rst));
+- no cell is added, removed, moved or resized, every base layer is release
+  1.4's, and the masks `mcon` to `met4` change; the `dont_touch` marks of
+  the free spares reach the final database and are checked;
+- its plan was reviewed (R8-1 to R8-19, with R7-1 to R7-5 on release 1.4,
+  in [doc/design_review.rst](doc/design_review.rst));
+- `make eco2-views` and `make eco2-check-views` write and check its views
+  under `build/eco2/views`, and its grade reports are kept in
+  [runs/release_1_5/](runs/release_1_5/).
+
+A part of release 1.4 takes release 1.5 as a metal revision; a chip sees
+`STATUS` bit 18 and the new `ID`; the outline, pins, pin shapes and
+supply straps stay, and the LEF differs from release 1.4's only in the
+order of its supply pins and in the antenna figures of two pins whose nets
+the change's route moved ([doc/integration.rst](doc/integration.rst),
+Releases).
 
 ## Release 1.4
 
@@ -390,10 +483,10 @@ content of its inputs changes.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run, and for release 1.4 its layout through placement, equivalence and early run |
+| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run, for release 1.4 its layout through placement, equivalence and early run, and for release 1.5 its new checks on release 1.4's sources and its bench and mutants through the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`), the low-power release (`make lowpower-signoff`) and the tape-out base (`make tapeout-signoff`) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`), the low-power release (`make lowpower-signoff`), the tape-out base (`make tapeout-signoff`) and ECO 2 (`make eco2-signoff`) |
 | `make eco-src`, `make eco-bench` | the patched sources, and the new cases run on the release RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-plan`, `make eco-layout`, `make eco-gds` | the ECO's netlist patch from the patched synthesis, its layout stages on the release database, its GDS |
 | `make eco-views`, `make eco-check-views` | the views of release 1.1 and their comparison with the specification |
@@ -410,6 +503,11 @@ content of its inputs changes.
 | `make tapeout-bench`, `make tapeout-bench-case`, `make tapeout-trace`, `make tapeout-spares`, `make tapeout-spares-case` | release 1.4's bench runs with the macro clock check, the patched bench on release 1.3's sources (fails on `ID` alone), the port comparison with release 1.2, and the spare check with its broken case |
 | `make tapeout-own-checks`, `make tapeout-views`, `make tapeout-check-views`, `make tapeout-picture` | release 1.4's own checks, its views with the spare list, their comparison with the specification, and the layout picture with the islands marked |
 | `make tapeout-ci-place`, `make tapeout-equiv` | release 1.4 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its patched RTL |
+| `make eco2-src`, `make eco2-bench`, `make eco2-bench-case`, `make eco2-trace` | release 1.5: the ECO 2 patches over release 1.4's sources, every bench run, the new checks on release 1.4's sources (must fail) and on the patched ones, and the port comparison with release 1.4 |
+| `make eco2-synth`, `make eco2-plan`, `make eco2-layout`, `make eco2-gds`, `make eco2-signoff` | release 1.5's synthesis, the patch plan on release 1.4's routed database, the metal change, its GDS, and its sign-off with its own checks |
+| `make eco2-own-checks`, `make eco2-checks`, `make eco2-spares`, `make eco2-marks`, `make eco2-leaves`, `make eco2-plan-paths` | release 1.5's own checks: scan, resets, clocks, grade, the metal change's checks, the spare check, the marks of the free spares, the clock leaves used, and the slack through the patch's nets, each with its broken case |
+| `make eco2-views`, `make eco2-check-views`, `make eco2-lef-check`, `make eco2-picture` | release 1.5's views with the claimed spares marked, their comparison with the specification, the comparison of its LEF with release 1.4's (after `make tapeout-views`) with three broken copies, and the layout picture |
+| `make tapeout-leaf-headroom`, `make tapeout-marks` | the clock leaf headroom and the `dont_touch` marks of release 1.4 |
 | `make tapeout-trial-signoff` | the metal-only trial: the revision step on release 1.4's routed database, its sign-off run (`frozen`, `equiv`, `rtl`, `bench`, `routing`, `slack`, `drc`, `lvs`) and its own checks; no release |
 | `make worst-paths` | the worst setup and hold path of each mode and corner of the last sign-off run |
 | `make views` | after `make signoff`: the hand-off views and both grade reports under `build/views` |
@@ -424,7 +522,7 @@ The test command is `make ci`.
 
 | document | content |
 | --- | --- |
-| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2, the low-power derivative of release 1.3 and the tape-out base of release 1.4 |
+| [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2, the low-power derivative of release 1.3, the tape-out base of release 1.4 and ECO 2 of release 1.5 |
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide and may rely on, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
