@@ -90,3 +90,9 @@ ECO2_SYNTH = SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(E
 # the ECO's patch cone on the spare islands' masters alone
 SPARE_SYNTH = SPARE_SYNTH_DIR=$(ECO2_PLAN)/spare_synth SLOW_LIB=$(SLOW_LIB) SPARE_MASTERS="$(SPARE_MASTERS)" \
 	PATCH_RTL=$(ECO2_PLAN)/patch.v gatesyn tools/synth_spares.tcl
+
+# release 1.6: the fast grade's sources, synthesized afresh at its own
+# constraints by the release script
+FAST_SYNTH = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(FAST_RTL_FILES)" \
+	SDC_FILE=$(FAST_SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
+	gatesyn tools/synth.tcl
