@@ -1164,3 +1164,68 @@ eco2-signoff: eco2-src eco2-synth eco2-gds $(ECO2_DIR)/synth/ipp_paired.v
 	  status=$$?; \
 	  $(MAKE) eco2-own-checks || status=1; \
 	  exit $$status
+
+
+# release 1.6: the fast grade, release 1.5's function at a 10 ns core clock in
+# release 1.5's outline. The patches go onto a copy of release 1.5's sources,
+# synthesis starts afresh at the grade's constraints, and the layout runs the
+# release 1.4 stages with flow/fast.tcl read last
+FAST_DIR = build/fast
+FAST_SRC = $(FAST_DIR)/src
+FAST_LAYOUT = $(FAST_DIR)/layout
+FAST_CONFIG = signoff/ipp_fast.toml
+FAST_SIGNOFF_DIR = build/signoff/ipp_fast
+FAST_SDC = constraints/ipp_fast.sdc
+FAST_SETTINGS = flow/compact.tcl flow/low_power.tcl flow/tapeout.tcl flow/fast.tcl
+FAST_PATCHES = fast/rtl.patch fast/tb.patch
+FAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("fast/design.json"))["files"])')
+FAST_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(FAST_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
+
+.PHONY: fast-src fast-synth fast-place fast-layout fast-gds fast-bench fast-ci-place fast-equiv
+fast-src: $(FAST_SRC)/sources.sum
+
+$(FAST_SRC)/sources.sum: $(ECO2_SRC)/sources.sum $(FAST_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@new=$(FAST_DIR)/sources.new.$$$$; sha256sum $(ECO2_SRC)/sources.sum $(FAST_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else \
+	  set -e; rm -rf $(FAST_SRC); mkdir -p $(FAST_SRC); cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(FAST_SRC)/; \
+	  for patch in $(FAST_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FAST_SRC) < $$patch; done; \
+	  mv $$new $@; echo "fast: patched sources in $(FAST_SRC)"; fi
+
+fast-synth: $(FAST_DIR)/synth/ipp.v
+
+$(FAST_DIR)/synth/ipp.v: $(FAST_SRC)/sources.sum $(FAST_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(FAST_SYNTH) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# every bench run on the release's sources, with the macro clock check
+fast-bench: fast-src
+	SRC=$(FAST_SRC) OUT=$(FAST_DIR)/bench EXTRA=tests/power/port_clocks.sv sh eco2/run_bench.sh
+
+# the release's stages, reports and checks, pointed at its folders
+FAST_MAKE = $(MAKE) FLOW_SETTINGS="$(FAST_SETTINGS)" NETLIST=$(FAST_DIR)/synth/ipp.v SDC=$(FAST_SDC) \
+	LAYOUT_DIR=$(FAST_LAYOUT) FINAL_DIR=$(FAST_DIR)/final VIEWS_DIR=$(FAST_DIR)/views \
+	CHECK_DIR=$(FAST_DIR)/checks VIEW_WORK_DIR=$(FAST_DIR)/views_work SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
+	GRADE_DEF=$(FAST_LAYOUT)/final.def RESET_DESIGN=fast/design.json RESET_MODELS="$(FAST_MODELS)" \
+	RESET_VALUES=$(FAST_DIR)/reset_values.csv \
+	VIEWS_CONFIG=$(FAST_CONFIG) VIEWS_SPEC="--spec-column 'release 1.6'" \
+	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(FAST_CONFIG)"
+
+fast-place: fast-synth
+	$(FAST_MAKE) place
+
+fast-layout: fast-synth
+	$(FAST_MAKE) place final
+
+fast-gds: fast-layout
+	$(FAST_MAKE) gds
+
+# CI: the release through global placement and stitching with its checks,
+# and the equivalence of that netlist with the release's RTL
+fast-ci-place: fast-synth
+	$(FAST_MAKE) ci-place
+
+fast-equiv: fast-synth
+	$(MAKE) equiv-place PLACED_NETLIST=$(FAST_LAYOUT)/scan_stitch.v SYNTH_DIR=$(FAST_DIR)/synth \
+	  EQUIV_DIR=$(FAST_DIR)/equiv RTL_FILES="$(FAST_RTL_FILES)"

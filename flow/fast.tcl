@@ -1,0 +1,10 @@
+# release 1.6, read after flow/tapeout.tcl
+
+# clock tree
+# register clock pins aim at 140 ps at the typical corner, 10 ps inside the
+# limit, so that a metal change can add a register to a leaf: the leaves keep
+# 0.19 ns on estimated wires at the slow corner, and a gate that drives
+# registers directly takes fewer of them over a shorter span
+set clock_leaf_slew 0.19
+set clock_direct_gate_size 10
+set clock_direct_gate_span 90
