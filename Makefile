@@ -791,7 +791,7 @@ $(TO_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
 # every logic cell, against the specification's figures
 SPARE_CHECK = $(PYTHON) scripts/spares.py --lef $(SC_LEF) --mix-settings flow/tapeout.tcl --spec doc/spec.rst \
 	--netlist $(TO_DIR)/synth/ipp.v
-tapeout-spares:
+tapeout-spares: tapeout-layout tapeout-synth
 	@mkdir -p $(TO_DIR)/checks
 	$(SPARE_CHECK) --def $(TO_LAYOUT)/final.def --revision 0 --list $(TO_DIR)/checks/spares.csv \
 	  | tee $(TO_DIR)/checks/spares.rpt
@@ -799,7 +799,7 @@ tapeout-spares:
 # the spare check must reject a layout with islands taken out and one
 # spare's input left open, the release's ties where another revision is
 # asked for, and a specification whose island mix differs from the settings
-tapeout-spares-case:
+tapeout-spares-case: tapeout-layout tapeout-synth
 	@mkdir -p $(TO_DIR)/checks/spares_case
 	$(PYTHON) tests/spares_broken/make_case.py --def $(TO_LAYOUT)/final.def --out $(TO_DIR)/checks/spares_case/final.def \
 	  --spec doc/spec.rst --spec-out $(TO_DIR)/checks/spares_case/spec.rst
@@ -857,12 +857,12 @@ $(TO_DIR)/checks/leaf_headroom.csv: $(TO_LAYOUT)/final.odb $(SRAM_LIB) scripts/l
 # dont_touch marks of the free spares, the island ties and tie nets, and the
 # revision field's ties in a final database
 MARKS_CHECK = FLOW_SETTINGS="$(TO_SETTINGS)" $(PNR_BATCH) flow/check_marks.tcl
-tapeout-marks:
+tapeout-marks: tapeout-layout
 	@mkdir -p $(TO_DIR)/checks
 	MARKS_DB=$(TO_LAYOUT)/final.odb $(MARKS_CHECK) 2>&1 | tee $(TO_DIR)/checks/marks.rpt
 	grep -q '^marks check: PASS$$' $(TO_DIR)/checks/marks.rpt
 
-tapeout-trial-marks:
+tapeout-trial-marks: tapeout-trial-layout
 	@mkdir -p $(TT_DIR)/checks
 	MARKS_DB=$(TT_LAYOUT)/final.odb $(MARKS_CHECK) 2>&1 | tee $(TT_DIR)/checks/marks.rpt
 	grep -q '^marks check: PASS$$' $(TT_DIR)/checks/marks.rpt
@@ -872,7 +872,7 @@ tapeout-trial-marks:
 # naming each, and list a claimed spare without its mark and not fail on it
 MARKS_CASE_START ?= $(TO_LAYOUT)/final.odb
 MARKS_CASE = $(TO_DIR)/checks/marks_case
-tapeout-marks-case:
+tapeout-marks-case: tapeout-layout
 	@mkdir -p $(MARKS_CASE)
 	MARKS_DB=$(MARKS_CASE_START) MARKS_CASE_DB=$(MARKS_CASE)/final.odb MARKS_CASE_LIST=$(MARKS_CASE)/lifted.txt \
 	  FLOW_SETTINGS="$(TO_SETTINGS)" $(PNR_BATCH) tests/marks_broken/make_case.tcl 2>&1 | tee $(MARKS_CASE)/make_case.log
@@ -1082,7 +1082,7 @@ eco2-check-views: eco2-views
 # the change left alone, and an unknown statement must each fail
 LEF_CHECK = $(PYTHON) scripts/lef_compare.py --def $(ECO2_LAYOUT)/final.def --metal-diff $(ECO2_DIR)/checks/metal_diff.rpt
 LEF_CASES = shape antenna unparsed
-eco2-lef-check: eco2-checks
+eco2-lef-check: eco2-checks tapeout-views eco2-views
 	@mkdir -p $(ECO2_DIR)/checks/lef_case
 	$(LEF_CHECK) $(TO_DIR)/views/ipp.lef $(ECO2_DIR)/views/ipp.lef > $(ECO2_DIR)/checks/lef.rpt; \
 	  status=$$?; cat $(ECO2_DIR)/checks/lef.rpt; test $$status -eq 0
@@ -1134,7 +1134,7 @@ eco2-leaves: eco2-layout $(SRAM_LIB)
 # the GDS, with the broken case of each check
 ECO2_DIFF = $(PYTHON) scripts/metal_diff.py --start $(TO_LAYOUT)/final.def --nets $(ECO2_LAYOUT)/metal_nets.txt \
 	--nets $(ECO2_LAYOUT)/metal_removed.txt --moved-within 200
-eco2-checks: eco2-gds
+eco2-checks: eco2-gds tapeout-gds
 	@mkdir -p $(ECO2_DIR)/checks
 	$(ECO2_DIFF) --changed $(ECO2_LAYOUT)/final.def | tee $(ECO2_DIR)/checks/metal_diff.rpt
 	$(PYTHON) tests/metal_diff_broken/make_case.py --def $(ECO2_LAYOUT)/final.def --out $(ECO2_DIR)/checks/metal_diff_case.def
