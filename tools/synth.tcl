@@ -39,6 +39,12 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
 # units stay grouped for the reports, with logic optimised across them
 set_keep_hierarchy -all -across
 
+# a release may aim synthesis inside its period, where placement and the
+# tree take more of it than the estimate of the layout foresees
+if {[info exists ::env(SYNTH_AIM)]} {
+    set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -92,7 +92,8 @@ SPARE_SYNTH = SPARE_SYNTH_DIR=$(ECO2_PLAN)/spare_synth SLOW_LIB=$(SLOW_LIB) SPAR
 	PATCH_RTL=$(ECO2_PLAN)/patch.v gatesyn tools/synth_spares.tcl
 
 # release 1.6: the fast grade's sources, synthesized afresh at its own
-# constraints by the release script
-FAST_SYNTH = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(FAST_RTL_FILES)" \
+# constraints by the release script, aimed at FAST_SYNTH_AIM of the period
+FAST_SYNTH_AIM ?= 0.88
+FAST_SYNTH = SYNTH_DIR=$(FAST_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(FAST_RTL_FILES)" SYNTH_AIM=$(FAST_SYNTH_AIM) \
 	SDC_FILE=$(FAST_SDC) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_KIT_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn tools/synth.tcl
