@@ -125,23 +125,25 @@ set_output_delay {*}$at_aclk -min 0.0 -add_delay $scan_out
 # The network and correction words and RQ take writes only while ENABLE is
 # clear and the core is idle, and aresetn clears them only while the core
 # drops its frame, so no clk register uses a word within two clk cycles of
-# its change. FRAME_LINES (word 0) is left single-cycle, since the north
-# fill counters may run while the core is idle. Synthesis reads the units
-# as a hierarchy and finds no such cells, so only the layout and sign-off
-# take the exception.
+# its change. FRAME_LINES (word 0) keeps one cycle, since the north fill
+# counters may run while the core is idle. Synthesis names the units'
+# cells by hierarchy, the layout and sign-off flat.
 if {$mode eq "func"} {
     set config_words {}
-    foreach cell [get_cells -quiet {u_regs.g_word*value* u_regs.cfg_rq*}] {
-        if {![string match {u_regs.g_word\[0\].*} [get_full_name $cell]]} {
-            lappend config_words $cell
+    foreach patterns {{u_regs.g_word*value* u_regs.cfg_rq*} {u_regs/g_word*value* u_regs/cfg_rq*}} {
+        if {[llength $config_words] > 0} {
+            break
+        }
+        foreach cell [get_cells -quiet $patterns] {
+            if {![string match {u_regs[./]g_word\[0\].*} [get_full_name $cell]]} {
+                lappend config_words $cell
+            }
         }
     }
-    if {[llength $config_words] > 0} {
-        # two clk cycles from a configuration word to its clk consumers
-        set_multicycle_path -setup 2 -end -from $config_words -to [get_clocks clk]
-        # with the hold check kept at the edge that launches the word
-        set_multicycle_path -hold 1 -end -from $config_words -to [get_clocks clk]
-    }
+    # two clk cycles from a configuration word to its clk consumers
+    set_multicycle_path -setup 2 -end -from $config_words -to [get_clocks clk]
+    # with the hold check kept at the edge that launches the word
+    set_multicycle_path -hold 1 -end -from $config_words -to [get_clocks clk]
 }
 
 # resets

@@ -8,3 +8,11 @@
 set clock_leaf_slew 0.19
 set clock_direct_gate_size 10
 set clock_direct_gate_span 90
+# the aclk leaves take at most 24 registers: with 32, one leaf of 30 routed
+# to 143 ps at the typical corner (run fast_run2)
+set clock_levels(aclk) {
+  {sky130_fd_sc_hd__clkbuf_16 24 200}
+  {sky130_fd_sc_hd__clkbuf_16 8 900}
+  {sky130_fd_sc_hd__clkbuf_16 4 1400}
+  {sky130_fd_sc_hd__clkbuf_16 -2 Inf}
+}

@@ -1,19 +1,23 @@
-# Endpoints of a placed stage within a slack threshold, grouped by the units
-# that their worst paths join: the trial's and each placed run's view of
-# where the period goes (specification, Fast grade). The stage is read with
-# the constraints given in SDC and wires estimated from the placement.
-#   PATH_STAGE      stage to read (default place)
-#   PATH_SLACK_MAX  report endpoints whose setup slack is below this, ns (default 1.0)
-#   PATH_REPORT     report file
+# setup endpoints within a slack threshold at the slow corner, grouped by
+# the units that their worst paths join; a placed stage is timed on
+# estimated wires with ideal clocks, a routed one from PATH_SPEF with the
+# tree propagated
 source [file dirname [info script]]/common.tcl
 
 set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "place"}]
 set threshold [expr {[info exists ::env(PATH_SLACK_MAX)] ? $::env(PATH_SLACK_MAX) : 1.0}]
 read_stage $stage
+if {[info exists ::env(PATH_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {[info exists ::env(PATH_SPEF)]} {
+  read_spef $::env(PATH_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {pin} {
   set name [get_full_name $pin]
