@@ -1229,3 +1229,95 @@ fast-ci-place: fast-synth
 fast-equiv: fast-synth
 	$(MAKE) equiv-place PLACED_NETLIST=$(FAST_LAYOUT)/scan_stitch.v SYNTH_DIR=$(FAST_DIR)/synth \
 	  EQUIV_DIR=$(FAST_DIR)/equiv RTL_FILES="$(FAST_RTL_FILES)"
+
+fast-views: fast-gds fast-spares
+	$(FAST_MAKE) views
+	cp $(FAST_DIR)/checks/spares.csv $(FAST_DIR)/views/ipp_spares.csv
+
+fast-check-views: fast-views
+	$(FAST_MAKE) check-views
+	$(MAKE) fast-lef-check
+
+fast-picture: fast-synth
+	$(FAST_MAKE) doc-picture DOC_PICTURE=$(DOC_PICTURE) PICTURE_SPARES=1
+
+# the reset values of release 1.6: release 1.2's table with the new ID
+.PHONY: fast-views fast-check-views fast-picture fast-reset-values fast-spares fast-marks fast-marks-case \
+	fast-leaf-headroom fast-lef-check fast-own-checks fast-signoff fast-paths
+fast-reset-values: $(FAST_DIR)/reset_values.csv
+
+$(FAST_DIR)/reset_values.csv: tests/reset_random/reset_values.csv
+	@mkdir -p $(@D)
+	sed -e 's/^ID,0x000,0x49505001$$/ID,0x000,0x49505020/' $< > $@
+	grep -q '^ID,0x000,0x49505020$$' $@
+
+# the spare check on release 1.6: base 2, revision 0, reach of every master
+FAST_SPARE_CHECK = $(PYTHON) scripts/spares.py --lef $(SC_LEF) --mix-settings flow/tapeout.tcl --spec doc/spec.rst \
+	--netlist $(FAST_DIR)/synth/ipp.v
+fast-spares: fast-layout
+	@mkdir -p $(FAST_DIR)/checks
+	$(FAST_SPARE_CHECK) --def $(FAST_LAYOUT)/final.def --revision 0 --list $(FAST_DIR)/checks/spares.csv \
+	  | tee $(FAST_DIR)/checks/spares.rpt
+
+fast-marks: fast-layout
+	@mkdir -p $(FAST_DIR)/checks
+	MARKS_DB=$(FAST_LAYOUT)/final.odb FLOW_SETTINGS="$(FAST_SETTINGS)" $(PNR_BATCH) flow/check_marks.tcl 2>&1 \
+	  | tee $(FAST_DIR)/checks/marks.rpt
+	grep -q '^marks check: PASS$$' $(FAST_DIR)/checks/marks.rpt
+
+fast-marks-case: fast-layout
+	$(MAKE) tapeout-marks-case MARKS_CASE_START=$(FAST_LAYOUT)/final.odb MARKS_CASE=$(FAST_DIR)/checks/marks_case
+
+# room of the clock leaves for one more register, and the worst register
+# clock pin at the typical corner against the grade's aim of 140 ps
+fast-leaf-headroom: fast-layout $(SRAM_LIB)
+	@mkdir -p $(FAST_DIR)/checks
+	FLOW_SETTINGS="$(FAST_SETTINGS)" $(PYTHON) scripts/leaf_headroom.py --sdc $(FAST_SDC) --tcl flow/leaf_headroom.tcl \
+	  --pnr "$(PNR_BATCH)" --corner tt_025C_1v80=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib,$(SRAM_LIB) \
+	  --corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) --db $(FAST_LAYOUT)/final.odb \
+	  --spef ss_100C_1v60=$(FAST_LAYOUT)/final_ss_100C_1v60.spef --work $(FAST_DIR)/checks/leaf_headroom \
+	  --csv $(FAST_DIR)/checks/leaf_headroom.csv | tee $(FAST_DIR)/checks/leaf_headroom.rpt
+	awk '/^worst register clock pin slew at tt_025C_1v80:/ {found = 1; print "aim 140 ps:", ($$9 <= 140.0 ? "met" : "missed")} \
+	  END {exit !found}' $(FAST_DIR)/checks/leaf_headroom.rpt
+
+# the abstract of release 1.6 against release 1.5's: the same size, pins and
+# pin shapes, while the obstructions and antenna figures of a new layout may
+# differ and are listed; a copy with one pin shape more on an interface
+# pin and an unknown statement must each fail
+FAST_LEF_CASES = shape unparsed
+fast-lef-check: fast-views eco2-views
+	@mkdir -p $(FAST_DIR)/checks/lef_case
+	$(PYTHON) scripts/lef_compare.py --outline-and-pins $(ECO2_DIR)/views/ipp.lef $(FAST_DIR)/views/ipp.lef \
+	  > $(FAST_DIR)/checks/lef.rpt; status=$$?; cat $(FAST_DIR)/checks/lef.rpt; test $$status -eq 0
+	$(PYTHON) tests/lef_broken/make_case.py --lef $(FAST_DIR)/views/ipp.lef --pin pix_in_valid --out $(FAST_DIR)/checks/lef_case
+	@for case in $(FAST_LEF_CASES); do \
+	  $(PYTHON) scripts/lef_compare.py --outline-and-pins $(ECO2_DIR)/views/ipp.lef $(FAST_DIR)/checks/lef_case/$$case.lef \
+	    > $(FAST_DIR)/checks/lef_case/$$case.rpt; \
+	  status=$$?; echo "$$case: $$(grep -m1 '^FAIL\|unparsed' $(FAST_DIR)/checks/lef_case/$$case.rpt)"; \
+	  test $$status -eq 1 || { echo "fast-lef-check: the broken case $$case was not rejected"; exit 1; }; done
+	@echo "fast-lef-check: the comparison rejected every broken copy"
+
+# setup endpoints within 1 ns by unit pair, placed and routed
+fast-paths: fast-layout
+	@mkdir -p $(FAST_DIR)/checks
+	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" PATH_REPORT=$(FAST_DIR)/checks/place_classes.rpt \
+	  $(PNR_BATCH) flow/path_classes.tcl > $(FAST_DIR)/checks/place_classes.log 2>&1
+	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" PATH_STAGE=final \
+	  PATH_SPEF=$(FAST_LAYOUT)/final_ss_100C_1v60.spef PATH_REPORT=$(FAST_DIR)/checks/final_classes.rpt \
+	  $(PNR_BATCH) flow/path_classes.tcl > $(FAST_DIR)/checks/final_classes.log 2>&1
+	head -30 $(FAST_DIR)/checks/final_classes.rpt
+
+# the own checks of release 1.6
+fast-own-checks: fast-src fast-layout fast-reset-values
+	$(FAST_MAKE) -k check-scan check-reset-x check-reset-random check-clocks-routed \
+	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(FAST_LAYOUT)/final.v; status=$$?; \
+	  $(MAKE) -k fast-spares fast-marks fast-marks-case fast-leaf-headroom fast-paths fast-bench fast-bench-case \
+	    fast-trace fast-trace-case fast-config-assert fast-config-assert-case fast-config-depth fast-config-depth-case \
+	    || status=1; \
+	  exit $$status
+
+fast-signoff: fast-src fast-synth fast-gds
+	signoff run $(FAST_CONFIG) -j $(THREADS) 2>&1 | tee $(FAST_DIR)/signoff.log; \
+	  status=$$?; \
+	  $(MAKE) fast-own-checks || status=1; \
+	  exit $$status

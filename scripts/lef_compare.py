@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# LEF abstract of a metal revision against the release it revises
+# LEF abstract of a metal revision against the release it revises, or with
+# --outline-and-pins of a new layout that must drop into a release's place
 import argparse
 import re
 import sys
@@ -119,14 +120,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="LEF of the revised release")
     parser.add_argument("revision", help="LEF of the metal revision")
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the revision")
-    parser.add_argument("--metal-diff", required=True, help="metal difference report of the revision")
+    parser.add_argument("--def", dest="def_path", help="final DEF of the revision")
+    parser.add_argument("--metal-diff", help="metal difference report of the revision")
+    parser.add_argument("--outline-and-pins", action="store_true",
+                        help="a new layout: size, pins, pin shapes and pin order must be equal; obstructions and "
+                             "antenna figures are listed")
     args = parser.parse_args()
+    if not args.outline_and_pins and (args.def_path is None or args.metal_diff is None):
+        parser.error("--def and --metal-diff are needed unless --outline-and-pins is given")
     try:
         ref_header, ref_macro, ref_pins, ref_order, ref_obs = read_lef(args.reference)
         new_header, new_macro, new_pins, new_order, new_obs = read_lef(args.revision)
-        nets = pin_nets(args.def_path)
-        rerouted = changed_nets(args.metal_diff)
+        nets = {} if args.outline_and_pins else pin_nets(args.def_path)
+        rerouted = {} if args.outline_and_pins else changed_nets(args.metal_diff)
     except (OSError, ParseError) as error:
         print(f"lef check: FAIL, {error}")
         return 1
@@ -147,14 +153,25 @@ def main():
         fails.append(f"pin {pin}: direction, use or shapes differ")
     if not shape_diff and not missing and not extra:
         print(f"PASS pins: {len(common)} pins with equal direction, use and shapes")
-    if ref_obs != new_obs:
+    if args.outline_and_pins:
+        if ref_order != new_order:
+            moved = [pin for pin, other in zip(new_order, ref_order) if pin != other]
+            notes.append(f"the pins are written in another order, their shapes unaffected "
+                         f"(first out of place: {', '.join(moved[:3])})")
+        notes.append(f"obstructions: {len(ref_obs)} statements against {len(new_obs)}, "
+                     f"{'equal' if ref_obs == new_obs else 'different'} (a new layout)")
+        antenna = [pin for pin in common if ref_pins[pin][1] != new_pins[pin][1]]
+        notes.append(f"antenna figures differ on {len(antenna)} of {len(common)} pins (a new layout)")
+        antenna = []
+    elif ref_obs != new_obs:
         fails.append(f"obstructions differ ({len(ref_obs)} against {len(new_obs)} statements)")
     else:
         print(f"PASS obstructions: {len(new_obs)} statements equal")
-    if ref_order != new_order:
+    if not args.outline_and_pins and ref_order != new_order:
         moved = [pin for pin, other in zip(new_order, ref_order) if pin != other]
         notes.append(f"pin order differs, shapes unaffected (first out of place: {', '.join(moved[:3])})")
-    antenna = [pin for pin in common if ref_pins[pin][1] != new_pins[pin][1]]
+    if not args.outline_and_pins:
+        antenna = [pin for pin in common if ref_pins[pin][1] != new_pins[pin][1]]
     for pin in antenna:
         net = nets.get(pin)
         if net is None:
@@ -173,7 +190,10 @@ def main():
     if fails:
         print(f"lef check: FAIL, {args.revision} differs from {args.reference} ({len(fails)} faults)")
         return 1
-    if notes:
+    if args.outline_and_pins:
+        print(f"lef check: PASS, {args.revision} has {args.reference}'s size, pins and pin shapes; "
+              f"it differs in {len(notes)} ways listed above, none in the outline or the pins")
+    elif notes:
         print(f"lef check: PASS, {args.revision} has {args.reference}'s size, pins, shapes and obstructions; "
               f"it differs in {len(notes)} ways listed above, none in geometry")
     else:
