@@ -1209,7 +1209,7 @@ FAST_MAKE = $(MAKE) FLOW_SETTINGS="$(FAST_SETTINGS)" NETLIST=$(FAST_DIR)/synth/i
 	CHECK_DIR=$(FAST_DIR)/checks VIEW_WORK_DIR=$(FAST_DIR)/views_work SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
 	GRADE_DEF=$(FAST_LAYOUT)/final.def RESET_DESIGN=fast/design.json RESET_MODELS="$(FAST_MODELS)" \
 	RESET_VALUES=$(FAST_DIR)/reset_values.csv \
-	VIEWS_CONFIG=$(FAST_CONFIG) VIEWS_SPEC="--spec-column 'release 1.6'" \
+	VIEWS_CONFIG=$(FAST_CONFIG) VIEWS_SPEC="--spec-column 'release 1.6' --period clk=10 --period aclk=20" \
 	GRADE_REPORT="$(PYTHON) scripts/grade_report.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_KIT_LEF) --signoff-config $(FAST_CONFIG)"
 
 fast-place: fast-synth

@@ -152,8 +152,21 @@ def read_spec(path, column="value"):
     if not die or not core:
         raise ViewError("no die or core figure in the floorplan table")
     width, height, x0, y0 = (float(value) for value in core.groups())
+    # a grade's own modes table stands in the section of its figures table
+    modes_rows = None
+    if column != "value":
+        for section in re.split(r"^.+\n-{3,}$", text, flags=re.M):
+            section_tables = list_tables(section)
+            has_figures = any(rows and [cell.lower() for cell in rows[0]][:1] == ["figure"]
+                              and column.lower() in [cell.lower() for cell in rows[0]] for _, rows in section_tables)
+            if has_figures:
+                try:
+                    modes_rows = find_table(section_tables, ["mode", "clocks", "held"])
+                except ViewError:
+                    pass
+                break
     modes = {}
-    for row in find_table(tables, ["mode", "clocks", "held"]):
+    for row in modes_rows if modes_rows is not None else find_table(tables, ["mode", "clocks", "held"]):
         mode = NAME.findall(row[0])[0][0]
         clocks = re.findall(r"``(\w+)``", row[1])
         times = [float(value) for value in NS.findall(row[1])]
@@ -605,6 +618,8 @@ def main():
     parser.add_argument("--top", default="ipp")
     parser.add_argument("--cell-derate", type=float, default=1.11)
     parser.add_argument("--sram-derate", type=float, default=1.16)
+    parser.add_argument("--period", action="append", default=[],
+                        help="CLOCK=NS, a grade's period in place of the port table's")
     args = parser.parse_args()
     result = Result()
 
@@ -653,6 +668,15 @@ def main():
         return 1
     ports, buses, budgets, periods, driver, output_load = interface
     die, core, modes = spec
+    for entry in args.period:
+        clock, _, value = entry.partition("=")
+        if clock not in periods or not value:
+            result.fail("arguments", f"--period {entry!r} names no clock of the port table")
+            continue
+        periods[clock] = float(value)
+    if args.period:
+        # the budget table's periods are the 80 MHz releases'
+        budgets = [(name, direction, budget, None) for name, direction, budget, _ in budgets]
 
     # ports of every view
     if lef:
