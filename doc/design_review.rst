@@ -1120,3 +1120,221 @@ release 1.4 (R7), with what became of each:
      - No verification table.
      - Added to the section.
      - the specification
+
+Fast grade review (release 1.6)
+-------------------------------
+
+The plan's fast grade section was reviewed once before its limits were
+locked (FG-1 to FG-4). The specification's section for the grade (Fast
+grade) was then reviewed by a single reviewer who had only the
+requirements, the plan's section and that section, and who worked through
+a weight write racing ``ENABLE`` set, ``aresetn`` in mid-frame with the
+multicycle on the weights, ``lag_out_ready`` falling for a cycle and at the
+stall limit, a carry-save boundary at a register that a bench run resets,
+the lag slot under the bench's line gaps, the latency of the first and last
+pixel of a row, the scan chains through the moved registers, and the power
+margin (DR-70 to DR-89). The lag and layer changes were being built at the
+same time; the section was corrected afterwards. R8-1 to R8-4 are the
+findings on release 1.5, not the rows of the same names above, which are
+those of the ECO 2 review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FG-1
+     - high
+     - The bench prints its throughput as 80 times the east pixels per
+       cycle whatever the period, so a goal of 100.0 on that figure fails a
+       perfect design.
+     - The goal is ``bench_throughput_mpix_s * 100 / 80`` of at least 100.0;
+       the bench is unchanged.
+     - sign-off's ``goals`` of ``ipp_fast`` on the workload run
+   * - FG-2
+     - high
+     - An added stage moves every east pixel a cycle later than the locked
+       bench expects.
+     - No stage is added; logic moves between the existing registers.
+     - every bench run of ``ipp_fast``, ``make fast-trace`` (east port cycle
+       by cycle)
+   * - FG-3
+     - high
+     - Port budgets scaled with the period would pass a block that fails
+       against the 6.8 ns controller; ``lag_out_ready`` to ``u_lag`` fails.
+     - The external delays stay at 5.0, 5.6, 6.8 and 12.5 ns. The drain
+       prepares both next states of every handshake register, so the pin
+       only selects, and no handshake moves.
+     - sign-off's ``ports`` and ``slack``, ``make fast-trace``
+   * - FG-4
+     - medium
+     - A power goal that scaled the fixed 48 mW of the macros let the rest
+       grow by 28%.
+     - 48.1 mW fixed plus 51.2 x 1.25 x 1.06: 116 mW.
+     - sign-off's ``power`` and ``goals``, groups beside release 1.5's
+   * - DR-70
+     - high
+     - After ``aresetn``, a clear inside the setup window of ``ENABLE``'s
+       first synchronizer flop lets the flop miss that edge while the
+       rescale register takes an unsettled ``SN`` or ``SL``; one east pixel
+       of the abandoned frame can then carry it. The margin of the count is
+       zero, and a simulation never shows the miss.
+     - Not changed: the window is release 1.5's, and closing it moves the
+       fall of ``pix_out_valid`` at ``aresetn`` by a cycle against release
+       1.5. The specification states the window, the integration notes tell
+       the chip to treat the frame that ``aresetn`` cuts as lost, and the
+       lag side is argued (the drain reads a pair a line period after its
+       update write).
+     - open; ``make fast-config-depth`` (four registers), the assertion's
+       ``aresetn`` rule in every bench run
+   * - DR-71
+     - high
+     - The north outputs' 2.825 ns holds only if the external delay counts
+       from the mean clock arrival at the registers.
+     - Stated in the specification and the integration notes: the
+       constraints take the mean arrival of the routed tree, as in every
+       release, and the timing models give it with each port.
+     - sign-off's ``ports`` and ``slack``, the views check's budgets
+   * - DR-72
+     - high
+     - The power table mixed bases and showed the block over 116 mW.
+     - The table is on sign-off's basis (6 mW fixed per macro beside its
+       view's own power), with release 1.5's groups, the scaled figures and
+       the first layout's measure.
+     - sign-off's ``power`` and ``goals``, ``scripts/power_groups.py``
+   * - DR-73
+     - high
+     - "Idle" was not defined; if it rose at the end of the west frame, a
+       host could write ``SN`` while the last row still leaves the east
+       port.
+     - Defined: ``u_frame`` in ``IDLE``, entered at reset, 8 cycles after an
+       abort, or when the frame's last pixel leaves the east port. The
+       assertion reads the pipe's valid bits as well as the state.
+     - ``make fast-config-assert`` and its broken case
+   * - DR-74
+     - medium
+     - ``u_window`` to ``u_layer1`` had no change though within 0.4 ns.
+     - A move of the bias across ``acc`` was built, passed the bench and
+       the comparison, and made placed timing worse, since synthesis sizes
+       each adder by its own estimate. Synthesis aims at 0.88 of the
+       period instead.
+     - ``make fast-paths`` (placed and routed classes), sign-off's ``slack``
+   * - DR-75
+     - medium
+     - No slack was given for ``lag_out_ready`` after the change.
+     - Given: +0.49 ns placed on release 1.5's floorplan; the routed figure
+       is in the record.
+     - ``make fast-paths``, sign-off's ``ports`` and ``slack``
+   * - DR-76
+     - medium
+     - No stall limit or line gap rule at 100 MHz.
+     - The limits hold in cycles, so in time they shrink by 10/12.5; the
+       longest line gap at 20 frames/s, 91 cycles, is in the integration
+       notes.
+     - the bench's ``stalls`` and ``gaps`` runs (gaps of 0 to 16 and 199),
+       ``make fast-trace``
+   * - DR-77
+     - medium
+     - ``P`` was not defined in the section.
+     - Defined, with 1556 cycles at no gap and 1647 at 91.
+     - the bench's latency check on every pixel
+   * - DR-78
+     - medium
+     - The row-end flags registered a cycle early could mark the wrong pixel
+       at no line gap.
+     - ``col_stage`` shifts every cycle, so the registered flags equal the
+       old compares in every cycle.
+     - ``make fast-trace`` (the ``defects`` and ``gaps`` runs)
+   * - DR-79
+     - medium
+     - The reset state of new and retimed registers was not given.
+     - Rule added: data-path registers keep no reset and are guarded by
+       the valid bits; the drain's prepared values come from release 1.5's
+       equations on reset state.
+     - the reset checks (``check-reset-x``, ``check-reset-random``),
+       ``make fast-trace`` (``resets``, ``aborts``)
+   * - DR-80
+     - medium
+     - The lag update's registers and width were unclear.
+     - Named: ``difference``, ``sum_row`` and ``carry_row``,
+       ``updated_sum``, ``update_data``; ``update_write`` in the same
+       cycle; ``LAG_ALPHA`` is 16 bits.
+     - ``make fast-trace`` (the lag ports and every run)
+   * - DR-81
+     - medium
+     - Scan was not covered.
+     - Eight chains, one clock each, stitched by place as in release 1.4;
+       the own scan check shifts through every chain of the final netlist.
+     - ``check-scan`` on release 1.6's final netlist, sign-off's ``slack``
+       in ``shift``
+   * - DR-82
+     - medium
+     - Clock gate enables lose the insertion below their gate; no figure.
+     - Sign-off's slack includes the gating checks.
+     - sign-off's ``slack``
+   * - DR-83
+     - medium
+     - IR drop was not worked out again.
+     - Release 1.5's 0.041% grows about a quarter with the current.
+     - sign-off's ``ir``
+   * - DR-84
+     - low
+     - The die area and the plan's 4,545,000 um2 seemed to disagree.
+     - 4,545,000 um2 is the limit; the die is 4,528,575 um2. Stated.
+     - sign-off's ``placement`` and ``goals``
+   * - DR-85
+     - low
+     - The trial's failing count left out two endpoints.
+     - Corrected to 25.
+     - the trial's class report
+   * - DR-86
+     - low
+     - The SRAM read slacks rest on a typical-only view.
+     - Marked as estimates; twice the macro delay still leaves 2.3 ns.
+     - sign-off's ``slack``
+   * - DR-87
+     - low
+     - The power argument against copies in ``clk`` was wrong.
+     - Corrected: a copy's path into ``pair_sum`` is as long as the word's.
+     - none
+   * - DR-88
+     - low
+     - The workload was not stated.
+     - Stated: two frames of eight lines, no line gap, minimum frame gap.
+     - the bench's ``workload`` run, sign-off's ``goals``
+   * - DR-89
+     - low
+     - Release 1.5's skew and insertion were given as expectations.
+     - Given as targets, with the first layout's figures.
+     - the routed clock report
+   * - R8-1
+     - medium
+     - The macro clock edge check has run on the RTL only (R7-3).
+     - RESULT_R81
+     - RUN_R81
+   * - R8-2
+     - low
+     - A metal change needs margin on the register clock slew (148.3 ps at
+       one leaf of release 1.5).
+     - Release 1.6 aims at 140 ps at the typical corner: leaves at 0.19 ns
+       estimated, direct gates of 10 registers within 90 um, ``aclk``
+       leaves of 24.
+     - ``make fast-leaf-headroom`` (worst pin against 140 ps)
+   * - R8-3
+     - medium
+     - ``make eco2-check-views`` failed on a clean checkout after ``make
+       signoff``: the LEF comparison read release 1.4's views without
+       building them.
+     - Every view and check rule names what it reads (``eco2-lef-check``,
+       ``eco2-checks``, the spare and marks rules).
+     - RUN_R83
+   * - R8-4
+     - low
+     - The README's results section opened with a paragraph on
+       fast-forwarded checkouts.
+     - One sentence on the closing run; the detail stays in ``runs/``.
+     - the README

@@ -134,6 +134,34 @@ release 1.4:
 All other ports agree with release 1.4's cycle by cycle, apart from reads
 of ``STATUS`` and ``ID``.
 
+Release 1.6, the fast grade, is release 1.5's function laid out anew for a
+core clock of 100 MHz, in release 1.5's outline with its pins, pin order
+and supply straps, so that it drops into the same place. A chip that moves
+from release 1.5 to 1.6 takes new views and sees these differences:
+
+- ``clk`` runs at 10.0 ns (100 MHz) and ``aclk`` at 20.0 ns (50 MHz),
+  still divided by two from ``clk``'s source, with the same 0.25 ns offset
+  at the pins; scan shift stays at 50 ns;
+- ``ID`` reads 0x49505020 (layout base 2, metal revision 0);
+- no handshake moves: every port carries release 1.5's transfers in the
+  same cycles, ``lag_out_ready`` included, so the memory controller keeps
+  its protocol and its 6.8 ns budgets in and out, which count from the
+  mean clock arrival at the block's registers as before;
+- the stall limits hold in cycles, so in time they shrink by 10/12.5
+  (400 cycles of stall in any 1600 are 4.0 us in 16 us), and at 20
+  frames/s a frame of 3072 lines allows a line gap of up to 91 cycles
+  (3073 g <= 279,868 with the minimum frame gap of g + 1540 cycles);
+- the reset inputs reach their synchronizers within 10.0 ns;
+- a frame that ``aresetn`` cuts is lost: one east pixel of it, leaving in
+  the fourth ``clk`` cycle after the assertion, can carry an unsettled
+  output scale if the assertion falls inside a synchronizer's setup window
+  (as in release 1.5), so software must not use the frame in which it
+  resets the register file;
+- the views (timing models at 100 MHz under the grade's derates, clock
+  arrivals, power and the spare list) are release 1.6's. The LEF has
+  release 1.5's size, pins and pin shapes; its obstructions and antenna
+  figures are the new layout's (``make fast-lef-check``).
+
 Clocks
 ------
 
@@ -145,12 +173,13 @@ Clocks
      - load at the pin
      - the chip must provide
    * - ``clk``
-     - 12.5 ns (80 MHz), 50 ns in scan shift
+     - 12.5 ns (80 MHz), 10.0 ns (100 MHz) in release 1.6; 50 ns in scan
+       shift
      - one ``sky130_fd_sc_hd__clkbuf_16`` input (7.5 fF) and about 10 um of
        wire
      - the reference clock
    * - ``aclk``
-     - 25 ns (40 MHz), 50 ns in scan shift
+     - 25 ns (40 MHz), 20 ns (50 MHz) in release 1.6; 50 ns in scan shift
      - the same
      - every rising edge within 0.25 ns of a rising edge of ``clk`` at the
        pins, at every corner; in phase with ``clk`` in scan shift
@@ -250,7 +279,7 @@ Each line is 1536 pixels with ``pix_in_valid`` high on every cycle from
 because a changed gap moves the latency of the row before it and sets
 ``LINE_GAP_CHANGED``. The next ``sof`` must come at least ``G + 1540``
 cycles after ``eof``. At 15 frames/s a frame of 3072 lines allows a line
-gap of up to 199 cycles.
+gap of up to 199 cycles, and at 20 frames/s (release 1.6) of up to 91.
 
 Memory controller
 -----------------

@@ -20,12 +20,13 @@ mean clock arrival at the registers. Inputs are driven by
      - in
      -
      - south
-     - core clock, 12.5 ns
+     - core clock, 12.5 ns (10.0 ns in release 1.6)
    * - ``aclk``
      - in
      -
      - south
-     - register clock, 25 ns, divided from the source of ``clk``
+     - register clock, 25 ns (20.0 ns in release 1.6), divided from the
+       source of ``clk``
    * - ``rst_n``
      - in
      -
@@ -289,7 +290,7 @@ ignore writes. Protected registers are marked P.
      - ``ID``
      - RO
      - 0x49505001 (releases 1.0 to 1.3), 0x49505010 (release 1.4),
-       0x49505011 (release 1.5)
+       0x49505011 (release 1.5), 0x49505020 (release 1.6)
      - block identification; from release 1.4, bits 7:4 the layout base
        and bits 3:0 the metal revision in Gray code (specification,
        Tape-out base)

@@ -2001,6 +2001,462 @@ Verification
      - ``make eco2-check-views`` (with ``make eco2-lef-check`` and its
        three broken copies)
 
+Fast grade (release 1.6)
+------------------------
+
+Release 1.6 is release 1.5's function with the core clock at 10.0 ns
+(100 MHz) and ``aclk`` at 20.0 ns, so that one pipe carries the
+1536 x 3072 half-panel of the next generation at 20 frames/s (94.4
+Mpixel/s against 100 Mpixel/s at one pixel per cycle). It drops into
+release 1.5's place on the chip: the outline, pins and pin order, the eight
+macros and their places, the macro clock gating of release 1.3, and the
+spare islands and revision field of release 1.4 are kept. The layout is
+new, from a fresh synthesis of the patched sources at the new constraints
+(``constraints/ipp_fast.sdc``), and the limits are those of the fast grade
+(``signoff/ipp_fast.limits.toml``, level ``ipp_fast``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+   * - die
+     - 3010.70 x 1504.16 um
+   * - core
+     - 2990.46 x 1482.40 um, from (10.12, 10.88)
+   * - die area
+     - 4,528,575 um2 (limit 4,545,000 um2)
+   * - ``clk``, ``aclk`` in ``func``
+     - 10.0 ns, 20.0 ns (``aclk`` divided by two from ``clk``'s source)
+   * - both clocks in ``shift``
+     - 50 ns
+   * - uncertainty, setup and hold
+     - 0.375 ns and 0.05 ns
+   * - reset inputs to their synchronizers
+     - 10.0 ns
+   * - ``ID``
+     - 0x49505020 (layout base 2, metal revision 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - ``clk`` 10 ns, ``aclk`` 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``aclk`` both 50 ns, in phase
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The external delays are the neighbours' clock-to-output and wire times,
+which do not scale with the clock, so they stay as in the 80 MHz releases:
+5.0 ns at the pixel inputs, 5.6 ns at the pixel outputs, 6.8 ns in and out
+at the north streams and 12.5 ns at the AXI4-Lite port. As in every
+release, they count from the mean clock arrival at the block's registers
+(the constraints take it from the routed tree), and the timing models give
+that arrival with each port. Derates, corners, slew limits, IR drop, layers,
+the trunk rule and the aging report are those of the long-life grade.
+
+Function and ports
+~~~~~~~~~~~~~~~~~~
+
+The function, the register map (apart from ``ID``) and every port are
+release 1.5's. The east port carries the same pixels in the same cycles,
+so the latency stays ``P + 20`` cycles, where ``P`` is the period from the
+start of a pixel's line to the start of the next (`Stage table`_): 1556
+cycles with no line gap, and 1647 with the longest gap that 20 frames/s
+allows, 91 cycles. The north and AXI4-Lite ports carry the same transfers
+in the same cycles, and the stall limits of `Stall limits`_ hold in
+cycles, so in time they shrink by the ratio of the periods (400 cycles of
+stall in any 1600 are 4.0 us in 16 us). No handshake moves:
+``lag_out_ready`` stays a combinational input of the drain's output stage
+(`North ports`_). No stage is added on the pixel path. Logic moves
+between the existing registers where the unit sections below say so, and
+every exception of the constraints has a written reason in
+``constraints/ipp_fast.sdc``.
+
+The workload run of the bench sends two frames of eight lines with no line
+gap and the minimum frame gap, so one pixel per cycle at the east port is
+100 Mpixel/s at 10 ns. The bench prints 80 times the east pixels per
+cycle, and the goal scales that figure by 100/80.
+
+The change is two patches over a copy of release 1.5's sources, which
+``make fast-src`` applies in ``build/fast/src``: ``fast/rtl.patch`` (the
+retimed units and ``ID``) and ``fast/tb.patch`` (the bench's expected
+``ID``, and nothing else). The model does not carry ``ID``, so it has no
+patch. The layout runs release 1.4's stages with ``flow/fast.tcl`` read
+after ``flow/compact.tcl``, ``flow/low_power.tcl`` and ``flow/tapeout.tcl``.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path in ``clk`` has 10 ns less 0.375 ns of
+uncertainty and the capture flop's setup time (0.2 to 0.7 ns for the scan
+flops at the slow corner), and the launch flop's clock-to-output of 0.4 to
+1.1 ns under the 11% late derate, which leaves about 7.8 ns of logic and
+wire at ``ss_100C_1v60``. The tree's skew between launch and capture comes
+on top once the tree is built.
+
+Release 1.5's sources, synthesized at 10 ns and placed on this outline with
+the fast grade's constraints and ideal clocks (run ``fast_trial``), give a
+worst setup slack of -0.230 ns and 25 failing endpoints: 23 from
+``lag_out_ready`` into ``u_lag`` and two from ``u_regs``. Timing release
+1.4's routed database at 10 ns without repair gives -2.00 ns and 814
+failing endpoints, so most classes of that table close by synthesis and
+repair at the new period alone. The endpoints within 1.0 ns of failing, by
+class (``flow/path_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - start to end
+     - endpoints under 1 ns
+     - failing
+     - worst slack, ns
+   * - ``lag_out_ready`` to ``u_lag``
+     - 65
+     - 23
+     - -0.230
+   * - ``u_regs`` to ``u_layer1``, ``u_layer2``, ``u_output``, ``u_lag``,
+       ``u_window``
+     - 320
+     - 2
+     - -0.064
+   * - ``u_window`` to ``u_layer1``
+     - 46
+     - 0
+     - +0.063
+   * - ``u_lag`` within
+     - 32
+     - 0
+     - +0.068
+   * - ``u_layer2`` to ``u_output``
+     - 27
+     - 0
+     - +0.079
+   * - ``u_layer1`` within
+     - 101
+     - 0
+     - +0.140
+   * - ``u_correct`` to ``u_lag`` and within
+     - 35
+     - 0
+     - +0.286
+   * - others (``u_row_delay``, ``u_output``, ``u_cal_fifo``, ``u_lag`` to
+       the north ports)
+     - 29
+     - 0
+     - +0.433
+
+Routed, the same netlist with the configuration multicycle (run
+``fast_run1``) lost 0.3 to 0.5 ns on these classes to the tree and the
+wires: -0.357 ns in ``u_window`` to ``u_layer1``, -0.326 ns in
+``u_layer1``, -0.300 ns from ``lag_out_ready``, -0.219 ns in ``u_layer2``
+and -0.187 ns from ``u_layer2`` to ``u_output``, 200 endpoints in all. The
+classes therefore need about 0.4 ns at placement.
+
+The units were changed where a move between registers shortens a stage
+without lengthening the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - what moves
+   * - ``ipp_lag`` drain
+     - ``drain_*``, ``out_word``, ``out_row``, ``lag_out_*``
+     - every register that depends on the handshake gets two next values
+       built from registers alone, one for a word taken and one for a word
+       held (release 1.5's equations with ``lag_out_ready`` fixed at 1 and
+       at 0, the abort folded into both); the pin only selects between them
+   * - ``ipp_lag`` update
+     - ``difference``, ``sum_row`` and ``carry_row`` (in place of the
+       multiplier's partial products), ``updated_sum`` (in place of ``p``),
+       ``update_data``
+     - the difference is formed for all four lanes of the head pair and the
+       column picks one; the decay multiply takes radix-4 digits of
+       ``LAG_ALPHA`` (nine rows) with the state as a tenth row into a 3:2
+       tree that ends in carry-save form; the 35-bit carry-propagate add
+       moves into the next stage, which gives ``s + ((e * a) >>> 16)``
+       exactly, and the clamp and lane write stay last; ``update_write``
+       comes in the same cycle (5 registers fewer)
+   * - ``ipp_layer2``, ``ipp_output``
+     - ``rn``, ``rl``, the rescale multipliers
+     - the 16-bit saturation of both residuals moves ahead of the
+       transport register, which then holds 17 bits a residual in place of
+       32 (30 registers fewer); the rescale multipliers take the residual
+       straight from the register
+   * - ``ipp_correct``
+     - ``col_stage``, ``cf7``
+     - the row-end flags of the defect replacement (column 0 and 1535 of
+       stage 6) are registered from stage 5, a cycle early; ``col_stage``
+       shifts every cycle, so the flags equal the old compares in every
+       cycle (2 registers more)
+
+Layer 1 was tried too: the low half of the bias joined the sum in the
+``acc`` stage and the high half the ReLU stage, and in layer 2 the bias
+moved into the transport stage. Both passed the bench and the port
+comparison and saved 116 registers, but placed timing got worse (``u_layer1``
++0.072 ns, ``u_layer2`` +0.067 ns), and the stages that took the work lost
+their room (``h`` from +2.59 to +0.34 ns). Synthesis builds each adder as
+small as its own estimate allows, and that estimate put these sums at about
+7.5 ns where placement gives 9.06 ns, so a move across a register only
+shifts where the near-zero slack lands. The change was not kept. Synthesis
+aims at 0.88 of the period instead (8.8 ns), which places layer 1 at
++0.33 ns and ``u_window`` to ``u_layer1`` at +0.43 ns for 4% more cell area
+on release 1.5's sources (run ``fast_aim0.85``, 0.85 of the period; 0.92
+gave +0.19 and +0.22 ns). The record (``runs/release_1_6.rst``) gives the
+figures of each step.
+
+Configuration paths
+~~~~~~~~~~~~~~~~~~~
+
+The protected words of the register file (``LAG_ALPHA``, ``NORM``,
+``SN``, ``SL``, ``B2N``, ``B2L``, the channel words and ``RQ``, 848 bits)
+feed the layers, the output stage, the lag update and the window from
+``aclk`` registers. At 10 ns these are the longest paths of the block: a
+weight reaches ``pair_sum`` through a full 8 x 8 product and a pair sum,
+and the ``aclk`` tree's offset of up to 0.25 ns at the ports comes on top.
+The constraints give them two ``clk`` cycles for setup, with the hold
+check kept at the launching edge (``set_multicycle_path -setup 2`` and
+``-hold 1``, ``-end``, from those registers to ``clk``), in ``func`` only.
+``FRAME_LINES`` is protected as well but keeps one cycle: the fill sides
+of the north streams count rows against it and may take words while the
+core is idle. Synthesis takes the same exception.
+
+A copy of the words in ``clk`` beside their consumers, loaded only while
+the core is idle, would cost little power behind a clock gate, but its
+path through a product into ``pair_sum`` is as long as the word's, so it
+would move the problem and add 848 registers and their scan and hold
+repair.
+
+The core is idle when the frame state of ``u_frame`` is ``IDLE``. That
+state is entered at reset, 8 cycles after an abort (when every valid bit
+of the pipe is clear), or when the last pixel of a frame leaves the east
+port (``out_eof`` in ``DRAIN``), after the last update write and the last
+network read of that frame. ``STATUS.IDLE`` reads the same state. A
+protected word changes only in two cases:
+
+- A write, which ``u_regs`` accepts only while it is unlocked (``ENABLE``
+  clear in ``aclk`` and the core idle). The core starts a frame only after
+  it sees ``ENABLE`` set through its two-flop synchronizer, and a write to
+  ``CTRL`` comes at least three ``aclk`` cycles after the last write to a
+  protected word (the slave takes one request at a time, with a response
+  cycle between). So at least six ``clk`` edges pass between a word's
+  change and the first edge at which a consumer register takes a value
+  that a frame uses. ``CTRL`` and the protected words are different
+  addresses, so one write cannot set ``ENABLE`` and a weight. After
+  ``ENABLE`` is cleared, a frame in flight is abandoned and the core is
+  idle 8 cycles later, before the next write can be accepted.
+- ``aresetn``, which clears the words and ``ENABLE`` at once while a frame
+  may be in flight. The core sees ``ENABLE`` fall at the second ``clk``
+  edge after the first edge at which the synchronizer's first flop takes
+  it, and ``pix_out_valid`` is low from the fourth. The nearest consumer
+  of a protected word to the east output register is the rescale
+  multiplier's first stage (``SN``, ``SL``), four registers from
+  ``pix_out_data`` counting that register, so a value taken at or after
+  that first edge leaves no valid pixel. A clear that falls inside the
+  first flop's setup window before an edge lets that flop miss the edge,
+  while the rescale register may take an unsettled scale at it: one east
+  pixel of the abandoned frame can then carry it. The count and the window
+  are release 1.5's, and the two-cycle path changes neither, since the
+  first edge after the clear sees an unsettled path with one cycle or two.
+  Closing the window would move the fall of ``pix_out_valid`` at
+  ``aresetn`` by a cycle against release 1.5, which the fast grade must
+  not do, so it stays open and the integration notes say so. No lag word
+  updated with an unsettled ``LAG_ALPHA`` leaves ``lag_out``, because the
+  drain reads a pair at least a line period after its update write, and
+  the abort drops the undrained words of the frame.
+
+``tests/fast/config_static.sv``, bound into every bench run of the fast
+grade, asserts the premise: a protected word changes only while the core
+is idle and its synchronized ``ENABLE`` is low, at that ``clk`` edge and
+the next, unless ``aresetn`` cleared it, and after ``aresetn`` asserts,
+``pix_out_valid`` is low from the fourth ``clk`` edge until ``ENABLE`` is
+set again. ``scripts/config_depth.py`` counts, on the fast grade's
+synthesized netlist, the registers from each protected word to the east
+output registers and requires at least four. Each check is seen to fail on
+its broken case. The simulator's synchronizer never misses an edge, so the
+window above is argued here and not tested.
+
+North ports
+~~~~~~~~~~~
+
+A north input has 10 - 6.8 - 0.375 = 2.825 ns from the pin to its first
+register, less that register's setup time, and a north output the same
+from the mean clock arrival at the registers to the pin. The data,
+``sof`` and ``valid`` inputs of ``cal_in`` and ``lag_in`` go straight into
+capture registers, and ``cal_in_ready``, ``lag_in_ready`` and every
+``lag_out`` output come from registers, as in release 1.5. The one input
+that reaches logic is ``lag_out_ready``, which decides whether the drain's
+output register advances. In release 1.5 it went through the output
+counters, the queue's head and count and the word select before the
+registers' enables, which fails by 0.23 ns at placement. In release 1.6
+every register of the drain that depends on the handshake (``drain_head``,
+``drain_count``, ``drain_reserved``, ``drain_half``, ``out_word``,
+``out_row``, ``lag_out_valid``, ``lag_out_sof`` and ``lag_out_data``) has
+both of its next values ready from registers, and ``lag_out_ready`` only
+selects between them. The two values are kept apart in synthesis, which
+would otherwise fold the select back into the enables. The port keeps
+release 1.5's timing cycle by cycle, including the withdrawal of a word at
+an abort, and the path from the pin has +0.49 ns at placement on release
+1.5's floorplan (run ``fast_lag``).
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The macros launch read data after the falling edge of ``clk``, so a
+macro-to-register path has half a period, 5.0 ns, less the macro's
+clock-to-output under its 16% late derate (0.48 ns) and the capture
+register's setup. In the trial the worst of them (``u_row_delay.u_dly1`` to
+its read register) has 2.80 ns of slack, and the paths into the macros'
+address, data and enable pins have 6.79 ns or more. The macros have a
+typical view only, so these figures are estimates: twice the macro's delay
+still leaves 2.3 ns. The read registers stay beside the macros, and no
+macro moves.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the macro rows and orientations, the pins, the power grid and
+the spare island rules are release 1.5's (`Compact derivative (release
+1.2)`_, `Tape-out base (release 1.4)`_). No path of the trial runs between
+a macro and a register with less than 2.8 ns of slack, and the classes
+that fail are logic within units, so no macro has a reason to move. The
+floorplan check holds the layout to release 1.5's outline and pins. The
+static IR drop of release 1.5 (0.041% per rail) grows with the current by
+about a quarter at 100 MHz, far inside 3%.
+
+Clock tree at 10 ns
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.4, with the same depth, gates and root
+balancing, and the ECO stage balances on routed arrivals. The targets are
+a skew over the sinks of both clocks of 0.55 ns or less routed at the slow
+corner (limit 0.6 ns), and an insertion delay of 3.5 ns or less. The layout
+is new, so release 1.5's figures (0.508 and 3.106 ns) are no promise: the
+first layout of release 1.5's sources (``fast_run1``) routed to 0.520 ns
+and 3.545 ns, with one leaf behind a delay buffer of the tree stage as the
+latest sink.
+
+The slew at register clock pins is aimed at 140 ps or less at the typical
+corner, 10 ps inside sign-off's 150 ps, so that a later metal change can
+add a register to a leaf (R8-2, a finding on release 1.5: one of its
+leaves was at 148.3 ps by the project's own extraction). In ``fast_run1``
+the worst pin was at 148.1 ps, behind a gate of 16 registers. The leaves
+keep 0.19 ns on estimated wires at the slow corner (``clock_leaf_slew``),
+the gates that drive registers directly take at most 10 registers within
+90 um (``clock_direct_gate_size``, ``clock_direct_gate_span``), and the
+``aclk`` leaves at most 24 registers (one of 30 routed to 143 ps in
+``fast_run2``).
+
+The pixel outputs have 10 - 5.6 - 0.375 = 4.025 ns and the north outputs
+2.825 ns from the mean clock arrival at the registers to the pin, which a
+register's clock-to-output and the output wire must fit with the register's
+own lateness against the mean. The east output registers and the drain's
+output registers lie within 300 um of their pins. Clock gates lose the
+insertion below them from their enables' time; sign-off's slack includes
+their gating checks.
+
+Power at 100 MHz
+~~~~~~~~~~~~~~~~
+
+Sign-off counts 6 mW for each macro beside the power that the macro's
+typical view gives, and 0.14 mW of leakage, and the locked goal holds the
+48.1 mW of the first two fixed. Release 1.5's other 51.2 mW scale to 64.0
+mW at 100 MHz, and the goal of 116 mW leaves 3.9 mW, 6% of that, for the
+repair at 10 ns. By group, on sign-off's basis (``scripts/power_groups.py``
+on a sign-off power run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.5 at 80 MHz, mW
+     - scaled to 100 MHz, mW
+     - release 1.5's sources at 10 ns (``fast_run1``), mW
+   * - macros, 48.0 fixed and the views' own
+     - 60.50
+     - 63.1
+     - 63.59
+   * - clock tree and gates
+     - 11.09
+     - 13.9
+     - 15.53
+   * - registers
+     - 13.34
+     - 16.7
+     - 16.44
+   * - other logic
+     - 14.44
+     - 18.1
+     - 19.18
+   * - total
+     - 99.37
+     - 111.8
+     - 114.74
+
+The fresh synthesis at 10 ns costs 1.1 mW in logic and the tree 1.6 mW
+over the scaled figures, which leaves 1.3 mW. The moves of the units remove
+28 registers net. The aim inside the period adds cell area (4% at 0.85),
+about 0.8 mW, and the multicycle in synthesis takes 1.5% of the area off
+the weight cones. The release's sign-off power run gives the figure.
+
+Spares
+~~~~~~
+
+The spare islands follow release 1.4's rules over the new placement: one
+island on each 200 um square with 20 logic cells or more, and more until
+no logic cell lies farther than 270 um from one, each with release 1.4's
+mix of 12 cells and a tie cell. The spares are 1% to 3% of the cells as
+placed, and every master lies within 300 um of every logic cell. The
+revision field's ties give metal revision 0, and the layout base is 2.
+
+Reset, scan and new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that a move adds follows the reset rule of the registers it
+stands among: on the data path, no reset, with the valid bits (cleared by
+``rst_n`` and by an abort) guarding what it holds; in control, the reset
+value that the old logic gives in the cycle after reset. The drain's
+prepared values reset to the values that release 1.5's logic gives from
+its reset state. Every register of the netlist is a scan register on one
+of the eight chains, stitched by place after the first global placement as
+in release 1.4, and the own scan check shifts through every chain of the
+final netlist. Each chain holds the registers of one clock, as in release
+1.4.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - run
+   * - the locked bench, unchanged but for ``ID``, on the fast sources
+     - ``make fast-bench``, sign-off's ``bench``
+   * - the bench's ``ID`` patch fails on release 1.5's sources, and only
+       on ``ID``
+     - ``make fast-bench-case``
+   * - every port against release 1.5, cycle by cycle, in every bench run
+     - ``make fast-trace`` (with ``ID`` set back, the same in every run;
+       as released, different only in the runs that read ``ID``), and its
+       broken case
+   * - the multicycle's premise and the ``aresetn`` case
+     - ``make fast-config-assert``, ``make fast-config-depth``, each with
+       its broken case
+   * - mutations of the bench's checks
+     - sign-off's ``mutants``
+   * - the netlists against the RTL
+     - sign-off's ``rtl`` and ``equiv``, ``make fast-equiv``
+   * - timing, power, layout and the grade
+     - the full sign-off of ``signoff/ipp_fast.toml``, and the project's
+       own checks as for release 1.4
+
 Unit interfaces
 ---------------
 
