@@ -220,6 +220,7 @@ signoff:
 	  $(MAKE) lowpower-signoff || status=1; \
 	  $(MAKE) tapeout-signoff || status=1; \
 	  $(MAKE) eco2-signoff || status=1; \
+	  $(MAKE) fast-signoff || status=1; \
 	  exit $$status
 
 signoff-release: gds
@@ -1180,6 +1181,8 @@ FAST_SETTINGS = flow/compact.tcl flow/low_power.tcl flow/tapeout.tcl flow/fast.t
 FAST_PATCHES = fast/rtl.patch fast/tb.patch
 FAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("fast/design.json"))["files"])')
 FAST_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(FAST_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
+
+include fast/bench.mk
 
 .PHONY: fast-src fast-synth fast-place fast-layout fast-gds fast-bench fast-ci-place fast-equiv
 fast-src: $(FAST_SRC)/sources.sum

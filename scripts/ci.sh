@@ -73,10 +73,30 @@ eco2_steps() {
   step eco2-function eco2_function_checks
 }
 
+# release 1.6: the fast grade through global placement, its equivalence and
+# early run, and the bench and mutants of its sources, beside the other steps
+fast_function_checks() {
+  signoff run signoff/ipp_fast.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_fast_function
+}
+
+fast_early_checks() {
+  signoff run signoff/ipp_fast.toml --early build/fast/layout/scan_stitch.def -j "$jobs" --out build/ci/signoff_fast_early
+}
+
+fast_steps() {
+  step fast-function fast_function_checks
+  step fast-layout make fast-ci-place THREADS="$jobs"
+  step fast-equiv make fast-equiv THREADS="$jobs"
+  step fast-early fast_early_checks
+}
+
 make tapeout-src > build/ci/tapeout_src.log 2>&1
 make eco2-src > build/ci/eco2_src.log 2>&1
+make fast-src > build/ci/fast_src.log 2>&1
 eco2_steps > build/ci/eco2_steps.txt &
 eco2_pid=$!
+fast_steps > build/ci/fast_steps.txt &
+fast_pid=$!
 tapeout_steps > build/ci/tapeout_steps.txt &
 tapeout_pid=$!
 
@@ -100,8 +120,9 @@ step lp-early lowpower_early_checks
 
 wait "$tapeout_pid"
 wait "$eco2_pid"
-cat build/ci/tapeout_steps.txt build/ci/eco2_steps.txt
+wait "$fast_pid"
+cat build/ci/tapeout_steps.txt build/ci/eco2_steps.txt build/ci/fast_steps.txt
 passed=$(grep -c ' pass$' "$results")
 failed=$(grep -c ' FAIL$' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]
