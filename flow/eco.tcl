@@ -194,6 +194,11 @@ if {$eco_slew_margin > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# hold buffers come after the design repair, and a chain of them on a long
+# net can pass the slew limit at sign-off's extraction
+if {[info exists eco_repair_after_hold] && $eco_repair_after_hold} {
+  repair_design -slew_margin $eco_slew_margin
+}
 
 # only new and resized cells move in legalization
 set locked {}

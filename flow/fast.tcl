@@ -16,3 +16,8 @@ set clock_levels(aclk) {
   {sky130_fd_sc_hd__clkbuf_16 4 1400}
   {sky130_fd_sc_hd__clkbuf_16 -2 Inf}
 }
+
+# eco
+# two hold buffers of the ECO stage drove 1.244 ns of slew at sign-off's
+# extraction (run fast_run3), so the slews are repaired again after hold
+set eco_repair_after_hold 1
