@@ -1183,6 +1183,7 @@ FAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("fast/
 FAST_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(FAST_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
 
 include fast/bench.mk
+include fast/gate.mk
 
 .PHONY: fast-src fast-synth fast-place fast-layout fast-gds fast-bench fast-ci-place fast-equiv
 fast-src: $(FAST_SRC)/sources.sum
@@ -1316,7 +1317,7 @@ fast-own-checks: fast-src fast-layout fast-reset-values
 	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(FAST_LAYOUT)/final.v; status=$$?; \
 	  $(MAKE) -k fast-spares fast-marks fast-marks-case fast-leaf-headroom fast-paths fast-bench fast-bench-case \
 	    fast-trace fast-trace-case fast-config-assert fast-config-assert-case fast-config-depth fast-config-depth-case \
-	    || status=1; \
+	    fast-gate-clocks fast-gate-clocks-case || status=1; \
 	  exit $$status
 
 fast-signoff: fast-src fast-synth fast-gds
