@@ -1281,7 +1281,7 @@ fast-leaf-headroom: fast-layout $(SRAM_LIB)
 	  --corner ss_100C_1v60=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(SRAM_LIB) --db $(FAST_LAYOUT)/final.odb \
 	  --spef ss_100C_1v60=$(FAST_LAYOUT)/final_ss_100C_1v60.spef --work $(FAST_DIR)/checks/leaf_headroom \
 	  --csv $(FAST_DIR)/checks/leaf_headroom.csv | tee $(FAST_DIR)/checks/leaf_headroom.rpt
-	awk '/^worst register clock pin slew at tt_025C_1v80:/ {found = 1; print "aim 140 ps:", ($$9 <= 140.0 ? "met" : "missed")} \
+	awk '/^worst register clock pin slew at tt_025C_1v80:/ {found = 1; print "aim 140 ps:", ($$8 <= 140.0 ? "met" : "missed")} \
 	  END {exit !found}' $(FAST_DIR)/checks/leaf_headroom.rpt
 
 # the abstract of release 1.6 against release 1.5's: the same size, pins and
@@ -1304,9 +1304,9 @@ fast-lef-check: fast-views eco2-views
 # setup endpoints within 1 ns by unit pair, placed and routed
 fast-paths: fast-layout
 	@mkdir -p $(FAST_DIR)/checks
-	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" PATH_REPORT=$(FAST_DIR)/checks/place_classes.rpt \
+	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" SDC=$(FAST_SDC) PATH_REPORT=$(FAST_DIR)/checks/place_classes.rpt \
 	  $(PNR_BATCH) flow/path_classes.tcl > $(FAST_DIR)/checks/place_classes.log 2>&1
-	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" PATH_STAGE=final \
+	LAYOUT_DIR=$(FAST_LAYOUT) FLOW_SETTINGS="$(FAST_SETTINGS)" SDC=$(FAST_SDC) PATH_STAGE=final \
 	  PATH_SPEF=$(FAST_LAYOUT)/final_ss_100C_1v60.spef PATH_REPORT=$(FAST_DIR)/checks/final_classes.rpt \
 	  $(PNR_BATCH) flow/path_classes.tcl > $(FAST_DIR)/checks/final_classes.log 2>&1
 	head -30 $(FAST_DIR)/checks/final_classes.rpt
