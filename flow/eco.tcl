@@ -91,6 +91,21 @@ foreach name $eco_flip_cells {
   $inst setLocation $x $y
 }
 
+# tree cells moved by the given offset in um, where a delay buffer abuts the
+# cell that it drives and the router joins them on met1 alone, below the
+# trunk layers; their nets are routed again with eco_reroute_nets
+if {[info exists eco_move_cells]} {
+  foreach {name dx dy} $eco_move_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name to move"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [dbu $dx]}] [expr {$y + [dbu $dy]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # clock balance on the routed arrivals: every driver of clock sinks (a
 # leaf, a gate or a macro's gate) whose earliest sink comes more than
 # eco_clock_window ahead of the latest sink of both clocks at the slow

@@ -21,3 +21,13 @@ set clock_levels(aclk) {
 # two hold buffers of the ECO stage drove 1.244 ns of slew at sign-off's
 # extraction (run fast_run3), so the slews are repaired again after hold
 set eco_repair_after_hold 1
+
+# the trunk report of run fast_run4 found ctree_clk_delay_52 abutting the
+# inverter that it drives, joined on met1 alone (a 3.24 um piece), and the
+# trunks of ctree_clk_6_20 and of the delay buffer beside it at the top edge
+# 0.55 um apart after two rounds; the buffer moves 20 um off its load, the
+# other is mirrored, and the rounds go on to five
+set eco_move_cells {ctree_clk_delay_52 -20 0}
+set eco_flip_cells {ctree_clk_gatedelay_133}
+set eco_reroute_nets {ctree_clk_6_20_clock ctree_clk_gatedelay_133_clock}
+set eco_trunk_rounds 5
