@@ -1314,8 +1314,15 @@ those of the ECO 2 review.
    * - R8-1
      - medium
      - The macro clock edge check has run on the RTL only (R7-3).
-     - RESULT_R81
-     - RUN_R81
+     - Run on release 1.6's final netlist: every bench run on the kit's
+       functional cell models without timing, with a checker bound into each
+       macro's model that takes the gate's inputs from the macro's own pins,
+       the bench's clock and a copy of the core reset synchronizer. All 12
+       runs pass, and each macro's edge count equals the RTL run's once the
+       one edge per two-port macro whose enable is unknown before port 1's
+       first read is counted apart.
+     - ``make fast-gate-clocks`` and ``make fast-gate-clocks-case`` (a gate
+       enable tied high, two ``csb`` pins swapped)
    * - R8-2
      - low
      - A metal change needs margin on the register clock slew (148.3 ps at
@@ -1331,7 +1338,8 @@ those of the ECO 2 review.
        building them.
      - Every view and check rule names what it reads (``eco2-lef-check``,
        ``eco2-checks``, the spare and marks rules).
-     - RUN_R83
+     - every views, check and picture target of the seven releases in the
+       closing checkout after their sign-off (``runs/release_1_6.rst``)
    * - R8-4
      - low
      - The README's results section opened with a paragraph on
