@@ -2205,11 +2205,12 @@ their room (``h`` from +2.59 to +0.34 ns). Synthesis builds each adder as
 small as its own estimate allows, and that estimate put these sums at about
 7.5 ns where placement gives 9.06 ns, so a move across a register only
 shifts where the near-zero slack lands. The change was not kept. Synthesis
-aims at 0.88 of the period instead (8.8 ns), which places layer 1 at
-+0.33 ns and ``u_window`` to ``u_layer1`` at +0.43 ns for 4% more cell area
-on release 1.5's sources (run ``fast_aim0.85``, 0.85 of the period; 0.92
-gave +0.19 and +0.22 ns). The record (``runs/release_1_6.rst``) gives the
-figures of each step.
+aims at 0.88 of the period instead (8.8 ns): with the moves above, the
+placed worst slack is +0.813 ns against +0.385 ns at the full period, for
+2.5% more cell area (runs ``fast_q88`` and ``fast_q100``), and routed
++0.144 ns against +0.109 ns, with the insertion delay inside 3.5 ns (3.482
+against 3.590 ns, runs ``fast_run3`` and ``fast_b``). The record
+(``runs/release_1_6.rst``) gives the figures of each step.
 
 Configuration paths
 ~~~~~~~~~~~~~~~~~~~
@@ -2401,9 +2402,9 @@ on a sign-off power run):
 
 The fresh synthesis at 10 ns costs 1.1 mW in logic and the tree 1.6 mW
 over the scaled figures, which leaves 1.3 mW. The moves of the units remove
-28 registers net. The aim inside the period adds cell area (4% at 0.85),
-about 0.8 mW, and the multicycle in synthesis takes 1.5% of the area off
-the weight cones. The release's sign-off power run gives the figure.
+33 registers net. The multicycle in synthesis takes 1.5% of the area off
+the weight cones, and the aim at 0.88 of the period puts 2.5% back. The
+release's sign-off power run gives 114.8 mW, 1.2 mW under the goal.
 
 Spares
 ~~~~~~
