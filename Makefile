@@ -29,6 +29,8 @@ LAYOUT_HOOKS ?= tools/layout.tcl
 export NETLIST SDC LAYOUT_DIR SRAM_LIB SRAM_LAYOUT_LEF LAYOUT_HOOKS VIEWS_DIR FLOW_SETTINGS
 
 FLOW_SETTINGS ?=
+# a pin plan that a release's settings name (pin_plan) is an input of its pins stage
+PIN_PLAN ?=
 FLOW_COMMON = flow/settings.tcl $(FLOW_SETTINGS) flow/common.tcl $(SRAM_LIB) $(SRAM_LAYOUT_LEF)
 
 .PHONY: all floorplan place cts route eco final gds views release-reports check-views check-views-case signoff signoff-release doc-picture ci ci-place check-floorplan-case clean-layout FORCE
@@ -63,7 +65,7 @@ endef
 ifeq ($(filter $(LAYOUT_DIR),$(ECO_LAYOUT) $(ECO2_LAYOUT)),)
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,macros,$(LAYOUT_DIR)/floorplan.odb))
-$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb))
+$(eval $(call stage,pins,$(LAYOUT_DIR)/macros.odb $(PIN_PLAN)))
 $(eval $(call stage,pdn,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call stage,scan_replace,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_replace.odb $(SDC)))
@@ -1208,7 +1210,7 @@ fast-bench: fast-src
 	SRC=$(FAST_SRC) OUT=$(FAST_DIR)/bench EXTRA=tests/power/port_clocks.sv sh eco2/run_bench.sh
 
 # the release's stages, reports and checks, pointed at its folders
-FAST_MAKE = $(MAKE) FLOW_SETTINGS="$(FAST_SETTINGS)" NETLIST=$(FAST_DIR)/synth/ipp.v SDC=$(FAST_SDC) \
+FAST_MAKE = $(MAKE) FLOW_SETTINGS="$(FAST_SETTINGS)" NETLIST=$(FAST_DIR)/synth/ipp.v SDC=$(FAST_SDC) PIN_PLAN=fast/pins.csv \
 	LAYOUT_DIR=$(FAST_LAYOUT) FINAL_DIR=$(FAST_DIR)/final VIEWS_DIR=$(FAST_DIR)/views \
 	CHECK_DIR=$(FAST_DIR)/checks VIEW_WORK_DIR=$(FAST_DIR)/views_work SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
 	GRADE_DEF=$(FAST_LAYOUT)/final.def RESET_DESIGN=fast/design.json RESET_MODELS="$(FAST_MODELS)" \

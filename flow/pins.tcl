@@ -31,7 +31,35 @@ set gap_left [lindex [macro_span [lindex $south_row_west end]] 1]
 set gap_right [lindex [macro_span [lindex $south_row_east 0]] 0]
 set_io_pin_constraint -pin_names [ports_matching $south_pins] -region bottom:${gap_left}-${gap_right}
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+# a release that drops into an earlier one's place takes its pin shapes
+# from that release's plan in place of placing them anew
+if {[info exists pin_plan] && $pin_plan ne ""} {
+  set tech [ord::get_db_tech]
+  set plan [open $pin_plan]
+  set planned 0
+  foreach line [split [read $plan] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pins: the plan's pin $name on $layer_name is not in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr planned
+  }
+  close $plan
+  puts "pins: $planned pins placed from $pin_plan"
+} else {
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 
 set unplaced 0
 foreach bterm [$block getBTerms] {
