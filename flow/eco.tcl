@@ -281,6 +281,58 @@ for {set round 1} {$round < $eco_trunk_rounds} {incr round} {
     break
   }
   global_route -start_incremental
+  # a delay buffer of the tree whose trunk keeps failing beside its driver's
+  # or its load's moves eco_trunk_move_um away from its load, so that the
+  # two trunks leave the cells apart
+  if {[info exists eco_trunk_move_um] && $eco_trunk_move_um > 0} {
+    set moved {}
+    foreach name $round_nets {
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![string match {ctree_*delay_*} [$inst getName]] || $inst in $moved} {
+          continue
+        }
+        set load_x 0
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr load_x [lindex [[$other getInst] getLocation] 0]
+            incr loads
+          }
+        }
+        lassign [$inst getLocation] x y
+        set step [dbu $eco_trunk_move_um]
+        if {$loads > 0 && $load_x / $loads > $x} {
+          set step [expr {-$step}]
+        }
+        $inst setLocation [expr {$x + $step}] $y
+        lappend moved $inst
+      }
+    }
+    if {[llength $moved] > 0} {
+      set held {}
+      foreach inst [$block getInsts] {
+        if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+        }
+      }
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+      foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $round_nets} {
+            lappend round_nets [$net getName]
+          }
+        }
+        puts "eco: trunk round $round: [$inst getName] moved $eco_trunk_move_um um off its load"
+      }
+    }
+  }
   foreach name $round_nets {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {

@@ -22,12 +22,15 @@ set clock_levels(aclk) {
 # extraction (run fast_run3), so the slews are repaired again after hold
 set eco_repair_after_hold 1
 
-# the trunk report of run fast_run4 found ctree_clk_delay_52 abutting the
-# inverter that it drives, joined on met1 alone (a 3.24 um piece), and the
-# trunks of ctree_clk_6_20 and of the delay buffer beside it at the top edge
-# 0.55 um apart after two rounds; the buffer moves 20 um off its load, the
-# other is mirrored, and the rounds go on to five
-set eco_move_cells {ctree_clk_delay_52 -20 0}
-set eco_flip_cells {ctree_clk_gatedelay_133}
-set eco_reroute_nets {ctree_clk_6_20_clock ctree_clk_gatedelay_133_clock}
+# the trunk report of runs fast_run4 and fast_run6 found delay buffers of the
+# tree whose trunks stayed 0.55 um from their driver's or load's through the
+# stage's rounds, or joined an abutting load on met1 alone; in the rounds such
+# a buffer moves 20 um off its load, and the rounds go on to five
+set eco_trunk_move_um 20
 set eco_trunk_rounds 5
+
+# pins
+# the grade keeps release 1.5's pin shapes, which fast/pins.csv holds
+# (scripts/pin_plan.py on release 1.5's final DEF); placed anew for the new
+# netlist, 248 of 275 pins moved along their edges (run fast_run5)
+set pin_plan fast/pins.csv
