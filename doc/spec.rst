@@ -2327,7 +2327,12 @@ the spare island rules are release 1.5's (`Compact derivative (release
 1.2)`_, `Tape-out base (release 1.4)`_). No path of the trial runs between
 a macro and a register with less than 2.8 ns of slack, and the classes
 that fail are logic within units, so no macro has a reason to move. The
-floorplan check holds the layout to release 1.5's outline and pins. The
+pins stage takes release 1.5's pin shapes from ``fast/pins.csv``
+(``scripts/pin_plan.py`` on release 1.5's final DEF) in place of placing
+them for the new netlist, which moved 248 of the 275 signal pins along
+their edges. The floorplan check holds the layout to the outline and pin
+rules, and the LEF comparison with release 1.5 to its size, pins and pin
+shapes. The
 static IR drop of release 1.5 (0.041% per rail) grows with the current by
 about a quarter at 100 MHz, far inside 3%.
 
@@ -2335,7 +2340,12 @@ Clock tree at 10 ns
 ~~~~~~~~~~~~~~~~~~~
 
 The tree is built as in release 1.4, with the same depth, gates and root
-balancing, and the ECO stage balances on routed arrivals. The targets are
+balancing, and the ECO stage balances on routed arrivals. Its trunk rounds
+move a delay buffer of the tree 20 um off its load where the buffer's trunk
+keeps failing its spacing beside its driver's or its load's, or joins an
+abutting load on ``met1`` alone, and they repair the slews again after the
+hold repair, whose buffers on a long net had passed the slew limit at
+sign-off's extraction. The targets are
 a skew over the sinks of both clocks of 0.55 ns or less routed at the slow
 corner (limit 0.6 ns), and an insertion delay of 3.5 ns or less. The layout
 is new, so release 1.5's figures (0.508 and 3.106 ns) are no promise: the
