@@ -48,3 +48,9 @@ reports of those releases from their closing runs, copied unchanged, and
 the pictures of releases 1.3 and 1.4 that their closing runs made.
 ``release_1_5.rst`` is the record of the closing run ``release_1_5``, and
 ``eco2_plan.rst`` of the trial routes that shaped ECO 2's plan.
+
+The runs named ``fast_*`` laid out release 1.6 (``release_1_6.rst``); the
+columns that their logs did not give are left empty. ``release_1_6/``
+holds release 1.6's grade reports from its closing run, and
+``release_1_5/layout.png`` the picture of release 1.5 that its closing run
+made, which the README showed until release 1.6.

@@ -44,3 +44,11 @@ to_f,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197
 trial_a,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197
 trial_b,2026-12-24,signoff,0.496,0.00,0.121,0,0,407197
 release_1_4,2026-12-24,signoff,0.497,0.00,0.121,0,0,407197
+fast_trial,2026-12-25,place,-0.230,-2.96,,,,
+fast_run1,2026-12-25,final,-0.357,-23.89,0.100,,,
+fast_run2,2026-12-25,final,-0.420,,0.133,,,
+fast_b,2026-12-25,final,0.109,0.00,0.108,,,
+fast_run3,2026-12-25,signoff,0.232,0.00,0.104,,,415024
+fast_run4,2026-12-25,signoff,0.232,0.00,0.104,,,415024
+fast_run5,2026-12-25,signoff,0.233,0.00,0.104,,,415032
+fast_run7,2026-12-25,signoff,0.224,0.00,0.101,,,421547
