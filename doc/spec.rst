@@ -2319,8 +2319,8 @@ typical view only, so these figures are estimates: twice the macro's delay
 still leaves 2.3 ns. The read registers stay beside the macros, and no
 macro moves.
 
-Floorplan
-~~~~~~~~~
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline, the macro rows and orientations, the pins, the power grid and
 the spare island rules are release 1.5's (`Compact derivative (release
@@ -2414,7 +2414,7 @@ The fresh synthesis at 10 ns costs 1.1 mW in logic and the tree 1.6 mW
 over the scaled figures, which leaves 1.3 mW. The moves of the units remove
 33 registers net. The multicycle in synthesis takes 1.5% of the area off
 the weight cones, and the aim at 0.88 of the period puts 2.5% back. The
-release's sign-off power run gives 114.8 mW, 1.2 mW under the goal.
+release's sign-off power run gives 114.97 mW, 1.03 mW under the goal.
 
 Spares
 ~~~~~~

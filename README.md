@@ -6,91 +6,80 @@ panel at one 16-bit pixel per clock, corrects offset, gain and defects,
 updates a per-pixel lag state that streams to and from frame memory, runs a
 small INT8 network (a 3x3 layer over the pixel and the lag state with five
 channels, then a 1x1 layer into two residuals) and subtracts the rescaled
-residuals from the corrected pixel. It is built on sky130hd at 80 MHz with
+residuals from the corrected pixel. It is built on sky130hd at 80 MHz (release 1.6 at 100 MHz) with
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, for the 15-year long-life
-sign-off grade. The newest release, 1.5, is release 1.4 (the tape-out
-base: release 1.3 laid out anew with a metal revision field in `ID` and 806
-spare and tie cells) changed in the metal layers alone by ECO 2: `STATUS`
-bit 18 `CLIPPED` tells software that the output stage clipped a pixel, and
-`ID` reads 0x49505011. Every mask below `mcon` is release 1.4's.
+sign-off grade. The newest release, 1.6, is the fast grade: release 1.5's
+function laid out anew for a core clock of 100 MHz in release 1.5's
+outline, with its pins, so that one pipe carries the 94.4 Mpixel/s of a
+3072 x 3072 panel at 20 frames/s. `ID` reads 0x49505020. Release 1.5 is
+release 1.4 (the tape-out base: release 1.3 laid out anew with a metal
+revision field in `ID` and spare cells) changed in the metal layers alone
+by ECO 2, which added `STATUS` bit 18 `CLIPPED`.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.5, made by `make
-eco2-picture` in the closing run `release_1_5` from its final DEF
-(SHA-256 07724e58); the cyan squares of 40 um mark the 62 spare islands,
-those of 16 um the 23 spares that ECO 2 claimed, and the cyan lines the
-wiring of its new nets, widened. The pictures of releases 1.1 to 1.4 are
-kept in [runs/release_1_1/layout.png](runs/release_1_1/layout.png),
-[runs/release_1_2/layout.png](runs/release_1_2/layout.png),
-[runs/release_1_3/layout.png](runs/release_1_3/layout.png) and
-[runs/release_1_4/layout.png](runs/release_1_4/layout.png), each drawn from
+The picture is the routed layout of release 1.6, made by `make
+fast-picture` in the closing run `release_1_6` from its final DEF
+(SHA-256 db290d28); the cyan squares of 40 um mark its 60 spare islands.
+The pictures of releases 1.1 to 1.5 are kept in
+[runs/release_1_1/layout.png](runs/release_1_1/layout.png) to
+[runs/release_1_5/layout.png](runs/release_1_5/layout.png), each drawn from
 its release's own final DEF.
 
 ## Targets and results
 
-Release 1.5 is release 1.4 with ECO 2 in metal alone. Release 1.4 is
-release 1.3 with a metal revision field and spare cells, laid out anew.
-Release 1.3 is release 1.2 with its macro clocks and the clocks of its
-queue and wrapper registers gated. Release 1.2 is the function of release
-1.1 laid out anew in a smaller outline, and release 1.1 is ECO 1 on the
-routed database of release 1.0. The figures of releases 1.4 and 1.5 come
-from the closing run `release_1_5`: `make signoff THREADS=8` from a clean
-checkout of commit 53381a1, which rebuilds and signs off releases 1.0 to
-1.5 in turn. The checkout was fast-forwarded to ea69e1d while release 1.1
-was being signed off (release 1.5's route stage, goal and specification
-section) and to 0dbd39e while release 1.4 was (release 1.5's view rules,
-its LEF comparison and the labels of its leaf report), so release 1.5's
-sign-off ran at 0dbd39e; its views, the LEF comparison and the metal trial
-ran there afterwards, and the picture at 8a08926
-(see [runs/release_1_5.rst](runs/release_1_5.rst)). Commits 0f07b40 and
-f807928 then moved the router's antenna option of release 1.5's route
-stage into the layout hooks; the closing checkout, fast-forwarded to
-f807928, routed the change again to the same final DEF (SHA-256
-07724e58). Later commits change only documents and records.
-Releases 1.2 and 1.3's figures are from the closing run `release_1_3`
-([runs/release_1_3.rst](runs/release_1_3.rst)); the final DEFs of releases
-1.0 to 1.4 rebuild unchanged in `release_1_5`. The columns of releases 1.0
-and 1.1 are kept in [runs/release_1_0.rst](runs/release_1_0.rst) and
+Release 1.6 is release 1.5's function at 100 MHz, laid out anew in release
+1.5's outline; the releases before it are described in their sections
+below. The figures of release 1.6 come from the closing run `release_1_6`
+(`make signoff THREADS=8` from a clean checkout, which built release 1.6
+at commit 76e2e60 and rebuilt releases 1.0 to 1.5 with their recorded
+final DEFs), those of releases 1.4 and 1.5 from `release_1_5`, and those
+of releases 1.2 and 1.3 from `release_1_3`; each record in
+[runs/](runs/README.rst) says how its run was made, and the
+columns of releases 1.0 and 1.1 are kept in
+[runs/release_1_0.rst](runs/release_1_0.rst) and
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
-| target | limit | release 1.2 | release 1.3 | release 1.4 | release 1.5 | source |
-| --- | --- | --- | --- | --- | --- | --- |
-| power on the workload | 1.3 to 1.5: at most 100 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | 99.4 mW (99.37) | sign-off `power`, `goals` |
-| setup at ss_100C_1v60, 80 MHz, aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | +0.497 ns | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | +0.410 ns and +0.079 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | setup +11.8 ns, hold +0.079 ns | sign-off `slack` |
-| throughput | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | bench run `workload` |
-| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | as 1.4; every output port the same as 1.4 cycle by cycle but `STATUS` and `ID` reads | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
-| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | 38,697, of which 23 claimed spares | sign-off `placement` |
-| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.5: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | as 1.2 | sign-off `placement` |
-| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | as 1.4 (no cell moves) | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | 0.508 ns routed, 3 claimed registers among the sinks | own clock report |
-| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | 3.106 ns routed | own clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.409 ns | sign-off `electrical`, clock report |
-| static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | 0.04% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | 0 of 343 trunk nets fail | own trunk report |
-| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
-| DRC and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.2% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; 15 of 15 faults of the new rule | sign-off `mutants`, `faults` |
-| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | 23 claimed, 721 free; free reach 702 um (`buf_4`), 397 um (`o21ai_2`), under 300 um for the other seven masters | own spare check |
-| `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | 0x49505011 (base 1, metal revision 1) | bench run `axi`, own spare check |
+| target | limit | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 | source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| power on the workload | 1.3 to 1.5: at most 100 mW; 1.6: at most 116 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | 99.4 mW (99.37) | 115.0 mW (114.97, goal 116 at 100 MHz) | sign-off `power`, `goals` |
+| setup at ss_100C_1v60, 80 MHz (1.6: 100 MHz), aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | +0.497 ns | +0.224 ns at 100 MHz | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | +0.410 ns and +0.079 ns | +0.361 ns and +0.101 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | setup +11.8 ns, hold +0.079 ns | setup +9.55 ns, hold +0.101 ns | sign-off `slack` |
+| throughput | 80.0 Mpixel/s; 1.6: 100.0 at 100 MHz | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 100.0 Mpixel/s at 100 MHz (goal 100.0) | bench run `workload` |
+| pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | as 1.4; every output port the same as 1.4 cycle by cycle but `STATUS` and `ID` reads | as 1.5; every output port the same as 1.5 cycle by cycle but the `ID` read | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
+| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | 38,697, of which 23 claimed spares | 42,983, of which 780 spare and tie cells | sign-off `placement` |
+| die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.6: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | as 1.2 | as 1.5 (goal 4,545,000 um2) | sign-off `placement` |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | as 1.4 (no cell moves) | 58.30% (outline of 1.2) | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | 0.508 ns routed, 3 claimed registers among the sinks | 0.505 ns routed | own clock report |
+| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | 3.106 ns routed | 3.358 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.387 ns; register clock pins 136.6 ps at tt (aim 140) | sign-off `electrical`, clock report |
+| static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | 0.04% | 0.04% | sign-off `ir` |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | 0 of 343 trunk nets fail | 0 of 614 trunk nets fail | own trunk report |
+| aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.3% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; 15 of 15 faults of the new rule | 29 of 30, 20 of 20; 1 of 1 fault of the new `ID` | sign-off `mutants`, `faults` |
+| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | 23 claimed, 721 free; free reach 702 um (`buf_4`), 397 um (`o21ai_2`), under 300 um for the other seven masters | 720 spares and 60 tie cells in 60 islands (1.8%), reach 299 um at most | own spare check |
+| `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | 0x49505011 (base 1, metal revision 1) | 0x49505020 (base 2, metal revision 0) | bench run `axi`, own spare check |
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off at the long-life grade. In the closing
-run the sign-off command gives SIGNOFF PASS for all six configurations:
-`signoff/ipp.toml` (release 1.0), `signoff/ipp_eco1.toml` (release 1.1,
-with its `[frozen]` table against the release database, its goals and its
-five mutations of the new rule), `signoff/ipp_compact.toml` (release 1.2,
-with the outline goal of `signoff/ipp_compact.limits.toml`),
-`signoff/ipp_low_power.toml` (release 1.3, with the outline and power goals
-of `signoff/ipp_low_power.limits.toml`), `signoff/ipp_tapeout.toml`
-(release 1.4, under the same locked limits as 1.3) and
-`signoff/ipp_eco2.toml` (release 1.5, under the same limits, with its
-`[frozen]` table against release 1.4's final DEF, its goals and its 15
-mutations of the new rule):
+Releases 1.0 to 1.6 are signed off at the long-life grade, release 1.6 at
+its fast grade. In the closing run the sign-off command gives SIGNOFF PASS
+for all seven configurations: `signoff/ipp.toml` (release 1.0),
+`signoff/ipp_eco1.toml` (release 1.1, with its `[frozen]` table against
+the release database, its goals and its five mutations of the new rule),
+`signoff/ipp_compact.toml` (release 1.2, with the outline goal of
+`signoff/ipp_compact.limits.toml`), `signoff/ipp_low_power.toml` (release
+1.3, with the outline and power goals of
+`signoff/ipp_low_power.limits.toml`), `signoff/ipp_tapeout.toml` (release
+1.4, under the same locked limits as 1.3), `signoff/ipp_eco2.toml`
+(release 1.5, under the same limits, with its `[frozen]` table against
+release 1.4's final DEF, its goals and its 15 mutations of the new rule)
+and `signoff/ipp_fast.toml` (release 1.6, under the locked limits of
+`signoff/ipp_fast.limits.toml`: 10 ns, the throughput scaled to 100 MHz,
+116 mW and release 1.5's outline):
 
     SIGNOFF PASS ipp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco1: 32 passed; not applicable: rebuilt, levels
@@ -98,8 +87,9 @@ mutations of the new rule):
     SIGNOFF PASS ipp_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_tapeout: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ipp_eco2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS ipp_fast: 31 passed; not applicable: frozen, rebuilt, levels
 
-Every check of the project's own passes on the six layouts: scan shift
+Every check of the project's own passes on the seven layouts: scan shift
 through every chain, the four-state and random-start reset checks (on the
 patched RTL of each release), the clock report from extraction, the trunk
 and aging reports, the floorplan check of releases 1.0, 1.2, 1.3 and 1.4,
@@ -119,9 +109,19 @@ and their broken case, the leaf headroom before and after, and the slack
 through the patch's nets with its broken case; after the run, its views
 check and the comparison of its LEF with release 1.4's (geometry equal;
 the supply pins' order and the antenna figures of two nudged port nets
-differ, and are listed) with three broken copies. Nothing stands open in
-sign-off, so there is no `signoff/pending`; R7-3 (the macro clock edge
-check at gate level) is open and listed below.
+differ, and are listed) with three broken copies. Release 1.6 adds its
+bench runs, the patched bench failing on release 1.5's sources by `ID`
+alone, the port comparison with release 1.5 (every port the same cycle by
+cycle in all 12 runs and the clipping run with `ID` set back) with its
+broken case, the premise of its configuration multicycle asserted in every
+bench run and the register count from each multicycle word to the east
+port, each with its broken case, the macro clock edge check in a
+gate-level run of every bench run on its final netlist with two broken
+netlists, the spare check with revision 0, the `dont_touch` marks, the
+leaf headroom with register clock pins at 136.6 ps against the aim of 140
+ps, and its views check with the comparison of its LEF with release 1.5's
+(size, pins and pin shapes equal). Nothing stands open in sign-off, so
+there is no `signoff/pending`.
 
 The metal-only trial on release 1.4 (a revision step to 0x49505011, no
 release) still passes sign-off's `frozen`, `equiv`, `rtl`, `bench`,
@@ -129,12 +129,46 @@ release) still passes sign-off's `frozen`, `equiv`, `rtl`, `bench`,
 base-layer masks and the revision value
 ([runs/metal_trial.rst](runs/metal_trial.rst)).
 
-The final DEFs of releases 1.0 to 1.4 rebuild with the same SHA-256 after
-release 1.5's changes as before them (78b1c2cc, ed86b1c0, 18630bea,
-ed5b87f3 and b28c48d1; [runs/release_1_5.rst](runs/release_1_5.rst)).
+The final DEFs of releases 1.0 to 1.5 rebuild with the same SHA-256 after
+release 1.6's changes as before them (78b1c2cc, ed86b1c0, 18630bea, ed5b87f3, b28c48d1 and
+07724e58;
+[runs/release_1_6.rst](runs/release_1_6.rst)).
 
 Known weaknesses, none of them a missed target, are listed by release,
 newest first.
+
+Release 1.6:
+
+- 42,983 cells are placed, of which 780 are spare and tie cells, 12% over
+  the planned 38,000: synthesis at 10 ns, aimed at 0.88 of the period,
+  gives 31,889 cells against release 1.4's 28,235, and the layout adds
+  the tree, scan and repair;
+- power on the workload is 114.97 mW, 1.03 mW under the goal of 116 mW,
+  which leaves a later metal change little room;
+- the worst setup path at ss, +0.224 ns, runs from `lag_out_ready`, whose
+  6.8 ns budget is the memory controller's; a controller that is later
+  than that takes it straight off the margin;
+- the configuration multicycle rests on the register file's write lock,
+  argued in the specification and asserted over the 13 bench runs, not on
+  a formal proof; `FRAME_LINES` keeps one cycle;
+- a clear by `aresetn` inside the setup window of `ENABLE`'s first
+  synchronizer flop can let one east pixel of the abandoned frame carry an
+  unsettled output scale, as in release 1.5; closing it would move
+  `pix_out_valid` by a cycle (DR-70);
+- hand retiming of layer 1 was tried and not kept, since synthesis sizes
+  each adder by its own estimate; layer 1's margin comes from aiming
+  synthesis at 0.88 of the period;
+- `rtl` has 830 of its 16,704 compare points resting on random cycles, as
+  in earlier releases;
+- the ECO stage's trunk rounds move a failing delay buffer of the tree 20
+  um off its load; another layout may need other rounds, and the trunk
+  report judges the result;
+- cells that the layout adds (port and repair buffers) lie up to 310 um
+  from a spare island; the 300 um reach is measured from the synthesized
+  netlist's cells, as in release 1.4;
+- the gate-level macro clock check runs without timing, and counts apart
+  the one edge per two-port macro whose gate enable is unknown before
+  port 1's first read.
 
 Release 1.5:
 
@@ -161,7 +195,8 @@ Release 1.5:
   patterns before the route and proved only by the sign-off comparisons
   after it;
 - the macro clock edge check ran on the RTL only (R6-3, R7-3); sign-off's
-  gate-level runs of the bench pass on the final netlist.
+  gate-level runs of the bench pass on the final netlist. Release 1.6 runs
+  it at gate level (R8-1).
 
 Release 1.4:
 
@@ -260,6 +295,42 @@ of standard cells after synthesis). Release 1.0's RTL is locked; releases
 1.1 and 1.2 change it only by the patch in `eco/`, release 1.3 by
 `lowpower/rtl.patch` on top of it, and release 1.4 by `tapeout/rtl.patch`
 on top of that.
+
+## Release 1.6
+
+Release 1.6 is the fast grade: release 1.5's function closed at a core
+clock of 100 MHz and `aclk` of 50 MHz, in release 1.5's outline with its
+pins and pin order, so that it drops into release 1.5's place
+([doc/spec.rst](doc/spec.rst), Fast grade):
+
+- every port carries release 1.5's transfers in the same cycles, and no
+  handshake moves; the latency stays one line period plus 20 cycles;
+  `ID` reads 0x49505020 (layout base 2, metal revision 0);
+- the RTL change is a patch over release 1.5's sources (`fast/`): the lag
+  drain prepares both next states of every register that the handshake
+  decides, so that `lag_out_ready` only selects between them; the lag
+  update multiplies in radix 4 into carry-save rows and adds them in the
+  next stage; layer 2 saturates its residuals ahead of its transport
+  register; the correction registers its row-end flags a cycle early;
+- the paths from the protected configuration words into `clk` take two
+  cycles (`constraints/ipp_fast.sdc`), with the premise asserted in every
+  bench run and the register count to the east port checked on the
+  netlist;
+- synthesis aims at 0.88 of the period, the pins stage takes release 1.5's
+  pin shapes from `fast/pins.csv`, and `flow/fast.tcl` aims the register
+  clock pins at 140 ps at the typical corner (R8-2);
+- the trial, the runs that decided each step, and the closing run are in
+  [runs/release_1_6.rst](runs/release_1_6.rst), the review in
+  [doc/design_review.rst](doc/design_review.rst) (Fast grade review), and
+  the grade reports in [runs/release_1_6/](runs/release_1_6/);
+- `make fast-views` and `make fast-check-views` write and check its views
+  under `build/fast/views`, with the comparison of its LEF with release
+  1.5's.
+
+A chip sees the clocks at 10 and 20 ns, the reset bound of 10 ns, the new
+`ID`, and stall limits that hold in cycles; at 20 frames/s the line gap
+may be up to 91 cycles ([doc/integration.rst](doc/integration.rst),
+Releases).
 
 ## Release 1.5
 
@@ -456,7 +527,7 @@ same views under `build/eco1/views`, `build/compact/views` and
 `build/lowpower/views`:
 
 | view | files |
-| --- | --- |
+| --- | --- | --- |
 | layout | `ipp.gds` |
 | abstract | `ipp.lef` (li1 to met4 obstructed, supply pins on the met5 straps) |
 | netlist | `ipp.v` |
@@ -482,11 +553,11 @@ step, with the sky130A PDK under
 content of its inputs changes.
 
 | command | what it does |
-| --- | --- |
-| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run, for release 1.4 its layout through placement, equivalence and early run, and for release 1.5 its new checks on release 1.4's sources and its bench and mutants through the sign-off command |
+| --- | --- | --- |
+| `make ci` | the landing checks: the bench and mutants through the sign-off command for release 1.0 and for the ECO's patched sources, the ECO's new cases against the release RTL, the layout flow through global placement and scan stitching with its checks, equivalence of that netlist with the RTL, the early sign-off run on its DEF, the scan shift and both reset checks, the same layout, equivalence and early run for the compact derivative, for release 1.3 its bench runs, assertion cases, port comparison, layout, equivalence and early run, for release 1.4 its layout through placement, equivalence and early run, for release 1.5 its new checks on release 1.4's sources and its bench and mutants through the sign-off command, and for release 1.6 its bench and mutants through the sign-off command, its layout through placement, equivalence and early run |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO, extraction, final timing, GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`), the low-power release (`make lowpower-signoff`), the tape-out base (`make tapeout-signoff`) and ECO 2 (`make eco2-signoff`) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/ipp.toml` and the project's own checks, then the same for the ECO (`make eco-signoff`), the compact derivative (`make compact-signoff`), the low-power release (`make lowpower-signoff`), the tape-out base (`make tapeout-signoff`), ECO 2 (`make eco2-signoff`) and the fast grade (`make fast-signoff`) |
 | `make eco-src`, `make eco-bench` | the patched sources, and the new cases run on the release RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-plan`, `make eco-layout`, `make eco-gds` | the ECO's netlist patch from the patched synthesis, its layout stages on the release database, its GDS |
 | `make eco-views`, `make eco-check-views` | the views of release 1.1 and their comparison with the specification |
@@ -506,7 +577,13 @@ content of its inputs changes.
 | `make eco2-src`, `make eco2-bench`, `make eco2-bench-case`, `make eco2-trace` | release 1.5: the ECO 2 patches over release 1.4's sources, every bench run, the new checks on release 1.4's sources (must fail) and on the patched ones, and the port comparison with release 1.4 |
 | `make eco2-synth`, `make eco2-plan`, `make eco2-layout`, `make eco2-gds`, `make eco2-signoff` | release 1.5's synthesis, the patch plan on release 1.4's routed database, the metal change, its GDS, and its sign-off with its own checks |
 | `make eco2-own-checks`, `make eco2-checks`, `make eco2-spares`, `make eco2-marks`, `make eco2-leaves`, `make eco2-plan-paths` | release 1.5's own checks: scan, resets, clocks, grade, the metal change's checks, the spare check, the marks of the free spares, the clock leaves used, and the slack through the patch's nets, each with its broken case |
-| `make eco2-views`, `make eco2-check-views`, `make eco2-lef-check`, `make eco2-picture` | release 1.5's views with the claimed spares marked, their comparison with the specification, the comparison of its LEF with release 1.4's (after `make tapeout-views`) with three broken copies, and the layout picture |
+| `make eco2-views`, `make eco2-check-views`, `make eco2-lef-check`, `make eco2-picture` | release 1.5's views with the claimed spares marked, their comparison with the specification, the comparison of its LEF with release 1.4's with three broken copies, and the layout picture |
+| `make fast-src`, `make fast-synth`, `make fast-layout`, `make fast-gds`, `make fast-signoff` | release 1.6: the fast grade's patches over release 1.5's sources under `build/fast/src`, their synthesis at 10 ns, the layout with `flow/fast.tcl` after release 1.4's settings, GDS, and sign-off with its own checks |
+| `make fast-bench`, `make fast-bench-case`, `make fast-trace`, `make fast-trace-case` | release 1.6's bench runs, its bench on release 1.5's sources (fails on `ID` alone), and the port comparison with release 1.5 with its broken case |
+| `make fast-config-assert`, `make fast-config-depth`, `make fast-gate-clocks` | the configuration multicycle's premise in every bench run, the register count from each multicycle word to the east port, and the macro clock edge check on the final netlist, each with its `-case` target |
+| `make fast-own-checks`, `make fast-paths`, `make fast-spares`, `make fast-marks`, `make fast-leaf-headroom` | release 1.6's own checks, its path classes placed and routed, the spare check, the marks, and the leaf headroom with the 140 ps aim |
+| `make fast-views`, `make fast-check-views`, `make fast-lef-check`, `make fast-picture` | release 1.6's views, their comparison with the specification, the comparison of its LEF with release 1.5's with two broken copies, and its layout picture |
+| `make fast-ci-place`, `make fast-equiv` | release 1.6 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its RTL |
 | `make tapeout-leaf-headroom`, `make tapeout-marks` | the clock leaf headroom and the `dont_touch` marks of release 1.4 |
 | `make tapeout-trial-signoff` | the metal-only trial: the revision step on release 1.4's routed database, its sign-off run (`frozen`, `equiv`, `rtl`, `bench`, `routing`, `slack`, `drc`, `lvs`) and its own checks; no release |
 | `make worst-paths` | the worst setup and hold path of each mode and corner of the last sign-off run |
@@ -521,7 +598,7 @@ The test command is `make ci`.
 ## Documents
 
 | document | content |
-| --- | --- |
+| --- | --- | --- |
 | [doc/spec.rst](doc/spec.rst) | the specification: function, pipeline and latency, memories, streams, errors, clocks and clock tree, resets, floorplan, sizing, the compact derivative of release 1.2, the low-power derivative of release 1.3, the tape-out base of release 1.4 and ECO 2 of release 1.5 |
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide and may rely on, and the hand-off views |
