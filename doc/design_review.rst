@@ -1213,7 +1213,8 @@ those of the ECO 2 review.
        port.
      - Defined: ``u_frame`` in ``IDLE``, entered at reset, 8 cycles after an
        abort, or when the frame's last pixel leaves the east port. The
-       assertion reads the pipe's valid bits as well as the state.
+       assertion reads the synchronized ``ENABLE`` and every valid bit of
+       the pipe, not the state.
      - ``make fast-config-assert`` and its broken case
    * - DR-74
      - medium

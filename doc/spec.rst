@@ -2273,9 +2273,12 @@ protected word changes only in two cases:
   the abort drops the undrained words of the frame.
 
 ``tests/fast/config_static.sv``, bound into every bench run of the fast
-grade, asserts the premise: a protected word changes only while the core
-is idle and its synchronized ``ENABLE`` is low, at that ``clk`` edge and
-the next, unless ``aresetn`` cleared it, and after ``aresetn`` asserts,
+grade, asserts the premise: a protected word changes only while the
+synchronized ``ENABLE`` is low, no valid bit of the pipe is set and neither
+north fill side takes the word that ends a row, at that ``clk`` edge and
+the next, unless ``aresetn`` cleared it or ``test_mode`` opened the word's
+clock gate (in shift, which the multicycle does not cover), and after
+``aresetn`` asserts,
 ``pix_out_valid`` is low from the fourth ``clk`` edge until ``ENABLE`` is
 set again. ``scripts/config_depth.py`` counts, on the fast grade's
 synthesized netlist, the registers from each protected word to the east
