@@ -161,10 +161,11 @@ from ``rst_n`` and ``aresetn``), each with its reason in a comment:
      - the 848 registers of the protected words of ``u_regs`` but
        ``FRAME_LINES`` (``LAG_ALPHA``, ``NORM``, ``SN``, ``SL``, ``B2N``,
        ``B2L``, the channel words, ``RQ``), to ``clk``; ``func`` only
-     - the premise (a word changes only while ``u_frame`` is ``IDLE``,
-       the synchronized ``ENABLE`` is low and no valid bit of the pipe is
-       set, at that ``clk`` edge and the next, unless ``aresetn`` cleared
-       it) is argued in the specification (Fast grade, Configuration
+     - the premise (a word changes only while the synchronized
+       ``ENABLE`` is low, no valid bit of the pipe is set and no north fill
+       side takes a row's last word, at that ``clk`` edge and the next,
+       unless ``aresetn`` cleared it or ``test_mode`` opened its gate) is
+       argued in the specification (Fast grade, Configuration
        paths) and asserted by ``tests/fast/config_static.sv`` in all 13
        bench runs (27 to 139 word changes a run), which fires on a register
        file that takes writes while enabled; the ``aresetn`` case rests on
