@@ -251,6 +251,11 @@ Final DEFs, SHA-256, each against the release_1_5 record:
      - (new)
      - db290d2854c804b523311cda063681175d3994bfa78255343ba3fa11eb4d8392
 
+``make tapeout-trial-signoff THREADS=8`` then ran in the same checkout at
+e6f7d5a and exited 0: ``SIGNOFF PARTIAL ipp_tapeout_trial (not signed off):
+8 passed``, the same eight checks as recorded, with the trial's own checks
+and their broken cases, and a final DEF of SHA-256 ca9b53ce as recorded.
+
 Views, checks and pictures of every release (R8-3)
 --------------------------------------------------
 
