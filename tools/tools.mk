@@ -54,6 +54,9 @@ PNR_BATCH = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # simulation
 SIM = poppy sim --top ipp_tb
 
+# the directed cases of release 1.6's abort and stream repair, one run a case
+REPAIR_SIM = poppy sim --top repair_tb --threads 2
+
 # four-state checks of the RTL, and of netlists on the kit's functional cell models
 RESET_X_SIM = poppy sim --top reset_x_tb --threads $(THREADS)
 SCAN_SHIFT_SIM = poppy sim --top scan_shift_tb --threads $(THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY=
