@@ -1180,7 +1180,7 @@ FAST_CONFIG = signoff/ipp_fast.toml
 FAST_SIGNOFF_DIR = build/signoff/ipp_fast
 FAST_SDC = constraints/ipp_fast.sdc
 FAST_SETTINGS = flow/compact.tcl flow/low_power.tcl flow/tapeout.tcl flow/fast.tcl
-FAST_PATCHES = fast/rtl.patch fast/tb.patch
+FAST_PATCHES = fast/rtl.patch fast/repair.patch fast/tb.patch
 FAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("fast/design.json"))["files"])')
 FAST_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(FAST_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
 

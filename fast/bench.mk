@@ -112,3 +112,33 @@ fast-config-depth-case:
 	  status=$$?; cat $(FAST_DEPTH)/depth_case/unparsed.rpt; test $$status -eq 1
 	grep -q '^FAIL unparsed netlist' $(FAST_DEPTH)/depth_case/unparsed.rpt
 	@echo "fast-config-depth-case: the depth check rejected the short path and the bad netlists"
+
+# Directed cases of the abort and stream repair. Every run passes on the
+# release's sources, and on the sources without fast/repair.patch exactly
+# the runs below pass: a control, the places and offsets at which the
+# unrepaired streams happened to agree, and two guards of rules that
+# release 1.5 already kept.
+FAST_REPAIR = $(FAST_DIR)/repair
+FAST_REPAIR_CASE = $(FAST_DIR)/repair_case
+FAST_REPAIR_CONTROLS = lag_arm_early enable_after_eof aresetn_tail \
+	$(foreach offset,0 2 3 4,idle_drop_prompt+offset=$(offset)) \
+	$(foreach gap,0 3,$(foreach column,0 3 768 1357 1534,realign_sweep+row=0+column=$(column)+gap=$(gap)) \
+	  $(foreach column,0 3 768,realign_sweep+row=1+column=$(column)+gap=$(gap)))
+
+.PHONY: fast-repair fast-repair-case
+
+fast-repair: fast-src
+	rm -rf $(FAST_REPAIR)
+	SRC=$(FAST_SRC) OUT=$(FAST_REPAIR) SIM="$(REPAIR_SIM)" JOBS=4 sh tests/fast/run_repair.sh | tee $(FAST_DIR)/repair.log; \
+	  test $$(grep -c ' pass$$' $(FAST_DIR)/repair.log) -gt 0 && grep -q '^repair cases: \([0-9]*\) of \1 pass$$' $(FAST_DIR)/repair.log
+
+fast-repair-case: eco2-src
+	rm -rf $(FAST_REPAIR_CASE) && mkdir -p $(FAST_REPAIR_CASE)/src
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(FAST_REPAIR_CASE)/src/
+	for patch in fast/rtl.patch fast/tb.patch; do patch -s -p1 -d $(FAST_REPAIR_CASE)/src < $$patch || exit 1; done
+	SRC=$(FAST_REPAIR_CASE)/src OUT=$(FAST_REPAIR_CASE)/work SIM="$(REPAIR_SIM)" JOBS=4 sh tests/fast/run_repair.sh \
+	  > $(FAST_REPAIR_CASE)/result.log; status=$$?; cat $(FAST_REPAIR_CASE)/result.log; test $$status -eq 1
+	sed -n 's/^\([a-z0-9_+=]*\) pass$$/\1/p' $(FAST_REPAIR_CASE)/result.log | sort > $(FAST_REPAIR_CASE)/passed.txt
+	echo $(FAST_REPAIR_CONTROLS) | tr ' ' '\n' | sort > $(FAST_REPAIR_CASE)/controls.txt
+	cmp $(FAST_REPAIR_CASE)/passed.txt $(FAST_REPAIR_CASE)/controls.txt
+	@echo "fast-repair-case: without the repair every run fails but the $$(wc -l < $(FAST_REPAIR_CASE)/controls.txt) listed"

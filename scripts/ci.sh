@@ -74,7 +74,9 @@ eco2_steps() {
 }
 
 # release 1.6: the fast grade through global placement, its equivalence and
-# early run, and the bench and mutants of its sources, beside the other steps
+# early run, the bench and mutants of its sources, and the repair's directed
+# cases on its sources and on the sources without the repair, beside the
+# other steps
 fast_function_checks() {
   signoff run signoff/ipp_fast.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_fast_function
 }
@@ -85,6 +87,7 @@ fast_early_checks() {
 
 fast_steps() {
   step fast-function fast_function_checks
+  step fast-repair make fast-repair fast-repair-case
   step fast-layout make fast-ci-place THREADS="$jobs"
   step fast-equiv make fast-equiv THREADS="$jobs"
   step fast-early fast_early_checks
@@ -125,4 +128,4 @@ cat build/ci/tapeout_steps.txt build/ci/eco2_steps.txt build/ci/fast_steps.txt
 passed=$(grep -c ' pass$' "$results")
 failed=$(grep -c ' FAIL$' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 27 ]
