@@ -280,6 +280,31 @@ for {set round 1} {$round < $eco_trunk_rounds} {incr round} {
   if {[llength $round_nets] == 0} {
     break
   }
+  # a trunk that runs a long piece below its layers, where a strap's via
+  # stack and other nets' wires leave no track at its width and spacing,
+  # is routed again together with the nets whose met3 and met4 wires lie
+  # within eco_trunk_piece_reach_um of that piece
+  if {[info exists eco_trunk_piece_reach_um] && $eco_trunk_piece_reach_um > 0} {
+    set command [list python3 $::flow_dir/../scripts/trunk_pieces.py --def $layout_dir/eco_trunks_$round.def \
+      --reach-um $eco_trunk_piece_reach_um]
+    foreach name $round_nets {
+      lappend command --net $name
+    }
+    if {[catch {exec {*}$command 2>@1} output]} {
+      error "eco: the piece report on eco_trunks_$round.def failed:\n$output"
+    }
+    foreach line [split $output "\n"] {
+      if {[regexp {^piece (\S+) (met\d) ([\d.]+) \(([-\d.]+), ([-\d.]+)\): (.*)$} $line -> name layer length x y near]} {
+        puts "eco: trunk round $round: $name runs $length um on $layer at ($x, $y) beside $near"
+        foreach other $near {
+          set net [$block findNet $other]
+          if {$other ne "-" && $net ne "NULL" && ![$net isSpecial] && $other ni $round_nets} {
+            lappend round_nets $other
+          }
+        }
+      }
+    }
+  }
   global_route -start_incremental
   # a delay buffer of the tree whose trunk keeps failing beside its driver's
   # or its load's moves eco_trunk_move_um away from its load, so that the

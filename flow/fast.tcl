@@ -29,6 +29,12 @@ set eco_repair_after_hold 1
 set eco_trunk_move_um 20
 set eco_trunk_rounds 5
 
+# in the repair's layout the trunk of ctree_clk_3_0_33 left met3 for a 3.22 um
+# met1 hop where a strap's via stack and a leaf net's met3 legs and met4 jog
+# left no track at its rule, in every round and with its load moved 20 um;
+# in the rounds such a trunk is routed again with the nets within 2 um
+set eco_trunk_piece_reach_um 2.0
+
 # pins
 # the grade keeps release 1.5's pin shapes, which fast/pins.csv holds
 # (scripts/pin_plan.py on release 1.5's final DEF); placed anew for the new
