@@ -1319,7 +1319,7 @@ fast-own-checks: fast-src fast-layout fast-reset-values
 	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(FAST_LAYOUT)/final.v; status=$$?; \
 	  $(MAKE) -k fast-spares fast-marks fast-marks-case fast-leaf-headroom fast-paths fast-bench fast-bench-case \
 	    fast-trace fast-trace-case fast-config-assert fast-config-assert-case fast-config-depth fast-config-depth-case \
-	    fast-gate-clocks fast-gate-clocks-case || status=1; \
+	    fast-gate-clocks fast-gate-clocks-case fast-repair fast-repair-case || status=1; \
 	  exit $$status
 
 fast-signoff: fast-src fast-synth fast-gds
