@@ -259,9 +259,14 @@ reviewed against the requirements and the plan in the same way.
        that frame was lost too.
      - None. Keeping the stored words would let a dropped frame's words
        pass to the frame after it. An abort costs at most the frame in
-       flight and the next one, and a dropped frame aborts, so the streams
-       realign on the frame after.
-     - ``aborts``
+       flight and the next one. The two streams need not realign on the
+       same frame, since each may or may not have taken the next frame's
+       first word before the abort; in release 1.6 each stream counts the
+       first words that it has kept for frames not yet judged at the west
+       port, a dropped frame empties only a stream that holds it, and a
+       frame starts only when both streams hold it (RP-2). Releases 1.0 to
+       1.5 keep the fault.
+     - ``aborts``; ``make fast-repair`` (``realign``, ``realign_sweep``)
    * - DR-28
      - medium
      - The SRAM inputs need about 0.7 ns of hold at the fast corner and
@@ -1183,14 +1188,18 @@ those of the ECO 2 review.
        rescale register takes an unsettled ``SN`` or ``SL``; one east pixel
        of the abandoned frame can then carry it. The margin of the count is
        zero, and a simulation never shows the miss.
-     - Not changed: the window is release 1.5's, and closing it moves the
-       fall of ``pix_out_valid`` at ``aresetn`` by a cycle against release
-       1.5. The specification states the window, the integration notes tell
-       the chip to treat the frame that ``aresetn`` cuts as lost, and the
-       lag side is argued (the drain reads a pair a line period after its
-       update write).
-     - open; ``make fast-config-depth`` (four registers), the assertion's
-       ``aresetn`` rule in every bench run
+     - No change is needed. ``pix_out_valid`` takes the synchronizer's
+       output directly, so it is low from the third ``clk`` edge after the
+       assertion, and from the fourth when the first flop misses an edge,
+       while a scale taken unsettled at the first edge reaches
+       ``pix_out_data`` at the fourth. On the lag side the abort clears the
+       update stages and the drain's reads at the fourth edge (the fifth
+       after a miss), before a pair updated with an unsettled ``LAG_ALPHA``
+       can be read for the drain. The specification and the integration
+       notes state this.
+     - argued, not simulated (the simulator's synchronizer never misses an
+       edge); ``make fast-config-depth`` (four registers), the assertion's
+       ``aresetn`` rule in every bench run (fourth edge)
    * - DR-71
      - high
      - The north outputs' 2.825 ns holds only if the external delay counts
@@ -1347,3 +1356,75 @@ those of the ECO 2 review.
        fast-forwarded checkouts.
      - One sentence on the closing run; the detail stays in ``runs/``.
      - the README
+
+Repair review (release 1.6)
+---------------------------
+
+Four faults of release 1.6's first sources (RP-1 to RP-4) each gave a wrong
+output for a legal input; in RP-2 and RP-3 the input holds one fault in
+another frame, whose handling the documents give. RP-5 came up while the
+directed cases for RP-3 were written, and RP-6 from the repair's own
+reasoning. The cases are runs of ``tests/fast/repair_tb.sv``; each fails on
+the sources without ``fast/repair.patch`` and passes on release 1.6's
+(``make fast-repair``, ``make fast-repair-case``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RP-1
+     - high
+     - ``aresetn`` returned the frame length that the core counts against
+       to 3072 under counters that run on. After an ``aresetn`` that meets a
+       frame's last lag words, ``lag_out_sof`` marked every later frame
+       half a frame late; an ``aresetn`` 5 to 8 cycles after the ``sol`` of
+       a frame's last line fired ``last_row_aligned``.
+     - The core counts against a copy of ``FRAME_LINES`` that writes and the
+       core reset load; ``FRAME_LINES`` still reads 3072 after ``aresetn``.
+     - ``aresetn_sof``, ``aresetn_lines3``, ``aresetn_row5`` to
+       ``aresetn_row8``
+   * - RP-2
+     - high
+     - After an abort the two north streams could realign on different
+       frames: at a short line late in a frame of two lines, every later
+       frame ran with the next frame's lag words, with no status bit.
+     - Each stream counts its lead; a dropped frame empties only a stream
+       that holds it, and a frame starts only when both streams hold it.
+     - ``realign``, ``realign_sweep`` (10 places, line gaps 0 and 3)
+   * - RP-3
+     - high
+     - A dropped frame, or an abort of a frame that started while the
+       previous frame's last row still left, cut that row and the previous
+       frame's undrained lag words, and the previous frame was not counted.
+     - Such an abort waits for the row's last pixel, and no abort drops the
+       lag words of a frame whose last pixel has left.
+     - ``tail_drop``, ``tail_stall``, ``tail_sof_no_sol``,
+       ``tail_eol_col0``, ``tail_valid_low``, ``drain_after_eof``,
+       ``drain_idle_drop``
+   * - RP-4
+     - medium
+     - The lag stream armed a cycle late, so a frame whose 512th lag word
+       was taken at the edge that begins its ``sof`` cycle was dropped.
+     - A pair in the fill buffer counts towards the 512 words.
+     - ``lag_arm``; ``lag_arm_early`` as the control
+   * - RP-5
+     - medium
+     - A word marked ``sof`` that met an abort was kept by the calibration
+       stream and lost by the lag stream, so a frame whose words began
+       right after its dropped ``sof`` went to the next frame on one stream
+       only.
+     - The lag stream keeps such a word as well.
+     - ``tail_drop_prompt`` and ``idle_drop_prompt``, offsets 0 to 4
+   * - RP-6
+     - low
+     - A write of ``FRAME_LINES`` while the core is idle and the previous
+       frame's last lag words still drain changes the row count of the
+       drain, as ``aresetn`` did in RP-1.
+     - Not changed; software writes ``FRAME_LINES`` after the previous
+       frame's last lag word has left (integration notes, Software).
+     - open

@@ -143,20 +143,29 @@ from release 1.5 to 1.6 takes new views and sees these differences:
   still divided by two from ``clk``'s source, with the same 0.25 ns offset
   at the pins; scan shift stays at 50 ns;
 - ``ID`` reads 0x49505020 (layout base 2, metal revision 0);
-- no handshake moves: every port carries release 1.5's transfers in the
-  same cycles, ``lag_out_ready`` included, so the memory controller keeps
+- no handshake moves: apart from the repaired cases of the next item,
+  every port carries release 1.5's transfers in the same cycles,
+  ``lag_out_ready`` included, so the memory controller keeps
   its protocol and its 6.8 ns budgets in and out, which count from the
   mean clock arrival at the block's registers as before;
+- the cases of four faults of release 1.5 give the outputs that the
+  specification states (specification, Aborts and north streams): after
+  ``aresetn`` the lag words go on being marked at each frame's first word;
+  after an abort both north streams run the same frame; a dropped frame,
+  or an error of a frame that starts while the previous frame's last row
+  still leaves, no longer cuts that row or its lag words; and a frame whose
+  512th lag word is taken at the edge that begins its ``sof`` cycle starts.
+  The ports differ from release 1.5's in these cases alone;
 - the stall limits hold in cycles, so in time they shrink by 10/12.5
   (400 cycles of stall in any 1600 are 4.0 us in 16 us), and at 20
   frames/s a frame of 3072 lines allows a line gap of up to 91 cycles
   (3073 g <= 279,868 with the minimum frame gap of g + 1540 cycles);
 - the reset inputs reach their synchronizers within 10.0 ns;
-- a frame that ``aresetn`` cuts is lost: one east pixel of it, leaving in
-  the fourth ``clk`` cycle after the assertion, can carry an unsettled
-  output scale if the assertion falls inside a synchronizer's setup window
-  (as in release 1.5), so software must not use the frame in which it
-  resets the register file;
+- a frame that ``aresetn`` cuts is lost, and no east pixel of it carries an
+  unsettled or reset output scale: ``pix_out_valid`` is low from the third
+  ``clk`` edge after the assertion (the fourth if a synchronizer's first
+  flop misses an edge), and a scale that the reset unsettles reaches the
+  east output register at the fourth edge at the earliest;
 - the views (timing models at 100 MHz under the grade's derates, clock
   arrivals, power and the spare list) are release 1.6's. The LEF has
   release 1.5's size, pins and pin shapes; its obstructions and antenna
@@ -269,7 +278,8 @@ Either reset may be asserted alone and at any time. Both are synchronized
 inside the block, so their release needs no timing relation to the clocks.
 After ``rst_n`` the next frame runs with the kept settings once the streams
 are armed. After ``aresetn`` software reprograms the registers before it
-sets ``ENABLE``.
+sets ``ENABLE``. Until it writes ``FRAME_LINES`` again, that register reads
+3072 while the core goes on counting with the value last written.
 
 Pixel source
 ------------
@@ -301,9 +311,11 @@ one lag word per two pixels, and takes the updated lag words back on
 - write each frame's ``lag_out`` words back in order, starting at the word
   marked ``lag_out_sof``;
 - after an abort, go on streaming. The block drops words up to the next
-  word marked ``sof`` and starts the next frame for which both streams are
-  armed. A frame whose ``sof`` arrives before the streams are armed is
-  dropped with its words, and ``FRAME_DROPPED`` is set.
+  word marked ``sof``, or up to the one after it on a stream that had
+  already taken the next frame's first word, and starts the next frame
+  whose first words both streams hold. A frame whose ``sof`` arrives before
+  the streams are armed is dropped with its words, and ``FRAME_DROPPED`` is
+  set.
 
 The stall limits are:
 
@@ -336,6 +348,11 @@ To load a weight set: clear ``CTRL.ENABLE``, wait for ``STATUS.IDLE``,
 write the network and correction registers, then set ``ENABLE``. Writes to
 protected registers while ``ENABLE`` is set or the core is busy return
 SLVERR and change nothing. Status bits are sticky and cleared by writing 1.
+``STATUS.IDLE`` can rise while the last lag words of a frame still drain.
+The drain counts rows against ``FRAME_LINES``, so a new ``FRAME_LINES`` is
+written only after the controller has taken that frame's last lag word;
+written earlier, it moves the ``lag_out_sof`` mark of the frames that
+follow until ``rst_n`` or an abort of a frame in flight.
 
 Test
 ----

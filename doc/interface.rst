@@ -231,10 +231,21 @@ same in both releases.
        from the assertion
    * - ``pix_in_sof`` in the same cycle as ``ENABLE`` rising in ``clk``
      - the frame starts only if ``ENABLE`` was already seen set in ``clk``
-       in that cycle; otherwise it is dropped
+       in that cycle; otherwise it is dropped. ``ENABLE`` is seen set from
+       the second ``clk`` edge after the ``aclk`` edge that takes the
+       ``CTRL`` write. A ``sof`` sampled at that edge or later can start the
+       frame, and one sampled at the first ``clk`` edge after the ``aclk``
+       edge is dropped, without ``FRAME_DROPPED``
    * - ``ENABLE`` cleared during a frame
      - the frame is abandoned at the next ``clk`` edge after ``ENABLE``
-       falls in ``clk``
+       falls in ``clk``. This holds as well while the frame's last row
+       still leaves after its flush, and for ``aresetn``: the rest of the
+       row and the frame's undrained lag words are lost, and the frame is
+       not counted
+   * - an error of a new frame, or a dropped frame, while the previous
+       frame's last row still leaves after its flush
+     - the new frame is abandoned or dropped when that row's last pixel has
+       left; the previous frame leaves whole with all its lag words
 
 AXI4-Lite
 ~~~~~~~~~
@@ -267,7 +278,8 @@ cycle per request, and only while its valid is high. ``BRESP`` and ``RRESP`` are
    * - write of a protected register while ``CTRL.ENABLE`` is clear and
        the core is idle
      - OKAY, bytes with ``WSTRB`` set are written
-   * - write of ``FRAME_LINES`` with a value outside 2 to 4095
+   * - write of ``FRAME_LINES`` with a value outside 2 to 4095, judged on
+       bits 11:0 after the byte strobes are applied
      - SLVERR, no change
    * - write of an unmapped address
      - SLVERR, no change

@@ -344,12 +344,16 @@ Lag ring
 Lag word ``j`` of a frame stream (counting across frames) lives at ring
 index ``j mod 1024``, in macro ``j mod 2`` at address ``(j mod 1024) >> 1``.
 Each word sees five accesses in this order: fill, update read, update
-write, network read one row later, and drain. A word is filled only after
-the word 1024 places earlier has been drained; it is update-read only after
-its fill has been written; it is network-read only after its update write;
-it is drained only after its network read. Since the network reads trail
-the update writes by one row (768 words), 256 ring words are shared by the
-fill's lead and the drain's backlog. No port writes an address in a cycle
+write, network read and drain. A word is filled only after the word 1024
+places earlier has been drained; it is update-read only after its fill has
+been written; it is network-read only after its update write; it is
+drained only after its network read. The network read comes one row (768
+words) after the update write, so 256 ring words are shared by the fill's
+lead and the drain's backlog. Pairs 0 and 1 of a frame are the exception:
+the network queue holds two pairs, so at the frame's start they are
+network-read right after their update writes and drained next, and words 0
+to 3 of every frame leave ``lag_out`` 24 to 29 cycles after the frame's
+``sof``. No port writes an address in a cycle
 in which the other port reads it, because each access waits for the
 previous one's completion.
 
@@ -377,7 +381,10 @@ North streams
 Each north stream carries one word per transfer, marked ``sof`` on the
 first word of a frame. A frame uses ``1536 * FRAME_LINES`` calibration
 words and ``768 * FRAME_LINES`` lag words. ``lag_out`` marks the first
-drained word of each frame with ``lag_out_sof``.
+drained word of each frame with ``lag_out_sof``. The block holds at most
+1040 lag words that it has taken and not yet sent on ``lag_out``: the
+ring's 1024, up to 7 in the capture register and the fill buffer, and up
+to 9 read for the drain and not yet sent.
 
 Alignment
 ~~~~~~~~~
@@ -385,20 +392,31 @@ Alignment
 A stream is aligned while its words arrive in frame order. A stream word
 marked ``sof`` at any index but the frame's first, or an unmarked word at
 the first index, sets ``CAL_ALIGN`` or ``LAG_ALIGN`` and aborts (see
-`Errors and aborts`_). After an abort or reset a stream is unaligned: every
-word in the FIFO or ring is dropped, and the block accepts and drops
-arriving words until one marked ``sof``, which it keeps as the first word
-of the next frame. After reset a stream waits for a word marked ``sof`` in
-the same way.
+`Errors and aborts`_). After an abort or reset a stream is unaligned: the
+block accepts and drops arriving words until one marked ``sof``, which it
+keeps as the first word of a frame. A word marked ``sof`` that arrives in
+the cycle of the abort is kept in the same way.
 
-The calibration stream is armed when its next word is marked ``sof`` and
-the FIFO holds 1024 words. The lag stream is armed when its next word is
-marked ``sof`` and 512 words of that frame are in the ring.
+Each stream counts its lead: the words marked ``sof`` that it has kept and
+whose frames have not yet been judged at the west port. Every ``sof`` beat
+on ``pix_in``, whether it starts a frame or not, takes one from each lead
+that is not zero. A stream is armed when its lead is 1, its next word is
+the first of that frame, and the FIFO holds at least 1016 words
+(calibration) or 512 words of the frame are in the ring or the fill buffer
+(lag). A frame starts only when both streams are armed as its ``sof`` beat
+arrives.
 
-Because an abort empties the streams, the words of the next frame that were
-already stored are lost with it, and that frame is dropped as well when its
-``sof`` finds the streams unarmed. An abort therefore costs at most the
-frame in flight and the one after it.
+An abort drops every word that the streams hold for the abandoned frame and
+for later frames, apart from the lag words of frames whose last pixel has
+left (`Errors and aborts`_). A stream that had already kept the next
+frame's first word then drops up to the ``sof`` after it, and its lead
+still counts the frame whose words it dropped. A dropped frame empties a
+stream only when that stream holds the dropped frame (lead 1 before the
+beat); a stream with lead 2 holds the frame after and keeps it. A stream
+with lead 0 keeps the next word marked ``sof`` that it takes, so the words
+of a frame that arrive after its ``sof`` go to the next frame, on both
+streams alike. The two streams therefore always hold the same frame, and
+an abort costs at most the frame in flight and the one after it.
 
 Stall limits
 ~~~~~~~~~~~~
@@ -424,10 +442,10 @@ A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
 ``clk``) is set, no frame is in flight, the flush of the previous frame is
 done, the core is not recovering from an abort, and both north streams are
 armed. A ``sof`` at any other time starts no frame. The frame is dropped:
-its beats up to the next ``sof`` are ignored and the block aborts as for an
-error, so the north streams drop that frame's words. If nothing was in
-flight the core stays idle. If ``ENABLE`` was set, ``STATUS.FRAME_DROPPED``
-is set.
+its beats up to the next ``sof`` are ignored and the north streams drop that
+frame's words (`Alignment`_). If nothing was in flight the core stays idle,
+and a previous frame whose last row is still leaving leaves whole. If
+``ENABLE`` was set, ``STATUS.FRAME_DROPPED`` is set.
 The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
 previous frame, which is a frame gap error: the previous frame is abandoned
 and the new one is dropped. ``FRAME_DROPPED`` is not set for a ``sof`` that
@@ -469,13 +487,26 @@ Each of these abandons the frame in flight.
      - all status cleared
 
 An abort takes effect at the next clock edge. ``pix_out_valid`` is low from
-that edge on. The pipeline's valid bits and the line buffers are emptied,
+that edge on, the pipeline's valid bits and the line buffers are emptied,
 and the north streams drop the abandoned frame's words as `Alignment`_
-says.
-``lag_out_valid`` falls at that edge, withdrawing a word that had not been
-taken, and the words of the abandoned frame that were not drained are lost.
-The core is idle again 8 cycles after the abort and accepts the next frame
-when the streams are armed.
+says. The words of the abandoned frame that were not drained are lost: a
+word of it on ``lag_out`` that had not been taken is withdrawn at that
+edge, and its words already read for the drain are discarded. The core is
+idle again 8 cycles after the abort and accepts the next frame when the
+streams are armed.
+
+A frame whose flush is done while its last row still leaves the east port
+is not in flight, and the next frame may start meanwhile (`Frame start`_).
+In that time an event of the table other than ``ENABLE`` falling or
+``aresetn``, or a dropped frame, waits for the row's last pixel. The new
+frame's beats are ignored from the event on and its status bits are set at
+once; the abort takes effect once the last pixel has left, with the same
+outcome as above for the new frame. The previous frame leaves whole and is
+counted in ``FRAME_COUNT``, and its lag words all leave ``lag_out``. ``ENABLE`` falling or ``aresetn`` in that time abandons the
+leaving frame at once, with its undrained lag words (:doc:`interface`,
+Requests that meet). Once a frame's last pixel has left, no abort drops
+its lag words, and ``lag_out_sof`` still marks the first word of the next
+frame that runs.
 
 Clocks
 ------
@@ -492,10 +523,11 @@ Configuration is static while a frame runs, because network and correction
 registers take writes only when ``ENABLE`` is clear and the core is idle.
 The core sees ``ENABLE`` through one two-flop synchronizer in ``clk``, reset
 by the core reset. ``aresetn`` clears ``ENABLE`` at once in ``aclk``, so the
-core sees it fall within two ``clk`` edges and ``pix_out_valid`` is low from
-the fourth ``clk`` edge after ``aresetn`` asserts. A weight that ``aresetn``
-clears reaches the east register no earlier than that edge, so no east
-pixel carries a reset weight.
+synchronizer's output falls at the second ``clk`` edge after ``aresetn``
+asserts, and ``pix_out_valid``, whose register takes that output directly,
+is low from the third (from the fourth if the synchronizer's first flop
+misses an edge). A weight that ``aresetn`` clears reaches the east register
+no earlier than the fourth edge, so no east pixel carries a reset weight.
 
 Status bits and the frame counter are kept in ``clk`` and read by ``aclk``
 directly. A write of 1 to a status bit clears it in one ``clk`` cycle, the
@@ -649,18 +681,25 @@ Resets
      - clears the core, the FIFO and ring pointers, status and the frame
        counter; ``cal_in_ready``, ``lag_in_ready``, ``lag_out_valid`` and
        ``pix_out_valid`` are low from the assertion until at least 2 cycles
-       after release
+       after release, and ``cal_in_ready`` and ``lag_in_ready`` rise at the
+       third ``clk`` edge after release
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - returns the register file to its reset values and holds every AXI
        ready and valid output low until 2 ``aclk`` cycles after release;
        the core sees ``ENABLE`` fall at once and abandons any frame in
-       flight
+       flight, and goes on counting frame lines with the ``FRAME_LINES``
+       last written
 
 Both resets assert asynchronously and release through their own
 ``ipp_reset_sync``. ``rst_n`` alone leaves the register file and AXI
 transfers untouched; reads of status then return the reset values.
 ``aresetn`` alone leaves status and the frame counter as they were. The
+counters of the north streams and the frame state count lines against a
+copy of ``FRAME_LINES`` that register writes and the core reset load, so
+that ``aresetn``, after which ``FRAME_LINES`` reads 3072 until software
+writes it again, changes no frame length under counters that run on in
+``clk`` (a drain that finishes a frame's last lag words, for one). The
 lengths cover the two synchronizer stages and one handshake cycle, in the
 slower clock of the domain.
 
@@ -2063,7 +2102,8 @@ Function and ports
 ~~~~~~~~~~~~~~~~~~
 
 The function, the register map (apart from ``ID``) and every port are
-release 1.5's. The east port carries the same pixels in the same cycles,
+release 1.5's, apart from the cases that the repair of `Aborts and north
+streams`_ changes. The east port carries the same pixels in the same cycles,
 so the latency stays ``P + 20`` cycles, where ``P`` is the period from the
 start of a pixel's line to the start of the next (`Stage table`_): 1556
 cycles with no line gap, and 1647 with the longest gap that 20 frames/s
@@ -2082,12 +2122,65 @@ gap and the minimum frame gap, so one pixel per cycle at the east port is
 100 Mpixel/s at 10 ns. The bench prints 80 times the east pixels per
 cycle, and the goal scales that figure by 100/80.
 
-The change is two patches over a copy of release 1.5's sources, which
+The change is three patches over a copy of release 1.5's sources, which
 ``make fast-src`` applies in ``build/fast/src``: ``fast/rtl.patch`` (the
-retimed units and ``ID``) and ``fast/tb.patch`` (the bench's expected
-``ID``, and nothing else). The model does not carry ``ID``, so it has no
+retimed units and ``ID``), ``fast/repair.patch`` (the repair of `Aborts and
+north streams`_) and ``fast/tb.patch`` (the bench's expected ``ID``, and
+nothing else). The model does not carry ``ID``, so it has no
 patch. The layout runs release 1.4's stages with ``flow/fast.tcl`` read
 after ``flow/compact.tcl``, ``flow/low_power.tcl`` and ``flow/tapeout.tcl``.
+
+Aborts and north streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 repairs four faults of release 1.5's sources, in each of which
+a legal input, in cases 2 and 3 with one fault in another frame, gave a
+wrong output. The repair is ``fast/repair.patch``. Releases 1.0 to 1.5
+keep these faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of release 1.5
+     - repair in release 1.6
+     - units
+   * - ``aresetn`` returned the frame length of the core to 3072 under
+       counters that ran on: the drain then marked ``lag_out_sof`` half a
+       frame late until ``rst_n`` or an abort of a frame in flight, and
+       ``last_row_aligned`` fired when the reset came in a frame's last line
+     - the core counts against a copy of ``FRAME_LINES`` that writes and the
+       core reset load (`Resets`_)
+     - ``ipp_regs``
+   * - after an abort the two north streams could realign on different
+       frames, and every later frame then ran with the next frame's lag
+       words, with no status bit
+     - each stream counts its lead, a dropped frame empties only a stream
+       that holds it, and a frame starts only when both streams hold it; the
+       lag stream keeps a word marked ``sof`` that meets an abort, as the
+       calibration stream does (`Alignment`_)
+     - ``ipp_cal_fifo``, ``ipp_lag``
+   * - a dropped frame, or an abort of a frame that started while the
+       previous frame's last row still left, cut that row and the previous
+       frame's undrained lag words, and the previous frame was not counted
+     - the abort waits for the row's last pixel, and no abort drops the lag
+       words of a frame whose last pixel has left: the drain's reads of
+       later frames are tagged, and an abort discards the tagged ones
+       (`Errors and aborts`_)
+     - ``ipp_frame``, ``ipp_lag``
+   * - the lag stream armed a cycle late: a frame whose 512th lag word was
+       taken at the edge that begins its ``sof`` cycle was dropped
+     - a pair that waits in the fill buffer counts towards the 512 words
+       (`Alignment`_)
+     - ``ipp_lag``
+
+``ENABLE`` falling and ``aresetn`` still abandon a frame whose last row is
+leaving, as in release 1.5. Release 1.6's ports differ from release 1.5's
+in these cases and in no other: with ``ID`` set back, ``make fast-trace``
+finds every port the same cycle by cycle in the 12 bench runs and the
+clipping run. The directed testbench ``tests/fast/repair_tb.sv`` runs each
+fault's case and its variants (``make fast-repair``), and every case but the
+controls fails on the sources without the repair (``make
+fast-repair-case``).
 
 Period budget
 ~~~~~~~~~~~~~
@@ -2249,28 +2342,29 @@ protected word changes only in two cases:
   cycle between). So at least six ``clk`` edges pass between a word's
   change and the first edge at which a consumer register takes a value
   that a frame uses. ``CTRL`` and the protected words are different
-  addresses, so one write cannot set ``ENABLE`` and a weight. After
-  ``ENABLE`` is cleared, a frame in flight is abandoned and the core is
-  idle 8 cycles later, before the next write can be accepted.
+  addresses, so one write cannot set ``ENABLE`` and a weight. The slave
+  takes the next write 6 ``clk`` cycles after the handshake of the write
+  that clears ``ENABLE``, while the core is idle only 11 ``clk`` cycles
+  after that handshake (the synchronizer, the abort, then 8 recovery
+  cycles). A protected write taken in between gets SLVERR and changes
+  nothing (interface, Access outcomes), and the premise rests on that lock.
 - ``aresetn``, which clears the words and ``ENABLE`` at once while a frame
-  may be in flight. The core sees ``ENABLE`` fall at the second ``clk``
-  edge after the first edge at which the synchronizer's first flop takes
-  it, and ``pix_out_valid`` is low from the fourth. The nearest consumer
-  of a protected word to the east output register is the rescale
-  multiplier's first stage (``SN``, ``SL``), four registers from
-  ``pix_out_data`` counting that register, so a value taken at or after
-  that first edge leaves no valid pixel. A clear that falls inside the
-  first flop's setup window before an edge lets that flop miss the edge,
-  while the rescale register may take an unsettled scale at it: one east
-  pixel of the abandoned frame can then carry it. The count and the window
-  are release 1.5's, and the two-cycle path changes neither, since the
-  first edge after the clear sees an unsettled path with one cycle or two.
-  Closing the window would move the fall of ``pix_out_valid`` at
-  ``aresetn`` by a cycle against release 1.5, which the fast grade must
-  not do, so it stays open and the integration notes say so. No lag word
-  updated with an unsettled ``LAG_ALPHA`` leaves ``lag_out``, because the
-  drain reads a pair at least a line period after its update write, and
-  the abort drops the undrained words of the frame.
+  may be in flight. The synchronizer's first flop takes the clear at the
+  first ``clk`` edge after it, the core sees ``ENABLE`` fall at the second,
+  and ``pix_out_valid`` is low from the third. A clear that falls inside the
+  first flop's setup window may let that flop miss the first edge, and
+  ``pix_out_valid`` is then low from the fourth. The nearest consumer of a
+  protected word to the east output register is the rescale multiplier's
+  first stage (``SN``, ``SL``), four registers from ``pix_out_data``
+  counting that register. A scale that this stage takes unsettled at the
+  first edge after the clear, with one cycle of path or two, reaches
+  ``pix_out_data`` at the fourth edge, where ``pix_out_valid`` is low in
+  both cases, so no east pixel carries an unsettled or reset scale. On the
+  lag side, the abort clears the update stages and the drain's reads of the
+  abandoned frame at the fourth ``clk`` edge after the assertion (the fifth
+  if the synchronizer misses an edge). A pair updated with an unsettled
+  ``LAG_ALPHA`` is written at the fourth edge at the earliest, so it is
+  never read for the drain, pairs 0 and 1 of a frame included.
 
 ``tests/fast/config_static.sv``, bound into every bench run of the fast
 grade, asserts the premise: a protected word changes only while the
@@ -2278,13 +2372,13 @@ synchronized ``ENABLE`` is low, no valid bit of the pipe is set and neither
 north fill side takes the word that ends a row, at that ``clk`` edge and
 the next, unless ``aresetn`` cleared it or ``test_mode`` opened the word's
 clock gate (in shift, which the multicycle does not cover), and after
-``aresetn`` asserts,
-``pix_out_valid`` is low from the fourth ``clk`` edge until ``ENABLE`` is
-set again. ``scripts/config_depth.py`` counts, on the fast grade's
+``aresetn`` asserts, ``pix_out_valid`` is low from the fourth ``clk`` edge
+until ``ENABLE`` is set again (the bound of a missed edge; the design gives
+the third). ``scripts/config_depth.py`` counts, on the fast grade's
 synthesized netlist, the registers from each protected word to the east
 output registers and requires at least four. Each check is seen to fail on
-its broken case. The simulator's synchronizer never misses an edge, so the
-window above is argued here and not tested.
+its broken case. The simulator's synchronizer never misses an edge, so
+that case is argued here and not simulated.
 
 North ports
 ~~~~~~~~~~~
@@ -2417,7 +2511,7 @@ The fresh synthesis at 10 ns costs 1.1 mW in logic and the tree 1.6 mW
 over the scaled figures, which leaves 1.3 mW. The moves of the units remove
 33 registers net. The multicycle in synthesis takes 1.5% of the area off
 the weight cones, and the aim at 0.88 of the period puts 2.5% back. The
-release's sign-off power run gives 114.97 mW, 1.03 mW under the goal.
+release's sign-off power run gives 114.07 mW, 1.93 mW under the goal.
 
 Spares
 ~~~~~~
