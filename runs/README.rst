@@ -51,6 +51,8 @@ the pictures of releases 1.3 and 1.4 that their closing runs made.
 
 The runs named ``fast_*`` laid out release 1.6 (``release_1_6.rst``); the
 columns that their logs did not give are left empty. ``release_1_6/``
-holds release 1.6's grade reports from its closing run, and
-``release_1_5/layout.png`` the picture of release 1.5 that its closing run
-made, which the README showed until release 1.6.
+holds release 1.6's grade reports from its closing run and the picture of
+release 1.6 as first laid out, and ``release_1_5/layout.png`` the picture
+of release 1.5 that its closing run made. The runs named ``repair_*`` laid
+out release 1.6 as repaired (``release_1_6_repair.rst``), whose grade
+reports are in ``release_1_6_repair/``.

@@ -52,3 +52,7 @@ fast_run3,2026-12-25,signoff,0.232,0.00,0.104,,,415024
 fast_run4,2026-12-25,signoff,0.232,0.00,0.104,,,415024
 fast_run5,2026-12-25,signoff,0.233,0.00,0.104,,,415032
 fast_run7,2026-12-25,signoff,0.224,0.00,0.101,,,421547
+repair_run1,2026-12-25,eco,0.079,0.00,0.131,,0,
+repair_run2,2026-12-25,eco,0.079,0.00,0.131,,0,
+repair_run3,2026-12-25,final,0.079,0.00,0.131,,0,
+repair_signoff,2026-12-25,signoff,0.113,0.00,0.118,,0,418350
