@@ -242,6 +242,18 @@ fast-signoff``), all PASS:
      - 12 runs pass; both broken netlists rejected
    * - directed repair cases, and the same runs without the repair
      - 48 of 48 pass; without the repair exactly the 23 listed runs pass
+   * - views check, and the LEF against release 1.5's (``make
+       fast-check-views`` after the run)
+     - 0 failures after 14 on the broken views; size, pins, pin shapes and
+       obstructions equal, pin order and the antenna figures of 248 pins
+       differ (a new layout); both broken copies rejected
+
+Release 1.5's views, which the LEF comparison reads, were written in the
+same checkout after its layout (``make eco2-gds``) and a run of sign-off's
+``slack`` group alone for release 1.5 (``SIGNOFF PARTIAL``), which gives
+the timing runs that its aging report reads. The grade reports of release
+1.6 as repaired (``ipp_trunks.rpt``, ``ipp_aging.rpt``) are kept in
+``release_1_6_repair/``, copied unchanged.
 
 Not run
 -------
