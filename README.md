@@ -326,8 +326,9 @@ clock of 100 MHz and `aclk` of 50 MHz, in release 1.5's outline with its
 pins and pin order, so that it drops into release 1.5's place
 ([doc/spec.rst](doc/spec.rst), Fast grade):
 
-- every port carries release 1.5's transfers in the same cycles, and no
-  handshake moves; the latency stays one line period plus 20 cycles;
+- every port carries release 1.5's transfers in the same cycles, apart
+  from the repaired cases below, and no handshake moves; the latency stays
+  one line period plus 20 cycles;
   `ID` reads 0x49505020 (layout base 2, metal revision 0);
 - the RTL change is a patch over release 1.5's sources (`fast/`): the lag
   drain prepares both next states of every register that the handshake
@@ -366,7 +367,8 @@ pins and pin order, so that it drops into release 1.5's place
   1.5's.
 
 A chip sees the clocks at 10 and 20 ns, the reset bound of 10 ns, the new
-`ID`, and stall limits that hold in cycles; at 20 frames/s the line gap
+`ID`, the outputs of the repaired cases, and stall limits that hold in
+cycles; at 20 frames/s the line gap
 may be up to 91 cycles ([doc/integration.rst](doc/integration.rst),
 Releases).
 
