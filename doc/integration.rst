@@ -315,7 +315,9 @@ one lag word per two pixels, and takes the updated lag words back on
   already taken the next frame's first word, and starts the next frame
   whose first words both streams hold. A frame whose ``sof`` arrives before
   the streams are armed is dropped with its words, and ``FRAME_DROPPED`` is
-  set.
+  set;
+- after ``rst_n``, start both streams again at the first word of the same
+  frame.
 
 The stall limits are:
 
