@@ -1180,7 +1180,7 @@ FAST_CONFIG = signoff/ipp_fast.toml
 FAST_SIGNOFF_DIR = build/signoff/ipp_fast
 FAST_SDC = constraints/ipp_fast.sdc
 FAST_SETTINGS = flow/compact.tcl flow/low_power.tcl flow/tapeout.tcl flow/fast.tcl
-FAST_PATCHES = fast/rtl.patch fast/repair.patch fast/tb.patch
+FAST_PATCHES = fast/rtl.patch fast/repair.patch fast/repair2.patch fast/tb.patch
 FAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("fast/design.json"))["files"])')
 FAST_MODELS = tb/models/sky130_fd_sc_hd__sdlclkp_4.v $(FAST_SRC)/tb/models/sky130_fd_sc_hd__conb_1.v $(SRAM_MODEL)
 
@@ -1319,7 +1319,7 @@ fast-own-checks: fast-src fast-layout fast-reset-values
 	  clock-arrival-at-pins check-grade worst-paths SCAN_NETLIST=$(FAST_LAYOUT)/final.v; status=$$?; \
 	  $(MAKE) -k fast-spares fast-marks fast-marks-case fast-leaf-headroom fast-paths fast-bench fast-bench-case \
 	    fast-trace fast-trace-case fast-config-assert fast-config-assert-case fast-config-depth fast-config-depth-case \
-	    fast-gate-clocks fast-gate-clocks-case fast-repair fast-repair-case || status=1; \
+	    fast-gate-clocks fast-gate-clocks-case fast-repair fast-repair-case fast-repair2-case || status=1; \
 	  exit $$status
 
 fast-signoff: fast-src fast-synth fast-gds
