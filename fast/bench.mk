@@ -114,12 +114,15 @@ fast-config-depth-case:
 	@echo "fast-config-depth-case: the depth check rejected the short path and the bad netlists"
 
 # Directed cases of the abort and stream repair. Every run passes on the
-# release's sources, and on the sources without fast/repair.patch exactly
-# the runs below pass: a control, the places and offsets at which the
-# unrepaired streams happened to agree, and two guards of rules that
+# release's sources. On the sources without fast/repair.patch exactly the
+# runs of its cases below pass: a control, the places and offsets at which
+# the unrepaired streams happened to agree, and two guards of rules that
 # release 1.5 already kept.
 FAST_REPAIR = $(FAST_DIR)/repair
 FAST_REPAIR_CASE = $(FAST_DIR)/repair_case
+FAST_REPAIR_CASES = aresetn_sof aresetn_row5 aresetn_row6 aresetn_row7 aresetn_row8 realign tail_drop \
+	tail_stall tail_sof_no_sol tail_eol_col0 tail_valid_low lag_arm lag_arm_early tail_drop_prompt \
+	idle_drop_prompt realign_sweep drain_after_eof drain_idle_drop enable_after_eof aresetn_tail aresetn_lines3
 FAST_REPAIR_CONTROLS = lag_arm_early enable_after_eof aresetn_tail \
 	$(foreach offset,0 2 3 4,idle_drop_prompt+offset=$(offset)) \
 	$(foreach gap,0 3,$(foreach column,0 3 768 1357 1534,realign_sweep+row=0+column=$(column)+gap=$(gap)) \
@@ -136,9 +139,33 @@ fast-repair-case: eco2-src
 	rm -rf $(FAST_REPAIR_CASE) && mkdir -p $(FAST_REPAIR_CASE)/src
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(FAST_REPAIR_CASE)/src/
 	for patch in fast/rtl.patch fast/tb.patch; do patch -s -p1 -d $(FAST_REPAIR_CASE)/src < $$patch || exit 1; done
-	SRC=$(FAST_REPAIR_CASE)/src OUT=$(FAST_REPAIR_CASE)/work SIM="$(REPAIR_SIM)" JOBS=4 sh tests/fast/run_repair.sh \
-	  > $(FAST_REPAIR_CASE)/result.log; status=$$?; cat $(FAST_REPAIR_CASE)/result.log; test $$status -eq 1
+	SRC=$(FAST_REPAIR_CASE)/src OUT=$(FAST_REPAIR_CASE)/work SIM="$(REPAIR_SIM)" JOBS=4 CASES="$(FAST_REPAIR_CASES)" \
+	  sh tests/fast/run_repair.sh > $(FAST_REPAIR_CASE)/result.log; status=$$?; cat $(FAST_REPAIR_CASE)/result.log; test $$status -eq 1
 	sed -n 's/^\([a-z0-9_+=]*\) pass$$/\1/p' $(FAST_REPAIR_CASE)/result.log | sort > $(FAST_REPAIR_CASE)/passed.txt
 	echo $(FAST_REPAIR_CONTROLS) | tr ' ' '\n' | sort > $(FAST_REPAIR_CASE)/controls.txt
 	cmp $(FAST_REPAIR_CASE)/passed.txt $(FAST_REPAIR_CASE)/controls.txt
 	@echo "fast-repair-case: without the repair every run fails but the $$(wc -l < $(FAST_REPAIR_CASE)/controls.txt) listed"
+
+# On the sources without fast/repair2.patch exactly these runs of the second
+# repair's cases pass: the places at which the streams still agreed, the sof
+# at row 1, column 700 with no blanking, and the frame length made shorter.
+FAST_REPAIR2_CASE = $(FAST_DIR)/repair2_case
+FAST_REPAIR2_CASES = sof_in_frame sof_restart lines_drain lines_drain_aresetn
+FAST_REPAIR2_CONTROLS = $(foreach blank,0 6000,sof_in_frame+row=0+column=5+blank=$(blank) \
+	  sof_in_frame+row=1+column=5+blank=$(blank) sof_restart+blank=$(blank)) \
+	sof_in_frame+row=1+column=700+blank=0 lines_drain+from=3+to=2 lines_drain_aresetn+from=3+to=2
+
+.PHONY: fast-repair2-case
+
+fast-repair2-case: eco2-src
+	rm -rf $(FAST_REPAIR2_CASE) && mkdir -p $(FAST_REPAIR2_CASE)/src
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(FAST_REPAIR2_CASE)/src/
+	for patch in fast/rtl.patch fast/repair.patch fast/tb.patch; do \
+	  patch -s -p1 -d $(FAST_REPAIR2_CASE)/src < $$patch || exit 1; done
+	SRC=$(FAST_REPAIR2_CASE)/src OUT=$(FAST_REPAIR2_CASE)/work SIM="$(REPAIR_SIM)" JOBS=4 CASES="$(FAST_REPAIR2_CASES)" \
+	  sh tests/fast/run_repair.sh > $(FAST_REPAIR2_CASE)/result.log; status=$$?; cat $(FAST_REPAIR2_CASE)/result.log; \
+	  test $$status -eq 1
+	sed -n 's/^\([a-z0-9_+=]*\) pass$$/\1/p' $(FAST_REPAIR2_CASE)/result.log | sort > $(FAST_REPAIR2_CASE)/passed.txt
+	echo $(FAST_REPAIR2_CONTROLS) | tr ' ' '\n' | sort > $(FAST_REPAIR2_CASE)/controls.txt
+	cmp $(FAST_REPAIR2_CASE)/passed.txt $(FAST_REPAIR2_CASE)/controls.txt
+	@echo "fast-repair2-case: without the second repair every run of its cases fails but the $$(wc -l < $(FAST_REPAIR2_CASE)/controls.txt) listed"

@@ -87,7 +87,7 @@ fast_early_checks() {
 
 fast_steps() {
   step fast-function fast_function_checks
-  step fast-repair make fast-repair fast-repair-case
+  step fast-repair make fast-repair fast-repair-case fast-repair2-case
   step fast-layout make fast-ci-place THREADS="$jobs"
   step fast-equiv make fast-equiv THREADS="$jobs"
   step fast-early fast_early_checks

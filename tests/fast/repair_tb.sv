@@ -18,6 +18,7 @@ module repair_tb;
   localparam logic [31:0] ENABLE_BYPASS = 32'h3;
   localparam logic [31:0] BYPASS = 32'h2;
   localparam logic [31:0] LINE_ERROR = 32'h1 << 11;
+  localparam logic [31:0] FRAME_ERROR = 32'h1 << 12;
   localparam logic [31:0] FRAME_DROPPED = 32'h1 << 17;
   localparam logic [31:0] STATUS_EVENTS = 32'h7FF00;
 
@@ -27,6 +28,8 @@ module repair_tb;
   localparam int F_SHORT = 1;
   localparam int F_HOLE = 2;
   localparam int F_NO_SOL = 3;
+  localparam int F_SOF = 4;
+  localparam int F_RESTART = 5;
 
   // ports
   logic        clk = 1'b0;
@@ -262,6 +265,11 @@ module repair_tb;
             F_SHORT: pix_in_eol = 1'b1;
             F_HOLE: west_idle();
             F_NO_SOL: pix_in_sol = 1'b0;
+            F_SOF: begin
+              pix_in_sof = 1'b1;
+              pix_in_sol = 1'b0;
+            end
+            F_RESTART: pix_in_sof = 1'b1;
             default: ;
           endcase
         end
@@ -289,6 +297,8 @@ module repair_tb;
   longint stream_from [FRAMES];
   longint cal_armed_edge [FRAMES];
   longint lag_armed_edge [FRAMES];
+  longint cal_first_edge [FRAMES];
+  longint lag_first_edge [FRAMES];
 
   function automatic void stream(int n, longint from);
     stream_order[stream_total] = n;
@@ -305,6 +315,7 @@ module repair_tb;
     int n;
     if (cal_offer && cal_ready_seen) begin
       n = stream_order[cal_slot];
+      if (cal_index == 0) cal_first_edge[n] = cycle;
       if (cal_index == 1023) cal_armed_edge[n] = cycle;
       cal_index++;
       if (cal_index == lines[n] * LINE) begin
@@ -337,6 +348,7 @@ module repair_tb;
     int n;
     if (lag_offer && lag_ready_seen) begin
       n = stream_order[lag_slot];
+      if (lag_index == 0) lag_first_edge[n] = cycle;
       if (lag_index == 511) lag_armed_edge[n] = cycle;
       if (n == hold_frame && lag_index == hold_index) hold_edge = cycle;
       lag_index++;
@@ -1104,16 +1116,159 @@ module repair_tb;
     note_frames(0, 2);
   endtask
 
+  // a sof inside frame A, then nothing until B's sof after the given blanking.
+  // F_RESTART puts sol beside the sof at column 0, as a source restarting
+  // mid-frame would. That beat is still a sof inside a frame, so the same is
+  // required: A abandoned with FRAME_ERROR and no frame started by the beat,
+  // B run whole or dropped, C onwards whole with their own words.
+  task automatic run_sof_in_frame(int kind, int row, int column, int blank);
+    int last;
+    int ran;
+    longint start;
+    longint beat;
+    string held;
+    logic [31:0] status;
+    logic [31:0] frame_count;
+
+    last = 4;
+    start = cycle;
+    for (int n = 0; n <= last; n++) begin
+      define_frame(n, 2, 0);
+      stream(n, start);
+    end
+    sof_at[0] = start + FILL;
+    sof_at[1] = next_sof(0, blank);
+    for (int n = 2; n <= last; n++) sof_at[n] = next_sof(n - 1, 0);
+    fault[0] = kind;
+    fault_row[0] = row;
+    fault_col[0] = column;
+    beat = sof_at[0] + row * LINE + column;
+    send_frames(0, last);
+    settle(frame_end(last) + 1556 + 600);
+    final_registers(status, frame_count);
+
+    for (int n = 1; n <= last; n++)
+      if (east_count[n] != 0 && (east_cal_seen[n] != n || lag_frame_used(n) != n))
+        require($sformatf("frame %0d ran with calibration frame %0d and lag frame %0d",
+                          n, east_cal_seen[n], lag_frame_used(n)));
+    if (east_count[1] != 0) require(frame_whole(1));
+    for (int n = 2; n <= last; n++) require(frame_whole(n));
+    if (east_count[0] == lines[0] * LINE) require("frame A left the east port whole");
+    ran = east_count[1] != 0 ? last : last - 1;
+    if (frame_count !== 32'(ran)) require($sformatf("FRAME_COUNT %0d, expected %0d", frame_count, ran));
+    require(status_check(status, FRAME_ERROR, FRAME_DROPPED));
+    require(outputs_clean());
+
+    held = "";
+    if (cal_first_edge[1] >= 0 && cal_first_edge[1] <= beat) held = " calibration";
+    if (lag_first_edge[1] >= 0 && lag_first_edge[1] <= beat) held = {held, " lag"};
+    note($sformatf("sof at row %0d, column %0d in cycle %0d, B's first words taken at edges %0d (calibration) and %0d (lag), held before the beat:%s",
+                   row, column, beat, cal_first_edge[1], lag_first_edge[1], held == "" ? " none" : held));
+    if (east_count[1] == 0)
+      note($sformatf("B's sof in cycle %0d after %0d cycles of blanking: B dropped, STATUS %08h", sof_at[1], blank, status));
+    else
+      note($sformatf("B's sof in cycle %0d after %0d cycles of blanking: B ran with calibration frame %0d and lag frame %0d, STATUS %08h",
+                     sof_at[1], blank, east_cal_seen[1], lag_frame_used(1), status));
+    note_frames(0, last);
+  endtask
+
+  // FRAME_LINES rewritten while A's last lag words wait on lag_out_ready,
+  // after ENABLE is cleared or after aresetn
+  task automatic run_lines_drain(bit reset, int from, int to);
+    int last;
+    int left;
+    int total;
+    longint start;
+    longint eof_a;
+    longint written;
+    string seen;
+    string marks;
+    logic [31:0] status;
+    logic [31:0] frame_count;
+
+    last = 3;
+    start = cycle;
+    define_frame(0, from, 0);
+    sof_at[0] = start + FILL;
+    stream(0, start);
+    send_frames(0, 0);
+    eof_a = frame_end(0);
+    ready_low_from = eof_a + 1400;
+    ready_low_to = eof_a + 1699;
+
+    if (reset) begin
+      stage = "aresetn after A's last pixel";
+      register_reset(eof_a + 1561);
+      stage = "reprogramming";
+      wait_idle();
+    end else begin
+      stage = "loading settings after A";
+      at_cycle(eof_a + 1556);
+      wait_idle();
+      write_register(A_CTRL, BYPASS);
+      wait_idle();
+    end
+    write_register(A_FRAME_LINES, 32'(to));
+    written = cycle;
+    left = lines[0] * WORDS - lag_count[0];
+    if (reset) write_register(A_LAG_ALPHA, 32'h0);
+    write_register(A_CTRL, ENABLE_BYPASS);
+
+    start = cycle;
+    for (int n = 1; n <= last; n++) begin
+      define_frame(n, to, 0);
+      sof_at[n] = n == 1 ? start + FILL : next_sof(n - 1, 0);
+      stream(n, start);
+    end
+    send_frames(1, last);
+    settle(frame_end(last) + 1556 + 600);
+    final_registers(status, frame_count);
+
+    total = 0;
+    marks = "";
+    for (int n = 0; n <= last; n++) begin
+      marks = {marks, $sformatf(" %0d", total)};
+      total += lines[n] * WORDS;
+    end
+    seen = "";
+    for (int i = 0; i < sof_total; i++) seen = {seen, $sformatf(" %0d", sof_word[i])};
+    if (lag_total != total || seen != marks)
+      require($sformatf("lag_out_sof on words%s of %0d, expected%s of %0d",
+                        seen == "" ? " (none)" : seen, lag_total, marks, total));
+    require(lag_whole(0));
+    require(east_whole(0));
+    if (left <= 0)
+      require($sformatf("A's last lag word left in cycle %0d, before the FRAME_LINES write was answered in cycle %0d",
+                        lag_last[0], written));
+    for (int n = 1; n <= last; n++) require(frame_whole(n));
+    if (frame_count !== 32'(last + 1)) require($sformatf("FRAME_COUNT %0d, expected %0d", frame_count, last + 1));
+    require(status_check(status, '0, '0));
+    require(outputs_clean());
+    note($sformatf("FRAME_LINES %0d to %0d answered in cycle %0d (eof + %0d), %0d of A's lag words still to leave, the last in cycle %0d",
+                   from, to, written, written - eof_a, left, lag_last[0]));
+    note_frames(0, last);
+  endtask
+
   int offset_arg = -1;
   int row_arg = -1;
   int column_arg = -1;
   int gap_arg = -1;
+  int blank_arg = -1;
+  int from_arg = -1;
+  int to_arg = -1;
   bit has_offset;
   bit has_row;
   bit has_column;
   bit has_gap;
+  bit has_blank;
+  bit has_from;
+  bit has_to;
   bit prompt_ok;
   bit sweep_ok;
+  bit in_frame_ok;
+  bit restart_ok;
+  bit lines_ok;
+  int first_lines;
 
   initial begin
     for (int n = 0; n < FRAMES; n++) begin
@@ -1128,6 +1283,8 @@ module repair_tb;
       alt_source[n] = -1;
       cal_armed_edge[n] = -1;
       lag_armed_edge[n] = -1;
+      cal_first_edge[n] = -1;
+      lag_first_edge[n] = -1;
       east_count[n] = 0;
       east_errors[n] = 0;
       east_first[n] = -1;
@@ -1148,13 +1305,28 @@ module repair_tb;
     has_row = $value$plusargs("row=%d", row_arg);
     has_column = $value$plusargs("column=%d", column_arg);
     has_gap = $value$plusargs("gap=%d", gap_arg);
+    has_blank = $value$plusargs("blank=%d", blank_arg);
+    has_from = $value$plusargs("from=%d", from_arg);
+    has_to = $value$plusargs("to=%d", to_arg);
     if (has_offset) run_name = {run_name, $sformatf("+offset=%0d", offset_arg)};
     if (has_row) run_name = {run_name, $sformatf("+row=%0d", row_arg)};
     if (has_column) run_name = {run_name, $sformatf("+column=%0d", column_arg)};
     if (has_gap) run_name = {run_name, $sformatf("+gap=%0d", gap_arg)};
-    prompt_ok = has_offset && offset_arg >= 0 && !has_row && !has_column && !has_gap;
+    if (has_blank) run_name = {run_name, $sformatf("+blank=%0d", blank_arg)};
+    if (has_from) run_name = {run_name, $sformatf("+from=%0d", from_arg)};
+    if (has_to) run_name = {run_name, $sformatf("+to=%0d", to_arg)};
+    prompt_ok = has_offset && offset_arg >= 0 && !has_row && !has_column && !has_gap
+                && !has_blank && !has_from && !has_to;
     sweep_ok = !has_offset && has_row && has_column && has_gap && row_arg >= 0 && row_arg <= 1
-               && column_arg >= 0 && column_arg < LINE - 1 && gap_arg >= 0 && gap_arg <= 100;
+               && column_arg >= 0 && column_arg < LINE - 1 && gap_arg >= 0 && gap_arg <= 100
+               && !has_blank && !has_from && !has_to;
+    in_frame_ok = !has_offset && has_row && has_column && !has_gap && has_blank && !has_from && !has_to
+                  && row_arg >= 0 && row_arg <= 1 && column_arg >= 1 && column_arg < LINE - 1
+                  && blank_arg >= 0 && blank_arg <= 100_000;
+    restart_ok = !has_offset && !has_row && !has_column && !has_gap && has_blank && !has_from && !has_to
+                 && blank_arg >= 0 && blank_arg <= 100_000;
+    lines_ok = !has_offset && !has_row && !has_column && !has_gap && !has_blank && has_from && has_to
+               && from_arg >= 2 && from_arg <= 8 && to_arg >= 2 && to_arg <= 8;
 
     // both resets, then the settings of every case
     #1;
@@ -1167,7 +1339,9 @@ module repair_tb;
     repeat (6) @(posedge clk);
     monitor_on = 1'b1;
     stage = "programming";
-    program_block(case_name inside {"tail_sof_no_sol", "tail_eol_col0", "tail_valid_low", "aresetn_lines3"} ? 3 : 2);
+    first_lines = case_name inside {"tail_sof_no_sol", "tail_eol_col0", "tail_valid_low", "aresetn_lines3"} ? 3 : 2;
+    if (case_name inside {"lines_drain", "lines_drain_aresetn"} && lines_ok) first_lines = from_arg;
+    program_block(first_lines);
 
     case (case_name)
       "aresetn_sof": run_aresetn_sof(2);
@@ -1194,6 +1368,14 @@ module repair_tb;
       "drain_idle_drop": run_drain(1);
       "enable_after_eof": run_enable_after_eof();
       "aresetn_tail": run_aresetn_tail();
+      "sof_in_frame": if (in_frame_ok) run_sof_in_frame(F_SOF, row_arg, column_arg, blank_arg);
+                      else require("sof_in_frame needs +row=0 or 1, +column=1 to 1534 and +blank=0 to 100000");
+      "sof_restart": if (restart_ok) run_sof_in_frame(F_RESTART, 1, 0, blank_arg);
+                     else require("sof_restart needs +blank=0 to 100000 alone");
+      "lines_drain": if (lines_ok) run_lines_drain(0, from_arg, to_arg);
+                     else require("lines_drain needs +from=N and +to=N alone, N from 2 to 8");
+      "lines_drain_aresetn": if (lines_ok) run_lines_drain(1, from_arg, to_arg);
+                             else require("lines_drain_aresetn needs +from=N and +to=N alone, N from 2 to 8");
       default: require($sformatf("unknown case '%s'", case_name));
     endcase
     finish_case();

@@ -8,7 +8,8 @@ out=${OUT:?OUT must name a work folder}
 sim=${SIM:?SIM must give the simulator command}
 cases=${CASES:-"aresetn_sof aresetn_row5 aresetn_row6 aresetn_row7 aresetn_row8 realign tail_drop
 tail_stall tail_sof_no_sol tail_eol_col0 tail_valid_low lag_arm lag_arm_early tail_drop_prompt
-idle_drop_prompt realign_sweep drain_after_eof drain_idle_drop enable_after_eof aresetn_tail aresetn_lines3"}
+idle_drop_prompt realign_sweep drain_after_eof drain_idle_drop enable_after_eof aresetn_tail aresetn_lines3
+sof_in_frame sof_restart lines_drain lines_drain_aresetn"}
 # runs at once, and seconds a run
 jobs=${JOBS:-1}
 limit=${LIMIT:-1800}
@@ -45,6 +46,11 @@ prompt_offsets="0 1 2 3 4"
 sweep_rows="0 1"
 sweep_columns="0 3 768 1357 1534"
 sweep_gaps="0 3"
+# row:column of the sof inside the frame, blanking before the next frame
+in_frame_places="0:5 1:5 1:700 1:1100 1:1400 1:1534"
+in_frame_blanks="0 6000"
+# FRAME_LINES before:after
+line_changes="2:3 3:2 2:4"
 
 expand() {
   case $1 in
@@ -60,6 +66,23 @@ expand() {
             echo "$1+row=$row+column=$column+gap=$gap"
           done
         done
+      done
+      ;;
+    sof_in_frame)
+      for blank in $in_frame_blanks; do
+        for place in $in_frame_places; do
+          echo "$1+row=${place%%:*}+column=${place#*:}+blank=$blank"
+        done
+      done
+      ;;
+    sof_restart)
+      for blank in $in_frame_blanks; do
+        echo "$1+blank=$blank"
+      done
+      ;;
+    lines_drain|lines_drain_aresetn)
+      for change in $line_changes; do
+        echo "$1+from=${change%%:*}+to=${change#*:}"
       done
       ;;
     *)
