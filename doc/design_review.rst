@@ -1360,13 +1360,13 @@ those of the ECO 2 review.
 Repair review (release 1.6)
 ---------------------------
 
-Four faults of release 1.6's first sources (RP-1 to RP-4) each gave a wrong
-output for a legal input; in RP-2 and RP-3 the input holds one fault in
-another frame, whose handling the documents give. RP-5 came up while the
-directed cases for RP-3 were written, and RP-6 from the repair's own
-reasoning. The cases are runs of ``tests/fast/repair_tb.sv``; each fails on
-the sources without ``fast/repair.patch`` and passes on release 1.6's
-(``make fast-repair``, ``make fast-repair-case``).
+Faults of release 1.6's first sources each gave a wrong output for a legal
+input; in RP-2, RP-3 and RP-7 the input holds one fault in another frame,
+whose handling the documents give. The cases are runs of
+``tests/fast/repair_tb.sv``. The cases of RP-1 to RP-5 fail on the sources
+without ``fast/repair.patch`` (``make fast-repair-case``), those of RP-6 and
+RP-7 on the sources without ``fast/repair2.patch`` (``make
+fast-repair2-case``), and all pass on release 1.6's (``make fast-repair``).
 
 .. list-table::
    :header-rows: 1
@@ -1421,10 +1421,22 @@ the sources without ``fast/repair.patch`` and passes on release 1.6's
      - The lag stream keeps such a word as well.
      - ``tail_drop_prompt`` and ``idle_drop_prompt``, offsets 0 to 4
    * - RP-6
-     - low
-     - A write of ``FRAME_LINES`` while the core is idle and the previous
-       frame's last lag words still drain changes the row count of the
-       drain, as ``aresetn`` did in RP-1.
-     - Not changed; software writes ``FRAME_LINES`` after the previous
-       frame's last lag word has left (integration notes, Software).
-     - open
+     - high
+     - A write of ``FRAME_LINES`` while the previous frame's last lag words
+       still drained, with the core idle or after ``aresetn``, changed the
+       drain's row count, and ``lag_out_sof`` then marked the wrong word of
+       every later frame.
+     - The drain holds each frame's length from that frame's first word
+       on.
+     - ``lines_drain`` and ``lines_drain_aresetn``, ``FRAME_LINES`` from
+       2 to 3 and from 2 to 4; from 3 to 2 as the control
+   * - RP-7
+     - high
+     - A ``sof`` inside a running frame took one from each stream's lead.
+       Where only the calibration stream had taken the next frame's first
+       word, the streams realigned a frame apart, and every later frame ran
+       with another frame's calibration words, with no status bit.
+     - A ``sof`` inside a running frame takes nothing from the leads.
+     - ``sof_in_frame`` (6 places, 0 and 6000 cycles of blanking before
+       the next frame) and ``sof_restart``; the places at which the streams
+       still agree, and row 1, column 700 without blanking, as controls

@@ -148,14 +148,16 @@ from release 1.5 to 1.6 takes new views and sees these differences:
   ``lag_out_ready`` included, so the memory controller keeps
   its protocol and its 6.8 ns budgets in and out, which count from the
   mean clock arrival at the block's registers as before;
-- the cases of four faults of release 1.5 give the outputs that the
+- the cases of six faults of release 1.5 give the outputs that the
   specification states (specification, Aborts and north streams): after
-  ``aresetn`` the lag words go on being marked at each frame's first word;
-  after an abort both north streams run the same frame; a dropped frame,
-  or an error of a frame that starts while the previous frame's last row
-  still leaves, no longer cuts that row or its lag words; and a frame whose
-  512th lag word is taken at the edge that begins its ``sof`` cycle starts.
-  The ports differ from release 1.5's in these cases alone;
+  ``aresetn``, or a write of ``FRAME_LINES`` while a frame's last lag words
+  drain, the lag words go on being marked at each frame's first word; after
+  an abort, a ``sof`` inside a frame among them, both north streams run the
+  same frame; a dropped frame, or an error of a frame that starts while the
+  previous frame's last row still leaves, no longer cuts that row or its
+  lag words; and a frame whose 512th lag word is taken at the edge that
+  begins its ``sof`` cycle starts. The ports differ from release 1.5's in
+  these cases alone;
 - the stall limits hold in cycles, so in time they shrink by 10/12.5
   (400 cycles of stall in any 1600 are 4.0 us in 16 us), and at 20
   frames/s a frame of 3072 lines allows a line gap of up to 91 cycles
@@ -350,11 +352,6 @@ To load a weight set: clear ``CTRL.ENABLE``, wait for ``STATUS.IDLE``,
 write the network and correction registers, then set ``ENABLE``. Writes to
 protected registers while ``ENABLE`` is set or the core is busy return
 SLVERR and change nothing. Status bits are sticky and cleared by writing 1.
-``STATUS.IDLE`` can rise while the last lag words of a frame still drain.
-The drain counts rows against ``FRAME_LINES``, so a new ``FRAME_LINES`` is
-written only after the controller has taken that frame's last lag word;
-written earlier, it moves the ``lag_out_sof`` mark of the frames that
-follow until ``rst_n`` or an abort of a frame in flight.
 
 Test
 ----

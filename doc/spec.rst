@@ -381,10 +381,13 @@ North streams
 Each north stream carries one word per transfer, marked ``sof`` on the
 first word of a frame. A frame uses ``1536 * FRAME_LINES`` calibration
 words and ``768 * FRAME_LINES`` lag words. ``lag_out`` marks the first
-drained word of each frame with ``lag_out_sof``. The block holds at most
-1040 lag words that it has taken and not yet sent on ``lag_out``: the
-ring's 1024, up to 7 in the capture register and the fill buffer, and up
-to 9 read for the drain and not yet sent.
+drained word of each frame with ``lag_out_sof``. The drain counts a frame's
+words against the ``FRAME_LINES`` with which that frame ran, so a write of
+``FRAME_LINES`` while the last words of the previous frame still leave
+moves no mark. The block holds at most 1040 lag words that it has taken and
+not yet sent on ``lag_out``: the ring's 1024, up to 7 in the capture
+register and the fill buffer, and up to 9 read for the drain and not yet
+sent.
 
 Alignment
 ~~~~~~~~~
@@ -399,8 +402,10 @@ the cycle of the abort is kept in the same way.
 
 Each stream counts its lead: the words marked ``sof`` that it has kept and
 whose frames have not yet been judged at the west port. Every ``sof`` beat
-on ``pix_in``, whether it starts a frame or not, takes one from each lead
-that is not zero. A stream is armed when its lead is 1, its next word is
+on ``pix_in`` outside a running frame, whether it starts a frame or not,
+takes one from each lead that is not zero. A ``sof`` inside a running frame
+is that frame's ``FRAME_ERROR`` and no frame of its own, so it takes
+nothing. A stream is armed when its lead is 1, its next word is
 the first of that frame, and the FIFO holds at least 1016 words
 (calibration) or 512 words of the frame are in the ring or the fill buffer
 (lag). A frame starts only when both streams are armed as its ``sof`` beat
@@ -441,9 +446,11 @@ Frame start
 A frame starts on a west beat with ``sof`` when ``CTRL.ENABLE`` (as seen in
 ``clk``) is set, no frame is in flight, the flush of the previous frame is
 done, the core is not recovering from an abort, and both north streams are
-armed. A ``sof`` at any other time starts no frame. The frame is dropped:
-its beats up to the next ``sof`` are ignored and the north streams drop that
-frame's words (`Alignment`_). If nothing was in flight the core stays idle,
+armed. A ``sof`` at any other time starts no frame. Inside a running frame
+it abandons that frame (`Errors and aborts`_), and the beats up to the next
+``sof`` are ignored. Otherwise the frame is dropped: its beats up to the
+next ``sof`` are ignored and the north streams drop that frame's words
+(`Alignment`_). If nothing was in flight the core stays idle,
 and a previous frame whose last row is still leaving leaves whole. If
 ``ENABLE`` was set, ``STATUS.FRAME_DROPPED`` is set.
 The one exception is a ``sof`` before cycle ``e + G + 1540`` of the
@@ -695,12 +702,12 @@ Both resets assert asynchronously and release through their own
 ``ipp_reset_sync``. ``rst_n`` alone leaves the register file and AXI
 transfers untouched; reads of status then return the reset values.
 ``aresetn`` alone leaves status and the frame counter as they were. The
-counters of the north streams and the frame state count lines against a
-copy of ``FRAME_LINES`` that register writes and the core reset load, so
-that ``aresetn``, after which ``FRAME_LINES`` reads 3072 until software
-writes it again, changes no frame length under counters that run on in
-``clk`` (a drain that finishes a frame's last lag words, for one). The
-lengths cover the two synchronizer stages and one handshake cycle, in the
+frame state and the north streams count lines against a copy of
+``FRAME_LINES`` that register writes and the core reset load, and the drain
+holds each frame's length from that frame's first word on (`North
+streams`_). ``aresetn``, after which ``FRAME_LINES`` reads 3072 until
+software writes it again, therefore changes no frame length under a frame
+that runs until the core drops it, nor under the drain. The lengths cover the two synchronizer stages and one handshake cycle, in the
 slower clock of the domain.
 
 Modes
@@ -2122,21 +2129,22 @@ gap and the minimum frame gap, so one pixel per cycle at the east port is
 100 Mpixel/s at 10 ns. The bench prints 80 times the east pixels per
 cycle, and the goal scales that figure by 100/80.
 
-The change is three patches over a copy of release 1.5's sources, which
+The change is four patches over a copy of release 1.5's sources, which
 ``make fast-src`` applies in ``build/fast/src``: ``fast/rtl.patch`` (the
-retimed units and ``ID``), ``fast/repair.patch`` (the repair of `Aborts and
-north streams`_) and ``fast/tb.patch`` (the bench's expected ``ID``, and
-nothing else). The model does not carry ``ID``, so it has no
+retimed units and ``ID``), ``fast/repair.patch`` and ``fast/repair2.patch``
+(the repair of `Aborts and north streams`_) and ``fast/tb.patch`` (the
+bench's expected ``ID``, and nothing else). The model does not carry ``ID``, so it has no
 patch. The layout runs release 1.4's stages with ``flow/fast.tcl`` read
 after ``flow/compact.tcl``, ``flow/low_power.tcl`` and ``flow/tapeout.tcl``.
 
 Aborts and north streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 repairs four faults of release 1.5's sources, in each of which
-a legal input, in cases 2 and 3 with one fault in another frame, gave a
-wrong output. The repair is ``fast/repair.patch``. Releases 1.0 to 1.5
-keep these faults.
+Release 1.6 repairs six faults of release 1.5's sources, in each of which
+a legal input, in cases 2, 3 and 5 with one fault in another frame, gave a
+wrong output. The repair is ``fast/repair.patch`` for the first four and
+``fast/repair2.patch`` for the last two. Releases 1.0 to 1.5 keep these
+faults.
 
 .. list-table::
    :header-rows: 1
@@ -2172,6 +2180,22 @@ keep these faults.
      - a pair that waits in the fill buffer counts towards the 512 words
        (`Alignment`_)
      - ``ipp_lag``
+   * - a ``sof`` inside a running frame counted as a frame judged at the
+       west port, so when one stream had already taken the next frame's
+       first word and the other had not, the streams realigned a frame
+       apart, and every later frame ran with another frame's calibration
+       words, with no status bit
+     - a ``sof`` inside a running frame takes nothing from the leads
+       (`Alignment`_)
+     - ``ipp_frame``
+   * - a write of ``FRAME_LINES`` while the previous frame's last lag words
+       still drained, after the core became idle or after ``aresetn``,
+       changed the drain's row count, and ``lag_out_sof`` then marked the
+       wrong word of every later frame until ``rst_n`` or an abort of a
+       frame in flight
+     - the drain holds each frame's length from that frame's first word on
+       (`North streams`_)
+     - ``ipp_lag``
 
 ``ENABLE`` falling and ``aresetn`` still abandon a frame whose last row is
 leaving, as in release 1.5. Release 1.6's ports differ from release 1.5's
@@ -2179,8 +2203,8 @@ in these cases and in no other: with ``ID`` set back, ``make fast-trace``
 finds every port the same cycle by cycle in the 12 bench runs and the
 clipping run. The directed testbench ``tests/fast/repair_tb.sv`` runs each
 fault's case and its variants (``make fast-repair``), and every case but the
-controls fails on the sources without the repair (``make
-fast-repair-case``).
+controls fails on the sources without its patch (``make fast-repair-case``
+for the first four faults, ``make fast-repair2-case`` for the last two).
 
 Period budget
 ~~~~~~~~~~~~~
