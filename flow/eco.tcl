@@ -34,6 +34,7 @@ proc trunk_faults {def_file} {
   }
   set block [ord::get_db_block]
   set nets [dict create]
+  set ::trunk_fault_points {}
   foreach line [split $output "\n"] {
     if {[regexp {^(\S+)\s+\d+\s+\d+\s+\S+\s+.*\sFAIL (.*)$} $line -> name problems]} {
       puts "eco: trunk $name fails: $problems"
@@ -44,6 +45,7 @@ proc trunk_faults {def_file} {
         error "eco: the trunk report names net $name, which the layout lacks"
       }
       dict set nets $name 1
+      lappend ::trunk_fault_points [list $name $x $y $neighbour]
       set other [$block findNet $neighbour]
       if {$other ne "NULL" && ![$other isSpecial]} {
         dict set nets $neighbour 1
@@ -309,8 +311,9 @@ for {set round 1} {$round < $eco_trunk_rounds} {incr round} {
   # a delay buffer of the tree whose trunk keeps failing beside its driver's
   # or its load's moves eco_trunk_move_um away from its load, so that the
   # two trunks leave the cells apart
+  set moved {}
+  set move_notes {}
   if {[info exists eco_trunk_move_um] && $eco_trunk_move_um > 0} {
-    set moved {}
     foreach name $round_nets {
       set net [$block findNet $name]
       foreach iterm [$net getITerms] {
@@ -333,29 +336,79 @@ for {set round 1} {$round < $eco_trunk_rounds} {incr round} {
         }
         $inst setLocation [expr {$x + $step}] $y
         lappend moved $inst
+        lappend move_notes "[$inst getName] moved $eco_trunk_move_um um off its load"
       }
     }
-    if {[llength $moved] > 0} {
-      set held {}
-      foreach inst [$block getInsts] {
-        if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-          $inst setPlacementStatus LOCKED
-          lappend held $inst
+  }
+  # two trunks that stay inside each other's rule next to a cell pin, where
+  # the router spaces one's plain via pad from the other's line end at the
+  # default rule, are parted by moving the cell of the nearest pin
+  # eco_trunk_pin_move_um away from the fault
+  if {[info exists eco_trunk_pin_move_um] && $eco_trunk_pin_move_um > 0} {
+    set reach [dbu 2.0]
+    set parted {}
+    foreach point $::trunk_fault_points {
+      lassign $point name x y neighbour
+      set other [$block findNet $neighbour]
+      if {$other eq "NULL" || [$other getNonDefaultRule] eq "NULL" || [list $x $y] in $parted} {
+        continue
+      }
+      lappend parted [list $x $y]
+      set fault_x [dbu $x]
+      set fault_y [dbu $y]
+      set nearest ""
+      set nearest_distance $reach
+      foreach iterm [concat [[$block findNet $name] getITerms] [$other getITerms]] {
+        set inst [$iterm getInst]
+        if {$inst in $moved || [$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        set dx [expr {max([$box xMin] - $fault_x, $fault_x - [$box xMax], 0)}]
+        set dy [expr {max([$box yMin] - $fault_y, $fault_y - [$box yMax], 0)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance <= $nearest_distance} {
+          set nearest $iterm
+          set nearest_distance $distance
         }
       }
-      detailed_placement
-      foreach inst $held {
-        $inst setPlacementStatus PLACED
+      if {$nearest eq ""} {
+        continue
       }
-      foreach inst $moved {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $round_nets} {
-            lappend round_nets [$net getName]
-          }
+      set inst [$nearest getInst]
+      set box [$nearest getBBox]
+      lassign [$inst getLocation] inst_x inst_y
+      set step [dbu $eco_trunk_pin_move_um]
+      if {([$box xMin] + [$box xMax]) / 2 <= $fault_x} {
+        set step [expr {-$step}]
+      }
+      $inst setLocation [expr {$inst_x + $step}] $inst_y
+      lappend moved $inst
+      lappend move_notes "[$inst getName] moved $eco_trunk_pin_move_um um from the fault at ($x, $y)"
+    }
+  }
+  if {[llength $moved] > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $round_nets} {
+          lappend round_nets [$net getName]
         }
-        puts "eco: trunk round $round: [$inst getName] moved $eco_trunk_move_um um off its load"
       }
+    }
+    foreach note $move_notes {
+      puts "eco: trunk round $round: $note"
     }
   }
   foreach name $round_nets {

@@ -35,6 +35,14 @@ set eco_trunk_rounds 5
 # in the rounds such a trunk is routed again with the nets within 2 um
 set eco_trunk_piece_reach_um 2.0
 
+# in the second repair's layout the trunks of ctree_aclk_2_4 and
+# ctree_aclk_gate20_3_0 met end to end on one met3 track at a clock gate's
+# pin, 0.55 um apart, through every round, because the router spaced the
+# second trunk's plain via pad from the first's line end at the default rule;
+# moving the gate 20 um off the fault, on run repair2_run1's routed database,
+# parted them
+set eco_trunk_pin_move_um 20
+
 # pins
 # the grade keeps release 1.5's pin shapes, which fast/pins.csv holds
 # (scripts/pin_plan.py on release 1.5's final DEF); placed anew for the new
