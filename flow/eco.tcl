@@ -200,7 +200,11 @@ set ::clock_balance_buffers 0
 
 keep_trunk_layers
 global_route -start_incremental
-if {$eco_clock_window > 0} {
+# a balance buffer loads its driver's net less than the sink that it
+# drives, so the siblings of a balanced driver come earlier: eco_clock_passes
+# times the arrivals are taken again and balanced
+set clock_passes [expr {[info exists eco_clock_passes] ? $eco_clock_passes : 1}]
+for {set pass 0} {$eco_clock_window > 0 && $pass < $clock_passes} {incr pass} {
   balance_routed_clocks
   keep_trunk_layers
 }

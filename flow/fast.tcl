@@ -18,6 +18,17 @@ set clock_levels(aclk) {
 }
 
 # eco
+# the routed skew of run repair2_run2 was 0.567 ns by the final extraction:
+# four leaves 0.57 to 0.59 ns ahead of the latest sink got no balance buffer,
+# since at the ECO stage they lay inside the 0.5 ns window, and then came
+# earlier once small balance buffers took the place of their siblings'
+# clkinv_16 inputs on the nets that drive them. A second pass (run
+# repair2_run3) balanced 23 more drivers, but the skew stayed at 0.569 ns, as
+# the latest sink came 36 ps later and the earliest 33 ps earlier than the
+# ECO stage had them, so the window is also narrowed to 0.45 ns
+set eco_clock_passes 2
+set eco_clock_window 0.45
+
 # two hold buffers of the ECO stage drove 1.244 ns of slew at sign-off's
 # extraction (run fast_run3), so the slews are repaired again after hold
 set eco_repair_after_hold 1
