@@ -59,3 +59,6 @@ repair_signoff,2026-12-25,signoff,0.113,0.00,0.118,,0,418350
 repair2_run1,2026-12-25,eco,0.261,0.00,0.101,,0,
 repair2_run2,2026-12-25,final,0.270,0.00,0.101,,0,
 repair2_signoff,2026-12-25,signoff,0.340,0.00,0.101,,0,418874
+repair2_run3,2026-12-25,final,0.250,0.00,0.109,,0,
+repair2_run4,2026-12-25,final,0.263,0.00,0.108,,0,
+repair2_signoff4,2026-12-25,signoff,0.285,0.00,0.101,,0,420251

@@ -58,21 +58,21 @@ ipp_eco2,timed_endpoints,24429
 ipp_eco2,wire_length_um,2.09696e+06
 ipp_fast,bench_clipped_clear_offset,0
 ipp_fast,bench_throughput_mpix_s,80
-ipp_fast,cell_area_um2,418874
+ipp_fast,cell_area_um2,420251
 ipp_fast,core_area_um2,4.43306e+06
 ipp_fast,die_area_um2,4.52857e+06
 ipp_fast,excepted_endpoints,2100
 ipp_fast,exceptions,8
-ipp_fast,hold_slack_ns,0.101454
+ipp_fast,hold_slack_ns,0.100877
 ipp_fast,max_delays_ns,10
 ipp_fast,multicycles,3
 ipp_fast,period_ns,10
-ipp_fast,power_mw,112.619
-ipp_fast,setup_slack_ns,0.340006
+ipp_fast,power_mw,113.06
+ipp_fast,setup_slack_ns,0.284796
 ipp_fast,synth_cells,32128
 ipp_fast,throughput_mpix_s_at_100mhz,100
 ipp_fast,timed_endpoints,24629
-ipp_fast,wire_length_um,2.08427e+06
+ipp_fast,wire_length_um,2.08806e+06
 ipp_low_power,bench_throughput_mpix_s,80
 ipp_low_power,cell_area_um2,404338
 ipp_low_power,core_area_um2,4.43306e+06
