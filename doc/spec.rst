@@ -2461,11 +2461,16 @@ Clock tree at 10 ns
 ~~~~~~~~~~~~~~~~~~~
 
 The tree is built as in release 1.4, with the same depth, gates and root
-balancing, and the ECO stage balances on routed arrivals. Its trunk rounds
+balancing, and the ECO stage balances on routed arrivals, in two passes
+and for every driver whose earliest sink is more than 0.45 ns ahead of the
+latest. A balance buffer loads its driver's net less than the leaf that it
+feeds, so its siblings come earlier, and the arrivals move by some 35 ps
+between the ECO stage's timing and the final extraction. Its trunk rounds
 move a delay buffer of the tree 20 um off its load where the buffer's trunk
 keeps failing its spacing beside its driver's or its load's, or joins an
-abutting load on ``met1`` alone, and they repair the slews again after the
-hold repair, whose buffers on a long net had passed the slew limit at
+abutting load on ``met1`` alone, and move the cell of the nearest pin 20 um
+away from a fault between two trunks. The slews are repaired again after
+the hold repair, whose buffers on a long net had passed the slew limit at
 sign-off's extraction. The targets are
 a skew over the sinks of both clocks of 0.55 ns or less routed at the slow
 corner (limit 0.6 ns), and an insertion delay of 3.5 ns or less. The layout
