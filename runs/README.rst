@@ -55,4 +55,6 @@ holds release 1.6's grade reports from its closing run and the picture of
 release 1.6 as first laid out, and ``release_1_5/layout.png`` the picture
 of release 1.5 that its closing run made. The runs named ``repair_*`` laid
 out release 1.6 as repaired (``release_1_6_repair.rst``), whose grade
-reports are in ``release_1_6_repair/``.
+reports and picture are in ``release_1_6_repair/``, and the runs named
+``repair2_*`` release 1.6 as repaired twice (``release_1_6_repair2.rst``),
+whose grade reports are in ``release_1_6_repair2/``.

@@ -11,7 +11,7 @@ eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, for the 15-year long-life
 sign-off grade. The newest release, 1.6, is the fast grade: release 1.5's
 function laid out anew for a core clock of 100 MHz in release 1.5's
 outline, with its pins, so that one pipe carries the 94.4 Mpixel/s of a
-3072 x 3072 panel at 20 frames/s, with four faults of release 1.5's aborts
+3072 x 3072 panel at 20 frames/s, with six faults of release 1.5's aborts
 and north streams repaired. `ID` reads 0x49505020. Release 1.5 is
 release 1.4 (the tape-out base: release 1.3 laid out anew with a metal
 revision field in `ID` and spare cells) changed in the metal layers alone
@@ -19,23 +19,26 @@ by ECO 2, which added `STATUS` bit 18 `CLIPPED`.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of release 1.6 as repaired, made by `make
-fast-picture` from its final DEF (SHA-256 9638cbc0, run `repair_run3`, the
-same DEF as in the closing run `release_1_6_repair`); the cyan squares of
-40 um mark its 62 spare islands. The pictures of releases 1.1 to 1.5 are
-kept in [runs/release_1_1/layout.png](runs/release_1_1/layout.png) to
-[runs/release_1_5/layout.png](runs/release_1_5/layout.png), and that of
-release 1.6 as first laid out (DEF db290d28) in
-[runs/release_1_6/layout.png](runs/release_1_6/layout.png), each drawn from
-its own final DEF.
+The picture is the routed layout of release 1.6 as repaired twice, made by
+`make fast-picture` from its final DEF (SHA-256 dfbe4f21, run
+`repair2_run4`, the same DEF as in the closing run `release_1_6_repair2`);
+the cyan squares of 40 um mark its 63 spare islands. The pictures of
+releases 1.1 to 1.5 are kept in
+[runs/release_1_1/layout.png](runs/release_1_1/layout.png) to
+[runs/release_1_5/layout.png](runs/release_1_5/layout.png), that of release
+1.6 as first laid out (DEF db290d28) in
+[runs/release_1_6/layout.png](runs/release_1_6/layout.png), and that of its
+first repair (DEF 9638cbc0) in
+[runs/release_1_6_repair/layout.png](runs/release_1_6_repair/layout.png),
+each drawn from its own final DEF.
 
 ## Targets and results
 
 Release 1.6 is release 1.5's function at 100 MHz, laid out anew in release
 1.5's outline, with the repair of its aborts and north streams; the
 releases before it are described in their sections below. The figures of
-release 1.6 come from the closing run `release_1_6_repair` (`make
-fast-signoff THREADS=8` from a clean checkout of commit 9cface8), those of
+release 1.6 come from the closing run `release_1_6_repair2` (`make
+fast-signoff THREADS=8` from a clean checkout of commit 6edf022), those of
 releases 1.4 and 1.5 from `release_1_5`, and those
 of releases 1.2 and 1.3 from `release_1_3`; each record in
 [runs/](runs/README.rst) says how its run was made, and the
@@ -45,33 +48,34 @@ columns of releases 1.0 and 1.1 are kept in
 
 | target | limit | release 1.2 | release 1.3 | release 1.4 | release 1.5 | release 1.6 | source |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| power on the workload | 1.3 to 1.5: at most 100 mW; 1.6: at most 116 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | 99.4 mW (99.37) | 114.1 mW (114.07, goal 116 at 100 MHz) | sign-off `power`, `goals` |
-| setup at ss_100C_1v60, 80 MHz (1.6: 100 MHz), aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | +0.497 ns | +0.113 ns at 100 MHz | sign-off `slack` |
-| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | +0.410 ns and +0.079 ns | +0.435 ns and +0.118 ns | sign-off `slack` |
-| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | setup +11.8 ns, hold +0.079 ns | setup +9.05 ns, hold +0.118 ns | sign-off `slack` |
+| power on the workload | 1.3 to 1.5: at most 100 mW; 1.6: at most 116 mW | 128.0 mW | 99.6 mW | 99.4 mW (goal 99.7 for the next change's room) | 99.4 mW (99.37) | 113.1 mW (113.06, goal 116 at 100 MHz) | sign-off `power`, `goals` |
+| setup at ss_100C_1v60, 80 MHz (1.6: 100 MHz), aging derate, 0.375 ns uncertainty | slack 0 or more | +0.512 ns | +0.474 ns | +0.497 ns | +0.497 ns | +0.285 ns at 100 MHz | sign-off `slack` |
+| hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty | slack 0 or more | +0.468 ns and +0.127 ns | +0.436 ns and +0.129 ns | +0.410 ns and +0.121 ns | +0.410 ns and +0.079 ns | +0.366 ns and +0.101 ns | sign-off `slack` |
+| scan shift at 20 MHz | slack 0 or more | setup +12.1 ns, hold +0.127 ns | setup +11.8 ns, hold +0.129 ns | setup +11.8 ns, hold +0.121 ns | setup +11.8 ns, hold +0.079 ns | setup +9.39 ns, hold +0.101 ns | sign-off `slack` |
 | throughput | 80.0 Mpixel/s; 1.6: 100.0 at 100 MHz | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 80.0 Mpixel/s | 100.0 Mpixel/s at 100 MHz (goal 100.0) | bench run `workload` |
 | pixel latency, fixed for every pixel | one line period plus 22 cycles | line period plus 20 (1556 cycles with no line gap) | as 1.2, every output port the same cycle by cycle | as 1.3; every output port the same as 1.2 cycle by cycle but the `ID` read | as 1.4; every output port the same as 1.4 cycle by cycle but `STATUS` and `ID` reads | as 1.5; every output port the same as 1.5 cycle by cycle in the bench runs but the `ID` read; differs only in the repaired cases | bench run `gaps`, `make lowpower-trace`, `make tapeout-trace` |
-| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | 38,697, of which 23 claimed spares | 42,733, of which 806 spare and tie cells | sign-off `placement` |
+| cells as placed | about 38,000 | 39,449 | 38,354 | 38,697, of which 806 spare and tie cells | 38,697, of which 23 claimed spares | 42,355, of which 819 spare and tie cells | sign-off `placement` |
 | die area | 1.0 and 1.1: at most 5,706,000 um2; 1.2 to 1.6: at most 4,545,000 um2 | 4,528,575 um2 (3010.70 x 1504.16 um) | as 1.2 | as 1.2 | as 1.2 | as 1.5 (goal 4,545,000 um2) | sign-off `placement` |
-| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | as 1.4 (no cell moves) | 58.37% (outline of 1.2) | floorplan check |
-| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | 0.508 ns routed, 3 claimed registers among the sinks | 0.491 ns routed | own clock report |
-| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | 3.106 ns routed | 3.197 ns routed | own clock report |
-| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.386 ns; register clock pins 135.7 ps at tt (aim 140) | sign-off `electrical`, clock report |
+| starting utilization | 1.0 and 1.1: 46%; 1.2: 58% or more | 58.15% | 57.95% (outline of 1.2) | 57.93% (outline of 1.2) | as 1.4 (no cell moves) | 58.36% (outline of 1.2) | floorplan check |
+| clock skew over the sinks of both clocks | 0.6 ns | 0.545 ns routed | 0.578 ns routed, 12 gated macro pins among the sinks | 0.509 ns routed (aim 0.55) | 0.508 ns routed, 3 claimed registers among the sinks | 0.454 ns routed | own clock report |
+| clock insertion delay | 3.5 ns | 3.141 ns routed | 3.203 ns routed | 3.106 ns routed | 3.106 ns routed | 3.147 ns routed | own clock report |
+| max transition, data and clock nets | 1.0 ns and 0.5 ns | met; worst clock pin 0.392 ns | met; worst clock pin 0.451 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.409 ns | met; worst clock pin 0.388 ns; register clock pins 132.1 ps at tt (aim 140) | sign-off `electrical`, clock report |
 | static IR drop per rail | 3% | 0.05% | 0.04% | 0.04% | 0.04% | 0.04% | sign-off `ir` |
-| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | 0 of 343 trunk nets fail | 0 of 476 trunk nets fail | own trunk report |
+| clock trunks on met3/met4 at double width and spacing, to wires, vias and pins | every trunk | 0 of 262 trunk nets fail | 0 of 289 trunk nets fail | 0 of 343 trunk nets fail | 0 of 343 trunk nets fail | 0 of 500 trunk nets fail | own trunk report |
 | aging derate in every timing run | every run | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | 6 of 6 runs | own aging report |
 | DRC and LVS | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.2% | 97.1% and 95.9% (the repair's paths run in the directed cases) | sign-off `coverage` |
+| coverage, lines and branches | 90% | 99.5% and 98.3% | 99.5% and 98.2% | 99.5% and 98.2% | 99.5% and 98.2% | 97.1% and 95.9% (the repairs' paths run in the directed cases) | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; 15 of 15 faults of the new rule | 30 of 30, 20 of 20; 1 of 1 fault of the new `ID` | sign-off `mutants`, `faults` |
-| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | 23 claimed, 721 free; free reach 702 um (`buf_4`), 397 um (`o21ai_2`), under 300 um for the other seven masters | 744 spares and 62 tie cells in 62 islands (1.9%), reach 201 um at most | own spare check |
+| spare cells | 1% to 3% of the placed cells, each master within 300 um of every logic cell | none | none | 744 spares and 62 tie cells in 62 islands (2.1%), reach 241 um at most | 23 claimed, 721 free; free reach 702 um (`buf_4`), 397 um (`o21ai_2`), under 300 um for the other seven masters | 756 spares and 63 tie cells in 63 islands (1.9%), reach 269 um at most | own spare check |
 | `ID` | 1.4: read by no earlier release | 0x49505001 | 0x49505001 | 0x49505010 (base 1, metal revision 0) | 0x49505011 (base 1, metal revision 1) | 0x49505020 (base 2, metal revision 0) | bench run `axi`, own spare check |
 
 ## Status
 
 Releases 1.0 to 1.6 are signed off at the long-life grade, release 1.6 at
-its fast grade. Release 1.6 as repaired is signed off in the closing run
-`release_1_6_repair` (`make fast-signoff THREADS=8` from a clean checkout
-of commit 9cface8, [runs/release_1_6_repair.rst](runs/release_1_6_repair.rst)),
+its fast grade. Release 1.6 as repaired twice is signed off in the closing
+run `release_1_6_repair2` (`make fast-signoff THREADS=8` from a clean
+checkout of commit 6edf022,
+[runs/release_1_6_repair2.rst](runs/release_1_6_repair2.rst)),
 under the locked limits of `signoff/ipp_fast.limits.toml` (10 ns, the
 throughput scaled to 100 MHz, 116 mW and release 1.5's outline):
 
@@ -126,9 +130,11 @@ bench run and the register count from each multicycle word to the east
 port, each with its broken case, the macro clock edge check in a
 gate-level run of every bench run on its final netlist with two broken
 netlists, the spare check with revision 0, the `dont_touch` marks, the
-leaf headroom with register clock pins at 135.7 ps against the aim of 140
-ps, the 48 directed runs of its repair (of which exactly the 23 listed pass
-on the sources without the repair), and its views check with the
+leaf headroom with register clock pins at 132.1 ps against the aim of 140
+ps, the 68 directed runs of its two repairs (of which exactly the 23 listed
+runs of the first repair's cases pass on the sources without either patch,
+and the 9 listed runs of the second's on the sources without
+`fast/repair2.patch`), and its views check with the
 comparison of its LEF with release 1.5's (size, pins and pin shapes
 equal). Nothing stands open in sign-off, so there is no `signoff/pending`.
 
@@ -139,27 +145,26 @@ base-layer masks and the revision value
 ([runs/metal_trial.rst](runs/metal_trial.rst)).
 
 The final DEFs of releases 1.0 to 1.5 rebuild from a clean checkout of
-commit 9cface8, after the repair's changes, with the same SHA-256 as in
-their records (78b1c2cc, ed86b1c0, 18630bea, ed5b87f3, b28c48d1 and
-07724e58; [runs/release_1_6_repair.rst](runs/release_1_6_repair.rst)).
+commit b76e215, after the second repair's flow changes, with the same
+SHA-256 as in their records (78b1c2cc, ed86b1c0, 18630bea, ed5b87f3,
+b28c48d1 and 07724e58;
+[runs/release_1_6_repair2.rst](runs/release_1_6_repair2.rst)).
 
 Known weaknesses, none of them a missed target, are listed by release,
 newest first.
 
 Release 1.6:
 
-- 42,733 cells are placed, of which 806 are spare and tie cells, 12% over
+- 42,355 cells are placed, of which 819 are spare and tie cells, 11% over
   the planned 38,000: synthesis at 10 ns, aimed at 0.88 of the period,
-  gives 32,468 cells against release 1.4's 28,235, and the layout adds
+  gives 32,128 cells against release 1.4's 28,235, and the layout adds
   the tree, scan and repair;
-- power on the workload is 114.07 mW, 1.93 mW under the goal of 116 mW,
+- power on the workload is 113.06 mW, 2.94 mW under the goal of 116 mW,
   which leaves a later metal change little room;
-- the worst setup path at ss, +0.113 ns, runs from `cal_in_data[19]` into
-  its capture register, and the 6.8 ns budgets of the north ports are the
-  memory controller's; a controller that is later than that takes it
-  straight off the margin. At the flow's ECO stage the copy of
-  `FRAME_LINES` into `u_lag.consume_row` had +0.079 ns behind nine hold
-  buffers;
+- the worst setup path at ss, +0.285 ns, runs from `lag_out_ready` into
+  the drain's row counter `u_lag.out_row`, and the 6.8 ns budgets of the
+  north ports are the memory controller's; a controller that is later than
+  that takes it straight off the margin;
 - the configuration multicycle rests on the register file's write lock,
   argued in the specification and asserted over the 13 bench runs, not on
   a formal proof; `FRAME_LINES` keeps one cycle;
@@ -168,14 +173,10 @@ Release 1.6:
   the specification and not simulated (DR-70);
 - sign-off's coverage counts the 12 bench runs alone, which pass no abort
   through the last row of a leaving frame, so the repair's held aborts and
-  discarded drain reads are covered by the 48 directed runs
+  discarded drain reads are covered by the 68 directed runs
   (`make fast-repair`) and not by sign-off's figure (97.1% of lines, 95.9%
   of branches);
-- a write of `FRAME_LINES` while the core is idle and the previous frame's
-  last lag words still drain moves the `lag_out_sof` mark of the frames
-  that follow, as `aresetn` did before the repair; software waits for the
-  last lag word (integration notes, Software; RP-6);
-- releases 1.0 to 1.5 keep the four faults that release 1.6 repairs
+- releases 1.0 to 1.5 keep the six faults that release 1.6 repairs
   (specification, Aborts and north streams);
 - hand retiming of layer 1 was tried and not kept, since synthesis sizes
   each adder by its own estimate; layer 1's margin comes from aiming
@@ -183,9 +184,11 @@ Release 1.6:
 - `rtl` has 830 of its 16,848 compare points resting on random cycles, as
   in earlier releases;
 - the ECO stage's trunk rounds move a failing delay buffer of the tree 20
-  um off its load, and route a trunk that runs a long piece below its
-  layers again with the nets within 2 um of that piece; another layout may
-  need other rounds, and the trunk report judges the result;
+  um off its load, move the cell whose pin lies nearest a fault between
+  two trunks 20 um away from it, and route a trunk that runs a long piece
+  below its layers again with the nets within 2 um of that piece; in the
+  closing layout only the piece rule acted, and another layout may need
+  other rounds, which the trunk report judges;
 - cells that the layout adds (port and repair buffers) lie up to 365 um
   from a spare island; the 300 um reach is measured from the synthesized
   netlist's cells, as in release 1.4;
@@ -347,21 +350,29 @@ pins and pin order, so that it drops into release 1.5's place
   [runs/release_1_6.rst](runs/release_1_6.rst), the review in
   [doc/design_review.rst](doc/design_review.rst) (Fast grade review), and
   the grade reports in [runs/release_1_6/](runs/release_1_6/);
-- a repair of four faults of release 1.5's aborts and north streams
-  (`fast/repair.patch`; [doc/spec.rst](doc/spec.rst), Aborts and north
-  streams): `aresetn` no longer changes the frame length under running
-  counters, both north streams always run the same frame after an abort, a
-  dropped or abandoned new frame leaves the previous frame's last row and
-  lag words whole, and the lag stream arms in time. The ports differ from
-  release 1.5's in these cases alone; the directed cases are `make
-  fast-repair`, and the record is
-  [runs/release_1_6_repair.rst](runs/release_1_6_repair.rst). The
-  repaired sources were laid out anew by the grade's flow; release 1.6 as
-  first laid out (final DEF db290d28) builds from commit 1e77b6a. That
-  layout needed no ECO script or patch of its own, so none was set aside:
-  its ECO setting that moves a failing delay buffer of the tree 20 um off
-  its load stays in `flow/fast.tcl`, where the new layout's ECO stage reads
-  it and moves no cell;
+- a repair of six faults of release 1.5's aborts and north streams
+  (`fast/repair.patch` and `fast/repair2.patch`;
+  [doc/spec.rst](doc/spec.rst), Aborts and north streams): neither
+  `aresetn` nor a write of `FRAME_LINES` while the last lag words drain
+  changes the frame length under running counters, both north streams
+  always run the same frame after an abort, a `sof` inside a running frame
+  among them, a dropped or abandoned new frame leaves the previous frame's
+  last row and lag words whole, and the lag stream arms in time. The ports
+  differ from release 1.5's in these cases alone; the directed cases are
+  `make fast-repair`, and the records are
+  [runs/release_1_6_repair.rst](runs/release_1_6_repair.rst) and
+  [runs/release_1_6_repair2.rst](runs/release_1_6_repair2.rst). Each
+  repair's sources were laid out anew by the grade's flow. Release 1.6 as
+  first laid out (final DEF db290d28) builds from commit 1e77b6a, and as
+  repaired first (final DEF 9638cbc0) from commit 9cface8. Neither layout
+  needed an ECO script or patch of its own, so none was set aside: their
+  ECO settings (a failing delay buffer of the tree moved 20 um off its
+  load, a trunk with a long piece below its layers routed again with its
+  neighbours) stay in `flow/fast.tcl` with the second repair's (a cell
+  whose pin lies at a fault between two trunks moved 20 um, and the clock
+  balance in two passes with a 0.45 ns window). The current layout's ECO
+  stage reads all of them, and of the trunk rules only the piece rule acted
+  in it;
 - `make fast-views` and `make fast-check-views` write and check its views
   under `build/fast/views`, with the comparison of its LEF with release
   1.5's.
@@ -621,7 +632,7 @@ content of its inputs changes.
 | `make fast-src`, `make fast-synth`, `make fast-layout`, `make fast-gds`, `make fast-signoff` | release 1.6: the fast grade's patches over release 1.5's sources under `build/fast/src`, their synthesis at 10 ns, the layout with `flow/fast.tcl` after release 1.4's settings, GDS, and sign-off with its own checks |
 | `make fast-bench`, `make fast-bench-case`, `make fast-trace`, `make fast-trace-case` | release 1.6's bench runs, its bench on release 1.5's sources (fails on `ID` alone), and the port comparison with release 1.5 with its broken case |
 | `make fast-config-assert`, `make fast-config-depth`, `make fast-gate-clocks` | the configuration multicycle's premise in every bench run, the register count from each multicycle word to the east port, and the macro clock edge check on the final netlist, each with its `-case` target |
-| `make fast-repair`, `make fast-repair-case` | release 1.6's directed cases of aborts and north streams (48 runs of `tests/fast/repair_tb.sv`), and the same runs on the sources without `fast/repair.patch`, where exactly the 23 listed runs may pass |
+| `make fast-repair`, `make fast-repair-case`, `make fast-repair2-case` | release 1.6's directed cases of aborts and north streams (68 runs of `tests/fast/repair_tb.sv`), the first repair's 48 runs on the sources without either patch, where exactly the 23 listed runs may pass, and the second repair's 20 runs on the sources without `fast/repair2.patch`, where exactly the 9 listed runs may pass |
 | `make fast-own-checks`, `make fast-paths`, `make fast-spares`, `make fast-marks`, `make fast-leaf-headroom` | release 1.6's own checks, its path classes placed and routed, the spare check, the marks, and the leaf headroom with the 140 ps aim |
 | `make fast-views`, `make fast-check-views`, `make fast-lef-check`, `make fast-picture` | release 1.6's views, their comparison with the specification, the comparison of its LEF with release 1.5's with two broken copies, and its layout picture |
 | `make fast-ci-place`, `make fast-equiv` | release 1.6 through global placement and stitching with its floorplan check, and the equivalence of that netlist with its RTL |
