@@ -419,9 +419,13 @@ still counts the frame whose words it dropped. A dropped frame empties a
 stream only when that stream holds the dropped frame (lead 1 before the
 beat); a stream with lead 2 holds the frame after and keeps it. A stream
 with lead 0 keeps the next word marked ``sof`` that it takes, so the words
-of a frame that arrive after its ``sof`` go to the next frame, on both
-streams alike. The two streams therefore always hold the same frame, and
-an abort costs at most the frame in flight and the one after it.
+of a frame that arrive after its ``sof`` go to the next frame. The two
+streams therefore hold the same frame, and an abort costs at most the frame
+in flight and the one after it, as long as each frame's first words arrive
+before its ``sof`` on both streams or after it on both. A frame whose first
+words come late on one stream only leaves the streams a frame apart; the
+memory controller's duties exclude it (:doc:`integration`, Memory
+controller).
 
 Stall limits
 ~~~~~~~~~~~~

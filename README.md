@@ -176,6 +176,11 @@ Release 1.6:
   discarded drain reads are covered by the 68 directed runs
   (`make fast-repair`) and not by sign-off's figure (97.1% of lines, 95.9%
   of branches);
+- a frame whose first words reach the block after its `sof` on one north
+  stream only, which the memory controller's duties exclude, leaves the
+  two streams a frame apart, because a stream with lead 0 incurs no debt
+  (specification, Alignment); this follows from the lead rule and is not
+  simulated;
 - releases 1.0 to 1.5 keep the six faults that release 1.6 repairs
   (specification, Aborts and north streams);
 - hand retiming of layer 1 was tried and not kept, since synthesis sizes
